@@ -1,0 +1,501 @@
+Whitebeam-RBF interface
+=======================
+
+Whitebeam-RBF is a 16-channel receive beamformer. It stores the samples that
+the ADC port delivers, reads each channel back at the line depth plus a
+focusing delay, weights the samples and sums them into one 20-bit beam sample
+per frame of four core cycles. You control it through packets on the command
+port and receive the beam on the output bus. This document gives everything
+that you can see at the pins, in enough detail to build a bit-exact model of
+the chip.
+
+Pins
+----
+
+Every signal passes a pad. Inputs have no pull resistors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Direction
+     - Side
+     - Function
+   * - ``adc_clk``
+     - in
+     - west
+     - ADC forwarded clock, 48 MHz, data on both edges
+   * - ``adc_frame``
+     - in
+     - west
+     - high in the first ``adc_clk`` cycle of each sample set
+   * - ``adc_data[17:0]``
+     - in
+     - west
+     - ADC lanes, bits 17 to 0
+   * - ``adc_data[37:18]``
+     - in
+     - south
+     - ADC lanes, bits 37 to 18
+   * - ``adc_data[47:38]``
+     - in
+     - north
+     - ADC lanes, bits 47 to 38
+   * - ``cmd_clk``
+     - in
+     - north
+     - command clock, 25 MHz
+   * - ``cmd_valid``
+     - in
+     - north
+     - command byte qualifier
+   * - ``cmd_data[7:0]``
+     - in
+     - north
+     - command byte
+   * - ``core_clk``
+     - in
+     - east
+     - core clock, 115 MHz
+   * - ``rst_n``
+     - in
+     - east
+     - reset of the whole chip, active low
+   * - ``test_mode``
+     - in
+     - east
+     - scan test mode, 0 in normal operation
+   * - ``test_scan_en``
+     - in
+     - east
+     - scan shift enable, 0 in normal operation
+   * - ``test_bist_en``
+     - in
+     - east
+     - memory self-test mode, 0 in normal operation
+   * - ``out_clk``
+     - out
+     - east
+     - output forwarded clock, ``core_clk`` / 4
+   * - ``out_valid``
+     - out
+     - east
+     - output qualifier, on both ``out_clk`` edges
+   * - ``out_data[9:0]``
+     - out
+     - east
+     - beam sample, low half on the rising edge, high half on the falling edge
+   * - ``test_bist_done``
+     - out
+     - east
+     - memory self-test finished
+
+The chip also has six core supply pairs (VDD and VSS, one pair each on the
+west, south and north side and three on the east side) and three I/O supply
+pairs (IOVDD and IOVSS, one each on the south, north and east side). The east
+pair feeds the output drivers.
+
+The three input clocks are asynchronous to each other. ``out_clk`` is derived
+from ``core_clk``.
+
+Operating modes
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``test_scan_en``
+     - ``test_bist_en``
+     - Use
+   * - Normal operation
+     - 0
+     - 0
+     - 0
+     - beamforming
+   * - Scan
+     - 1
+     - 0 or 1
+     - 0
+     - production test through eight scan chains
+   * - Memory self-test
+     - 0
+     - 0
+     - 1
+     - March test of all twelve SRAMs
+
+``test_mode`` and ``test_bist_en`` may change only while ``rst_n`` is low, and
+must be stable for 40 ns before ``rst_n`` rises.
+
+Reset
+-----
+
+``rst_n`` low clears every register of the chip at once, in all three clock
+domains. When ``rst_n`` rises, each domain leaves reset on its own clock, after
+its second rising clock edge. A domain whose clock does not run stays in
+reset. Keep ``rst_n`` low for at least 80 ns, which is two periods of the
+slowest clock. The chip has no state that needs a clock to be cleared, so this
+length leaves wide margin over the reset pad, the reset tree and the minimum
+reset pulse of the registers, and lets a controller derive the reset from any
+of the three clocks with two cycles. SRAM contents are not cleared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Clock
+     - State after reset
+   * - ADC
+     - ``adc_clk``
+     - no set in assembly, set count 0, waiting for ``adc_frame``
+   * - Command
+     - ``cmd_clk``
+     - no packet in progress, command FIFO empty, waiting for ``cmd_valid`` low
+   * - Core
+     - ``core_clk``
+     - no running or pending line, registers at their reset values,
+       ``out_valid`` low, ``out_data`` 0, ``out_clk`` low, self-test restarted
+
+No port takes a transfer while the logic behind it is in reset:
+
+* The ADC port writes no set until the ADC domain has left reset and has seen
+  ``adc_frame`` high.
+* The command port takes no packet until both the command domain and the core
+  domain have left reset and ``cmd_valid`` has then been sampled low. A packet
+  that was under way when the port opened is ignored as a whole.
+* The output bus holds ``out_valid`` low while the core domain is in reset.
+
+If ``core_clk`` starts late, the command port stays closed and ignores every
+packet until the core domain has left reset. The port is open at the latest
+at the fifth rising ``cmd_clk`` edge after ``rst_n`` rises, provided that
+``core_clk`` has made three rising edges after ``rst_n`` rose by the second of
+those ``cmd_clk`` edges.
+
+ADC port
+--------
+
+Each ``adc_clk`` edge carries four 12-bit two's complement samples on
+``adc_data``. Lane ``n`` (0 to 3) is on bits ``12n+11`` to ``12n``. A sample
+set of 16 channels takes two ``adc_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Lane 0
+     - Lane 1
+     - Lane 2
+     - Lane 3
+   * - rising edge of the first cycle
+     - channel 0
+     - channel 1
+     - channel 2
+     - channel 3
+   * - falling edge of the first cycle
+     - channel 4
+     - channel 5
+     - channel 6
+     - channel 7
+   * - rising edge of the second cycle
+     - channel 8
+     - channel 9
+     - channel 10
+     - channel 11
+   * - falling edge of the second cycle
+     - channel 12
+     - channel 13
+     - channel 14
+     - channel 15
+
+``adc_frame`` is launched with the rising edge and is high in the first cycle
+of each set. The cycle that follows a first cycle is always the second cycle
+of that set, whatever ``adc_frame`` is then. A cycle that is not a second cycle
+and in which ``adc_frame`` is low carries no set, so the stream may pause for
+any number of cycles between sets. Inputs change 1.0 ns to 4.5 ns after each
+``adc_clk`` edge.
+
+The chip counts the sets it has written since reset with a 16-bit count that
+wraps. The first set after reset is set 0. Set ``n`` is written to address
+``n mod 512`` of all eight echo SRAMs, so the chip keeps the last 512 sets.
+
+Keep ``adc_frame`` low while ``rst_n`` is low and for at least four
+``adc_clk`` cycles after ``rst_n`` rises. Then every chip that shares
+``rst_n`` and the ADC stream calls the same set 0, and line starts with the
+same base read the same samples on every chip.
+
+Command port
+------------
+
+The host sends bytes on ``cmd_data``, qualified by ``cmd_valid`` and sampled
+on the rising edge of ``cmd_clk``. Inputs change 2 ns to 18 ns after that
+edge. There is no back pressure and no read-back.
+
+A packet starts with the first byte after ``cmd_valid`` rises and ends when
+``cmd_valid`` falls, so ``cmd_valid`` must be low for at least one cycle
+between packets. The first byte is the packet type.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - First byte
+     - Bytes
+     - Contents after the first byte
+   * - Register write
+     - ``0x01``
+     - 4
+     - register address, value bits 15:8, value bits 7:0
+   * - Table write
+     - ``0x02``
+     - 7
+     - table address bits 15:8, bits 7:0, then data bits 31:24, 23:16,
+       15:8, 7:0
+   * - Line start
+     - ``0x03``
+     - 5
+     - flags, largest delay bits 7:0, base bits 15:8, base bits 7:0
+
+In a line start, bit 7 of the flags byte is the table set and bit 0 is bit 8
+of the largest delay. In a table write, address bit 10 is the table set, bits
+9:6 the channel and bits 5:0 the word. Bits that the table gives no meaning
+are ignored.
+
+A packet takes effect when its last byte arrives. A packet that ends before
+its last byte is dropped. Bytes after the last byte are ignored until
+``cmd_valid`` falls. A packet of any other type is ignored.
+
+Accepted packets pass through an 8-entry FIFO into the core, which takes them
+in order. The core never waits for a line to end before it takes the next
+packet, and takes a packet within 12 core cycles, so the FIFO cannot fill at
+the fastest packet rate of the port (one packet per five ``cmd_clk`` cycles).
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset value
+     - Meaning
+   * - ``0x00``
+     - ``LINE_LENGTH``
+     - 12:0
+     - 0
+     - number of depths in a line
+   * - ``0x01``
+     - ``CHANNEL_MASK``
+     - 15:0
+     - ``0xFFFF``
+     - bit ``c`` enables channel ``c``
+
+Writes to other addresses are ignored. A line takes a copy of both registers
+when its line start reaches the core, and uses that copy until it ends. A
+register write therefore affects only the line starts that follow it.
+
+Delay tables
+------------
+
+Each channel has a header and a list of delay steps in a table SRAM. Table
+SRAM ``t`` serves channels ``4t`` to ``4t+3`` and holds two table sets. Word
+``w`` of channel ``c`` in set ``s`` is at SRAM address
+``256 s + 64 (c mod 4) + w``. You write tables with table write packets.
+
+Word 0 is the header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:23
+     - initial delay, in sets
+   * - 22:10
+     - aperture threshold depth
+   * - 9:0
+     - apodization weight, unsigned
+
+Words 1 to 63 hold two boundary entries each, the first in bits 15:0 and the
+second in bits 31:16. An entry holds a depth in bits 15:3 and a decrement flag
+in bit 2. Bits 1:0 are reserved. The list is read in order, from the first
+entry of word 1 onward. It ends at the first entry whose depth is 8191 or at
+least the line length. A list can therefore hold up to 125 steps followed by
+its end marker. The chip never reads past word 63, and a list whose 126 entries
+hold no end marker uses all 126.
+
+Give each list strictly rising depths, and keep every delay from 0 to the
+line's largest delay. The chip handles other lists as the rules below say, but
+their output is of no use.
+
+Line starts
+-----------
+
+A line start names a table set ``s``, the line's largest delay ``D`` and the
+base ``B``, an absolute set number on the 16-bit set count. The line reads
+depths 0 to ``L - 1``, where ``L`` is the line length copied with the line
+start.
+
+For each channel ``c`` the chip keeps a delay ``delay(c)``, loaded from the
+header's initial delay when the line begins. At each depth ``d`` it first
+applies the next entry of the channel's list if that entry's depth is ``d`` or
+less. A flag of 1 lowers the delay by one, a flag of 0 raises it by one, and
+the delay wraps modulo 512. At most one entry is applied per depth. The
+channel then reads sample ``x(c)`` of set ``B + d + delay(c)`` (modulo 65536),
+so a step takes effect at the depth that carries it.
+
+The beam sample of depth ``d`` is
+
+.. code-block:: text
+
+   p(c) = x(c) * weight(c)   if CHANNEL_MASK[c] = 1 and d >= threshold(c)
+   p(c) = 0                  otherwise
+   S    = p(0) + p(1) + ... + p(15)            (26-bit two's complement)
+   y    = floor((S + 32) / 64)                 (20-bit two's complement)
+
+The product of a 12-bit signed sample and a 10-bit unsigned weight has 22
+bits, and 16 of them always fit in 26 bits, so ``y`` always fits in 20 bits
+and needs no saturation.
+
+Line order and the buffer window
+--------------------------------
+
+The core holds one running line and at most one pending line.
+
+* A line start that arrives while no line is pending becomes the pending
+  line.
+* A line start that arrives while a line is pending is dropped. It is reported
+  by a marker frame after the pending line's output.
+* The pending line begins in the frame after the running line's last depth,
+  or at once when no line runs, as soon as the headers and first entries of
+  all 16 channels have been read from its table set. Lines therefore run back
+  to back without an idle frame when the pending line arrives early enough.
+
+When a pending line would begin, the core checks it against the buffer window.
+Let ``W`` be the number of sets written, as the core sees it, so that the
+newest written set is ``W - 1``, and let the lag be
+``lambda = (W - 1 - B) mod 65536``. The line is dropped if any of these hold:
+
+* ``D`` is above 495;
+* ``lambda`` lies from 496 to 32767, so the base is more than 495 sets behind
+  the newest set;
+* fewer than 512 sets have been written since reset and ``lambda`` is at least
+  ``W``, so the base lies before set 0.
+
+A ``lambda`` of 32768 or more means that the base lies ahead of the writer.
+Such a line begins and waits for its sets.
+
+A running line reads depth ``d`` only when set ``B + d + D`` has been written.
+A frame in which the line waits carries no sample. The read engine takes one
+set every frame of 4 core cycles (28.75 MS/s) and the ADC writes one every
+41.7 ns (24 MS/s), so a running line never falls behind the window. Its base
+lag can only shrink, and a line whose reads catch up with the writer runs at
+the writer's rate.
+
+These rules keep every read at least 16 sets away from the set being written.
+The two ports of an echo SRAM therefore never meet on one address, and a
+sample is read only after the set pointer shows it written.
+
+A dropped line produces one marker frame in place of its samples. The output
+bus thus shows, in the order in which the line starts arrived, either the
+``L`` samples of each line or one marker frame. Idle frames may lie between
+them. Up to 255 marker frames can be owed to line starts that arrived while a
+line was pending; further ones are not reported.
+
+Table writes and line starts
+----------------------------
+
+A table write to the set of the running line or of the pending line is
+dropped. Any other table write is done before the core takes the next packet,
+so a line start that follows table writes uses their data. Table writes and
+the reads that refill the delay lists share the table SRAM. The order between
+them is free, because they never address the same set.
+
+Output bus
+----------
+
+``out_clk`` runs at ``core_clk`` / 4 whenever the core domain is out of reset.
+Each ``out_clk`` period carries one frame. The frame starts with the rising
+edge of ``out_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Rising edge: ``out_valid``, ``out_data``
+     - Falling edge: ``out_valid``, ``out_data``
+   * - Sample
+     - 1, ``y[9:0]``
+     - 1, ``y[19:10]``
+   * - Marker
+     - 1, 0
+     - 0, 0
+   * - Idle
+     - 0, 0
+     - 0, 0
+
+``out_data`` and ``out_valid`` change 1.5 core cycles (13.0 ns) before each
+``out_clk`` edge and 0.5 core cycles (4.3 ns) after it. With the output delays
+of 7.5 ns setup and -1.0 ns hold at the receiver, that leaves 5.5 ns of setup
+margin and 3.3 ns of hold margin before pad and clock tree skew. The outputs
+drive a 10 pF board load.
+
+The first half of a depth's sample leaves the chip at most 16 core cycles
+after the read address of that depth is launched to the echo SRAMs.
+
+Memory self-test
+----------------
+
+With ``test_bist_en`` high, the self-test starts when the core domain leaves
+reset. It runs March C- (ten operations per address) with a solid background
+and then a checkerboard background on two groups of six SRAMs, one group after
+the other, at one operation per core cycle. Echo SRAMs are written through
+port A, which is then clocked by ``core_clk``, and read through port B.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - SRAMs
+   * - 0
+     - echo SRAMs 0, 2, 4 and 6, table SRAMs 0 and 2
+   * - 1
+     - echo SRAMs 1, 3, 5 and 7, table SRAMs 1 and 3
+
+The test takes 2 x 2 x 10 x 512 = 20,480 core cycles and ends at the latest
+20,600 core cycles after the core domain leaves reset. Then ``test_bist_done``
+goes high and stays high until the next reset, and every frame on the output
+bus is a sample frame that carries the result ``y``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``y``
+     - Meaning
+   * - 7:0
+     - fail flag of echo SRAM 0 to 7
+   * - 11:8
+     - fail flag of table SRAM 0 to 3
+   * - 12
+     - 1, test done
+   * - 19:13
+     - 0
+
+Until the test ends, ``test_bist_done`` is low and every frame is idle. In the
+self-test mode the ADC port and the command port have no effect. In normal
+operation ``test_bist_done`` is low.
+
+Echo SRAM ``k`` holds channels ``2k`` and ``2k+1`` (bits 11:0 and 27:16 of
+each word). Table SRAM ``t`` holds the tables of channels ``4t`` to ``4t+3``.
+
+Scan test
+---------
+
+In scan mode the chip is eight scan chains of muxed-scan flip-flops. Chain
+``k`` enters at ``adc_data[k]`` and leaves at ``out_data[k]`` (``k`` = 0 to 7).
+Chains 0 to 5 are clocked by ``core_clk``, chain 6 by ``adc_clk`` (falling-edge
+flip-flops first) and chain 7 by ``cmd_clk``. ``test_scan_en`` high shifts.
+Shift at 25 MHz. ``rst_n`` drives the reset of every flip-flop directly, and
+every clock gate is open while ``test_scan_en`` is high.
