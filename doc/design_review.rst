@@ -1,0 +1,170 @@
+Whitebeam-RBF design review
+===========================
+
+The plan was reviewed against the requirements before the RTL was written,
+and a second review worked further cases through it. Each row gives a case
+that fails the plan as first written, the fix now in the specification, and
+the test or run that shows the fix. Bench runs are named by their ``+test``
+argument. Rows R12 to R17 come from the second review, and R18 from working
+the window rules into the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - major
+     - A line whose base lies 511 sets behind the newest set starts after
+       the header reads, so a channel with delay 0 reads overwritten sets,
+       and port B can read the address that port A writes in the same
+       cycle. A largest delay of 511 with one channel at 0 does the same.
+     - A guard of 16 sets. The largest delay is at most 495, and a line
+       begins only if its base is at most 495 sets behind the newest set and
+       not before set 0. Other line starts are dropped.
+     - ``test=window``: lag 495 and 496, largest delay 495 with a delay-0
+       channel, a base before set 0
+   * - R2
+     - blocker
+     - A base given as an offset from the newest set seen in the core
+       resolves to N or N-1, depending on how the command and the set
+       pointer cross, so four chips sum their beams one set apart.
+     - The line start carries an absolute base on the writer's 16-bit set
+       count.
+     - ``test=phases``: one line start at several ``cmd_clk`` phases gives
+       identical output
+   * - R3
+     - minor
+     - 63 entry words hold 126 entries. A channel with 126 steps has no room
+       for its end marker, and the refill reads the next channel's header as
+       entries.
+     - At most 125 steps and an end marker. The controller never reads past
+       word 63, and a list without a marker ends after its 126th entry.
+     - ``test=lists``: a full 125-step list and a list with no marker in
+       word 63
+   * - R4
+     - major
+     - The SRAM timing model has the read arc only from the functional
+       clock, so BIST reads on a separate clock are untimed, and echo port A
+       on ``adc_clk`` cannot run the test at 115 MHz. One comparator per
+       SRAM tests only one port.
+     - BIST clock pins share the functional clock nets. Echo port A is
+       clocked through a clock mux that selects ``core_clk`` in self-test
+       mode. BIST writes through port A and reads through port B.
+     - Timing in mode ``mbist`` at both corners, ``test=mbist``, and the
+       stuck-bit self-test run
+   * - R5
+     - major
+     - Reset released inside a back-to-back packet stream lets the parser
+       start on a data byte, and packets that arrive while the core is in
+       reset are lost or misread.
+     - A packet starts with the first byte after ``cmd_valid`` rises, with
+       one idle cycle between packets. The port opens only after both
+       domains leave reset and ``cmd_valid`` has been seen low.
+     - ``test=framing``: reset released at each byte of a packet, and
+       ``core_clk`` started late
+   * - R6
+     - major
+     - Each line start idles the read engine for 10 to 14 cycles of header
+       loads, so 126-step lines reach 4.08 to 4.11 cycles per set.
+     - The pending line's headers and first entries are fetched behind the
+       running line's end marker, so lines run back to back.
+     - ``test=workload``: ``FIGURE cycles_per_set`` at most 4.0
+   * - R7
+     - major
+     - March C- on all twelve SRAMs at once draws 66 mW of SRAM power, 1.55
+       times the power virus, in the mode with the least read slack.
+     - The self-test runs two groups of six SRAMs, one after the other.
+     - ``test=mbist`` and the gate-level self-test run
+   * - R8
+     - major
+     - Output registers on ``core_clk`` with ``out_clk`` edges 1.5 cycles
+       later are timed from the nearest launch edge, half a cycle away, and
+       miss by about 3.8 ns.
+     - The output registers run on a divided phase of ``core_clk``, and
+       ``out_clk`` comes from a falling-edge divider, so the relation is
+       synchronous without an exception.
+     - Output port timing in ``func`` and ``mbist`` at both corners
+   * - R9
+     - major
+     - Three macros per row need 1,788 um, so the core cannot be narrower
+       than about 1,958 um, which 56% utilization may not give.
+     - The outline at RTL freeze is the larger of the 56% area and the
+       narrowest core that fits the rows. If the rows bind, the table SRAMs
+       leave the rows.
+     - The floorplan check on the placed design
+   * - R10
+     - minor
+     - ADC data reaches its capture flop about 1.1 ns after the pin edge,
+       while the clock also passes a tree across three sides, which misses
+       hold by about 0.45 ns.
+     - Delay cells on the ADC data inputs centre the capture window at both
+       corners.
+     - Hold on the ADC inputs at both corners
+   * - R11
+     - minor
+     - The 30 mA output pad allows 2.6 pF at the slow corner, and the board
+       load is 10 pF, so the electrical check fails every output.
+     - The pads' outside pins are listed as macro pins, held to the range of
+       their delay tables (30 pF).
+     - The electrical check
+   * - R12
+     - major
+     - A line of length 100 whose channel lists boundaries at depths 200 to
+       600 never pops its delay FIFO, so the next line starts with stale
+       entries, and a line can start before its headers are read.
+     - An entry at or beyond the line length ends the list. Entries carry a
+       line tag and are flushed when a line begins or is dropped. A line
+       begins only when all 16 channels hold its header and first entries.
+     - ``test=lists``: entries beyond a short line, an end marker beyond the
+       line length
+   * - R13
+     - major
+     - Chips that share ``rst_n`` can release their ADC reset one cycle
+       apart, so one calls a frame set 0 that another misses, and their
+       beams are one set apart until the next reset.
+     - ``adc_frame`` must stay low during reset and for four ``adc_clk``
+       cycles after it, so every chip calls the same frame set 0.
+     - ``test=reset``: frames held low after reset at several release
+       phases
+   * - R14
+     - major
+     - A receiver cannot tell a dropped line from a run of throttled frames,
+       so chips that drop different lines sum different lines from then on.
+     - A dropped line gives one marker frame, ``out_valid`` high in the
+       first half only, in the order of the line starts.
+     - ``test=window`` and ``test=pending``: marker frames against the model
+   * - R15
+     - major
+     - The east side holds all output drivers but no I/O supply pair, so
+       their switching current flows around the ring to another side.
+     - The west I/O supply pair moves into the east output bus. East has 26
+       pads, west 22, and the total stays 96.
+     - The floorplan check of pad sides
+   * - R16
+     - major
+     - A line start that arrives while another is pending has no defined
+       outcome, and if it waits at the FIFO head it blocks the table writes
+       behind it until they are lost.
+     - Such a line start is dropped and reported by a marker frame after the
+       pending line. The core takes every packet within 12 core cycles.
+     - ``test=pending``
+   * - R17
+     - minor
+     - A new line length or channel mask written while a line runs cuts it
+       short, lets it run on, or changes a pending line.
+     - Each line copies the line length and channel mask when its line start
+       reaches the core.
+     - ``test=pending``: register writes between line starts
+   * - R18
+     - minor
+     - The plan ends a running line that falls more than 495 sets behind.
+       The reads outrun the writer, so a running line's lag only shrinks,
+       and that rule could never act while adding untestable logic.
+     - The window is checked when a line begins, and a running line is
+       never cut short.
+     - Reasoning in the specification's window section

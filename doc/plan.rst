@@ -1,0 +1,473 @@
+Whitebeam-RBF plan
+==================
+
+Whitebeam-RBF is a 16-channel dynamic-focus receive beamformer in IHP SG13G2.
+It writes the samples of 16 ADC channels into eight two-port echo SRAMs,
+reads each channel back at the line depth plus a focusing delay that a
+decompressor rebuilds from a compact table, gates and weights the samples,
+and sums them into one 20-bit beam sample every four core cycles. The chip is
+one flat level, ``whitebeam``, with its 96 pads, twelve SRAMs and about 32,000
+standard cells. A 64-element system uses four chips that share the ADC
+stream timing, the reset and the line starts.
+
+This document is the specification of the implementation: clocks, data
+flow, memories, floorplan and the budgets that follow from them. What you see
+at the pins and registers is specified in the Whitebeam-RBF interface
+document, and the review findings are in the design review document.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Registers
+   * - ``core_clk``
+     - 8.695 ns (115 MHz)
+     - pad
+     - core, command FIFO read side, self-test, output dividers
+   * - ``adc_clk``
+     - 20.833 ns (48 MHz, data on both edges)
+     - pad
+     - ADC capture, echo writer, echo SRAM port A
+   * - ``cmd_clk``
+     - 40 ns (25 MHz)
+     - pad
+     - command parser, command FIFO write side
+   * - ``out_phase``
+     - 17.39 ns (``core_clk`` / 2)
+     - divider on the rising edge of ``core_clk``
+     - output registers
+   * - ``out_clk``
+     - 34.78 ns (``core_clk`` / 4)
+     - divider on the falling edge of ``core_clk``
+     - forwarded on its pad
+
+The three input clocks are asynchronous to each other. The ``out_*`` clocks
+are synchronous to ``core_clk`` and exist in ``func`` and ``mbist`` only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Pins
+     - Timed clocks
+   * - ``func``
+     - ``test_mode`` = 0, ``test_bist_en`` = 0
+     - all, at the periods above
+   * - ``shift``
+     - ``test_mode`` = 1, ``test_scan_en`` = 1
+     - ``core_clk``, ``adc_clk`` and ``cmd_clk`` at 40 ns
+   * - ``mbist``
+     - ``test_bist_en`` = 1
+     - all, ``core_clk`` at 8.695 ns, echo port A on ``core_clk``
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+   * - ``adc_clk``
+     - ``core_clk``
+     - 16-bit Gray set pointer through two-flop synchronizers
+   * - ``cmd_clk``
+     - ``core_clk``
+     - asynchronous FIFO of 8 entries, Gray pointers both ways
+   * - ``core_clk``
+     - ``cmd_clk``
+     - core-ready flag through a two-flop synchronizer
+   * - ``rst_n``
+     - each domain
+     - asynchronous assertion, release through a two-flop reset
+       synchronizer on the domain's clock
+
+The echo SRAMs carry the sample data between ``adc_clk`` and ``core_clk``. A
+word is read only after the set pointer shows it written, and the window rules
+of the interface specification keep every read at least 16 sets away from the
+set being written.
+
+Data flow
+---------
+
+The core is built from four quads. Quad ``q`` serves channels ``4q`` to
+``4q+3`` with echo SRAMs ``2q`` and ``2q+1`` and table SRAM ``q``, and its logic
+sits in the band that faces those SRAMs' pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Job
+   * - ADC capture
+     - ``adc_clk``, both edges
+     - capture flops next to the pads of each side, retiming to the rising
+       edge, set assembly by ``adc_frame`` into eight 24-bit words
+   * - Echo writer
+     - ``adc_clk``
+     - 16-bit set count, writes set ``n`` to address ``n mod 512`` of all
+       eight echo SRAMs, publishes the count as a Gray pointer
+   * - Command parser and FIFO
+     - ``cmd_clk``
+     - packet framing, decoding, asynchronous FIFO into the core
+   * - Command dispatch
+     - ``core_clk``
+     - registers, table writes, line starts to line control
+   * - Line control
+     - ``core_clk``
+     - running and pending line, window checks, depth counter, throttle,
+       marker frames
+   * - Table controller (x4)
+     - ``core_clk``
+     - refills four delay FIFOs, prefetches the pending line's headers and
+       first entries, takes table writes to free sets
+   * - Channel (x16)
+     - ``core_clk``
+     - 4-entry delay FIFO, delay register, echo read address
+   * - Echo reader (x8)
+     - ``core_clk``
+     - port B of one echo SRAM, two channels a frame
+   * - Apodization (x16 or x8)
+     - ``core_clk``
+     - aperture gate, channel mask, 12 x 10 multiply in two stages
+   * - Adder tree and rounding
+     - ``core_clk``
+     - 16 products to a 26-bit sum in two stages, rounding to 20 bits
+   * - Output formatter
+     - ``core_clk``, ``out_phase``
+     - dividers, DDR halves, ``out_valid``, self-test result frames
+   * - Memory self-test
+     - ``core_clk``
+     - March C- sequencer on the SRAMs' BIST ports, two groups of six
+
+Throughput
+----------
+
+A frame is four core cycles, so the read engine takes one set per 34.78 ns
+(28.75 MS/s). The ADC writes one set per two ``adc_clk`` cycles, 41.67 ns
+(24 MS/s). Each echo reader reads its two channels in the first two cycles
+of a frame and leaves two cycles free, which the self-test does not need
+either, because it runs on the BIST ports.
+
+The read engine gains 0.165 sets per depth on the writer. A line whose base
+lags the newest set by ``L`` sets with largest delay ``D`` runs at full rate
+for about 6 (``L`` - ``D``) depths, and afterwards at the writer's rate. The
+workload run sends its lines with enough lag to stay at full rate.
+
+A table SRAM serves four channels. In the worst case every channel steps its
+delay at every depth and pops one entry a frame, which is two table words per
+frame of four cycles. The other two cycles of each frame carry the pending
+line's headers and first entries and the table writes. The headers and first
+entries of the pending line are fetched while the running line still runs, so
+lines follow each other without idle frames.
+
+Read path and latency
+---------------------
+
+The boundary rule is the main timing risk: the compare of the head entry
+against the depth, the step of the delay and the address add that uses the
+new delay form the read address in one cycle. Only the nine address bits are
+added there. The full 16-bit set number is needed only for the window and
+throttle checks in line control, once per frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - address register at the SRAM's ``B_ADDR``
+   * - 1
+     - SRAM access, 6.6 ns at the slow corner, data captured next to the
+       macro pins
+   * - 2
+     - half-word select, aperture gate and channel mask
+   * - 3 to 4
+     - multiply in two stages
+   * - 5
+     - channel ``2k+1``, read one cycle later, aligned with channel ``2k``
+   * - 6 to 7
+     - adder tree, two levels a stage
+   * - 8
+     - rounding
+   * - 9 to 12
+     - output registers and DDR halves at the pins
+
+The first half of a sample reaches the pins by cycle 13, inside the limit of
+16 core cycles, with three cycles to spare.
+
+The SRAM read path has 8.695 - 6.6 = 2.1 ns beyond the access time. The
+250 ps setup uncertainty, 5% derate on the clock and data paths and the
+capture flop's setup time take about 0.8 ns of it, which leaves about 1 ns
+for the wire from ``DOUT`` to the capture flop and for clock skew. The
+capture flops therefore stand at the macro pins, and the macros' clock pins
+are tapped early in the clock tree.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Port A
+     - Port B
+   * - ``u_echo_0`` to ``u_echo_7``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.49 x 219.77
+     - write, ``adc_clk`` (``core_clk`` in self-test)
+     - read, ``core_clk``
+   * - ``u_table_0`` to ``u_table_3``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 416.64 x 191.34
+     - read and write, ``core_clk``
+     -
+
+Each macro's BIST clock pin shares the net of its functional clock pin,
+because the timing model has the read arc only from the functional clock. A
+clock mux ahead of echo port A selects ``core_clk`` when ``test_bist_en`` is
+high, so BIST writes and reads both run at 115 MHz and are timed in
+``mbist``. ``A_DLY`` and ``B_DLY`` are tied high, as the macro's datasheet
+asks.
+
+Input and output timing
+-----------------------
+
+ADC port. Each edge launches data that is valid from 4.5 ns after that edge
+to 1.0 ns after the next edge, and the opposite edge captures it. With a half
+period of 10.42 ns the window at the pins is 10.42 + 1.0 - 4.5 = 6.9 ns wide,
+centred 7.7 ns after the launching edge. The capture edge arrives after the
+clock pad and the ``adc_clk`` tree, about 1.5 ns at the slow corner, while the
+data passes only its pad. Without delay on the data, hold misses by about
+0.45 ns (R10), while setup has about 5 ns to spare. Delay cells on each data
+input therefore move the data later by about 1 ns at the slow corner, which
+keeps at least 0.5 ns of hold margin at the fast corner, where the delay cells
+and the tree both shrink.
+
+Command port. Data is valid 18 ns after the rising edge of ``cmd_clk`` and
+held until 2 ns after the next one, so a 40 ns period leaves 22 ns of setup
+and 2 ns of hold before the clock tree.
+
+Output bus. The output registers change ``out_data`` and ``out_valid`` on the
+rising edge of ``out_phase``, and ``out_clk`` toggles on the falling edge of
+``core_clk`` 1.5 core cycles (13.04 ns) later. The next change follows 0.5 core
+cycles (4.35 ns) after the ``out_clk`` edge. With 7.5 ns setup and -1.0 ns hold
+at the receiver, setup has 13.04 - 7.5 = 5.5 ns and hold 4.35 - 1.0 = 3.3 ns
+of margin, before pad delay and skew between the data and clock pads. The
+relation is synchronous and needs no multicycle path (R8).
+
+The output pads drive a 10 pF board load, above the 2.6 pF limit of the pad's
+timing model at the slow corner but inside the range of its delay tables
+(30 pF). Their outside pins are therefore listed as macro pins in the sign-off
+configuration, with that reason (R11).
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Twelve macros
+     - 8 x 150,650 + 4 x 79,720 = 1,524,084 um2
+   * - Standard cells, estimate after clock tree and repair
+     - 0.70 mm2
+   * - Core at 56% utilization of cells and macros
+     - (1.524 + 0.70) / 0.56 = 3.97 mm2, 1,993 um square
+   * - Narrowest core that fits a macro row
+     - 1,788 um of macros, 60 um west channel, 110 um east channel,
+       1,958 um
+   * - Core outline
+     - 2,000 x 2,000 um
+   * - Pad ring
+     - 180 um pads 40 um outside the core, 140 um to the die edge for the
+       bond pads and seal ring
+   * - Die outline
+     - 2,000 + 2 x (40 + 180 + 140) = 2,720 um square
+
+The outline is fixed at RTL freeze as the larger of the area at 56% and the
+narrowest square that fits the macro rows with their channels. If the cells
+come out below about 0.62 mm2, the rows bind, and the table SRAMs move out of
+the rows so that the core can shrink to 56% (R9). The figures above are the
+estimate until the first placed run replaces them.
+
+The macros stand in four rows of echo, echo and table SRAMs, one quad each.
+Macros keep their drawn orientation or its mirror image and never turn by 90
+degrees, and all their pins lie on one long edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, from north
+     - Height
+     - Contents
+   * - North band
+     - 260 um
+     - quad 0 logic, command port, north ADC capture
+   * - Row A, mirrored, pins up
+     - 220 um
+     - quad 0 SRAMs
+   * - Row B, as drawn, pins down
+     - 220 um
+     - quad 1 SRAMs, back to back with row A
+   * - Centre band
+     - 600 um
+     - quad 1 and quad 2 logic, line control, self-test, final adder,
+       output formatter at its east end
+   * - Row C, mirrored, pins up
+     - 220 um
+     - quad 2 SRAMs
+   * - Row D, as drawn, pins down
+     - 220 um
+     - quad 3 SRAMs, back to back with row C
+   * - South band
+     - 260 um
+     - quad 3 logic, south ADC capture
+
+Each row leaves a west channel of about 60 um for the west pads and the ADC
+write buses, and an east channel of about 110 um that joins the three bands
+for the quad sums, broadcasts and the clock. Metal5 is horizontal and the
+SRAMs block Metal1 to Metal4, so nets from one band to another pass through
+these channels.
+
+Pad ring
+--------
+
+Each side has room for 26 pads of 80 um between its corner cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Signals
+     - Supply pads
+     - Pads
+   * - West
+     - ``adc_clk``, ``adc_frame``, ``adc_data[17:0]``
+     - VDD, VSS
+     - 22
+   * - South
+     - ``adc_data[37:18]``
+     - VDD, VSS, IOVDD, IOVSS
+     - 24
+   * - North
+     - ``adc_data[47:38]``, ``cmd_clk``, ``cmd_valid``, ``cmd_data[7:0]``
+     - VDD, VSS, IOVDD, IOVSS
+     - 24
+   * - East
+     - ``out_clk``, ``out_valid``, ``out_data[9:0]``, ``core_clk``,
+       ``rst_n``, ``test_mode``, ``test_scan_en``, ``test_bist_en``,
+       ``test_bist_done``
+     - 3 VDD, 3 VSS, IOVDD, IOVSS
+     - 26
+
+The east I/O supply pair stands among the output pads, because the ten 30 mA
+output drivers draw up to about 300 mA together when all bits switch into
+their 10 pF loads (R15). ``adc_clk`` and the west supplies sit in the middle of
+the west side. ``core_clk``, the output bus and the east supply pairs face the
+centre band.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Logic, power virus at the typical corner
+     - about 35 mW
+   * - Echo SRAM (47.6 uW/MHz, 24 plus 57.5 MHz)
+     - 3.9 mW each, 31.2 mW in all
+   * - Table SRAM (58.5 MHz)
+     - 2.8 mW each, 11.2 mW in all
+   * - Static IR drop limit
+     - 24 mV (2%) per rail at 1.25 times the virus power
+   * - IR drop budget at the virus power
+     - 2% / 1.25 = 1.6%, 19.2 mV per rail
+
+The grid has a core ring and stripes on TopMetal1 (vertical) and TopMetal2
+(horizontal), fed by the six core supply pairs, Metal1 rails along the rows,
+and Metal5 stripes over each SRAM that cross its Metal4 supply pins. The east
+side carries half of the core supply pads, facing the centre band where the
+multipliers, the adder tree and the clock tree's trunk draw the most current.
+Hot spots are cleared in the grid and the clock tree, never by moving pads,
+slowing the clock or softening the load.
+
+The self-test runs in two groups of six SRAMs, which draws 6 x 5.5 = 33 mW of
+SRAM power, below the virus's 42.4 mW. All twelve at once would draw 66 mW.
+
+Reset
+-----
+
+``rst_n`` clears every register at once and each domain leaves reset on its
+own clock after two edges. The minimum low time is 80 ns, two periods of the
+slowest clock. Because every register has an asynchronous reset, no clock has
+to run during reset, and the length only has to cover the reset pad, the reset
+tree and the registers' minimum reset pulse, which it does with wide margin.
+In scan mode ``rst_n`` drives every register's reset directly.
+
+Test
+----
+
+Full scan uses muxed-scan flip-flops, swapped in after the floorplan and
+stitched by placement after a first global placement. The chains never mix
+clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Scan in
+     - Scan out
+   * - 0 to 5
+     - ``core_clk``
+     - ``adc_data[0]`` to ``adc_data[5]``
+     - ``out_data[0]`` to ``out_data[5]``
+   * - 6
+     - ``adc_clk``, falling-edge flip-flops first
+     - ``adc_data[6]``
+     - ``out_data[6]``
+   * - 7
+     - ``cmd_clk``
+     - ``adc_data[7]``
+     - ``out_data[7]``
+
+No chain ends on a synchronizer's first stage. Every clock gate is a kit
+``sg13g2_slgcp_1`` whose test enable is ``test_scan_en``.
+
+The memory self-test runs March C- with a solid and a checkerboard
+background, ten operations per address, on two groups of six SRAMs spread over
+the die: 2 x 2 x 10 x 512 = 20,480 core cycles.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Planned cells
+   * - Apodization multipliers (16)
+     - 9,600
+   * - Decompressors and delay FIFOs
+     - 5,600
+   * - Adder tree
+     - 2,500
+   * - Memory self-test
+     - 1,200
+   * - The rest
+     - 13,000
+   * - Total
+     - about 32,000
