@@ -1,0 +1,198 @@
+// Delay channel
+
+module wb_channel (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_enable,
+  input  logic [1:0]      frame_phase,
+  input  logic            line_tag,
+  input  logic            line_active,
+  input  logic [12:0]     depth_count,
+  input  logic            frame_sample,
+  input  logic            frame_begin,
+  input  logic            mask,
+  input  logic [1:0]      push,
+  input  logic [1:0][13:0] push_entry,
+  input  logic            push_tag,
+  input  logic            header_load,
+  input  logic [8:0]      header_start,
+  input  logic [12:0]     header_threshold,
+  input  logic [9:0]      header_weight,
+  output logic [2:0]      fifo_count,
+  output logic            head_current,
+  output logic            head_next,
+  output logic [8:0]      read_pointer,
+  output logic            gate,
+  output logic [9:0]      weight
+);
+
+  logic [3:0][14:0] slot;
+  logic [3:0]       slot_write;
+  logic [1:0]       read_slot;
+  logic [1:0]       write_slot;
+  logic [14:0]      head;
+  logic             head_valid;
+  logic             step;
+  logic             pop;
+  logic             step_cycle;
+  logic             gate_cycle;
+  logic [8:0]       pending_start;
+  logic [12:0]      pending_threshold;
+  logic [9:0]       pending_weight;
+  logic [12:0]      threshold;
+  logic [8:0]       pointer_base;
+  logic [1:0]       pointer_increment;
+  logic             header_clk;
+  logic             pointer_clk;
+  logic             threshold_clk;
+  logic             weight_clk;
+
+  assign step_cycle = frame_phase == 2'd2;
+  assign gate_cycle = frame_phase == 2'd1;
+
+  // Entry FIFO
+  assign head       = slot[read_slot];
+  assign head_valid = fifo_count != 3'd0;
+  assign write_slot = read_slot + fifo_count[1:0];
+
+  // Tell the running line's entries from the next line's
+  assign head_current = head_valid & (head[14] == line_tag);
+  assign head_next    = head_valid & (head[14] != line_tag);
+
+  // Apply the head entry once the depth reaches it
+  assign step = step_cycle & frame_sample & head_current & (head[13:1] < depth_count);
+
+  // Flush what an ended line left behind
+  assign pop = step | (head_current & !line_active);
+
+  for (genvar i = 0; i < 4; i++) begin : gen_slot
+
+    logic        slot_clk;
+    logic [14:0] slot_entry;
+
+    assign slot_write[i] = (push != 2'd0 && write_slot == 2'(i))
+                         || (push == 2'd2 && write_slot + 2'd1 == 2'(i));
+
+    wb_clock_gate u_slot_gate (
+      .clk        (clk),
+      .enable     (slot_write[i]),
+      .test_enable(scan_enable),
+      .gated_clk  (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_entry <= '0;
+      end else if (write_slot == 2'(i)) begin
+        slot_entry <= {push_tag, push_entry[0]};
+      end else begin
+        slot_entry <= {push_tag, push_entry[1]};
+      end
+    end
+
+    assign slot[i] = slot_entry;
+
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_slot  <= '0;
+      fifo_count <= '0;
+    end else begin
+      read_slot  <= read_slot + 2'(pop);
+      fifo_count <= fifo_count + 3'(push) - 3'(pop);
+    end
+  end
+
+  // Hold the pending line's header
+  wb_clock_gate u_header_gate (
+    .clk        (clk),
+    .enable     (header_load),
+    .test_enable(scan_enable),
+    .gated_clk  (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_start     <= '0;
+      pending_threshold <= '0;
+      pending_weight    <= '0;
+    end else begin
+      pending_start     <= header_start;
+      pending_threshold <= header_threshold;
+      pending_weight    <= header_weight;
+    end
+  end
+
+  // Step the read pointer
+  assign pointer_base = frame_begin ? pending_start : read_pointer;
+
+  always_comb begin
+    if (!frame_sample) begin
+      pointer_increment = 2'd0;
+    end else if (!step) begin
+      pointer_increment = 2'd1;
+    end else if (head[0]) begin
+      pointer_increment = 2'd0;
+    end else begin
+      pointer_increment = 2'd2;
+    end
+  end
+
+  wb_clock_gate u_pointer_gate (
+    .clk        (clk),
+    .enable     (step_cycle & (frame_sample | frame_begin)),
+    .test_enable(scan_enable),
+    .gated_clk  (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+    end else begin
+      read_pointer <= pointer_base + 9'(pointer_increment);
+    end
+  end
+
+  // Take the threshold at the line's first step
+  wb_clock_gate u_threshold_gate (
+    .clk        (clk),
+    .enable     (step_cycle & frame_begin),
+    .test_enable(scan_enable),
+    .gated_clk  (threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold <= '0;
+    end else begin
+      threshold <= pending_threshold;
+    end
+  end
+
+  // Switch the weight once the last line's final sample has been weighted
+  wb_clock_gate u_weight_gate (
+    .clk        (clk),
+    .enable     (gate_cycle & frame_begin),
+    .test_enable(scan_enable),
+    .gated_clk  (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight <= '0;
+    end else begin
+      weight <= pending_weight;
+    end
+  end
+
+  // Open the aperture
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate <= 1'b0;
+    end else if (gate_cycle) begin
+      gate <= mask & (threshold < depth_count);
+    end
+  end
+
+endmodule

@@ -1,0 +1,124 @@
+// Output bus formatter
+
+module wb_output_formatter (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_enable,
+  input  logic        bist_mode,
+  input  logic        bist_done,
+  input  logic [11:0] bist_fail,
+  input  logic        frame_sample,
+  input  logic        frame_marker,
+  input  logic [19:0] beam_sample,
+  output logic [1:0]  frame_phase,
+  output logic        out_clk,
+  output logic        out_valid,
+  output logic [9:0]  out_data
+);
+
+  logic       phase_divider;
+  logic       phase_high;
+  logic       out_clk_divider;
+  logic       out_phase;
+  logic [1:0] kind_early;
+  logic [1:0] kind_late;
+  logic       kind_clk;
+  logic [19:0] result_data;
+  logic        result_valid_first;
+  logic        result_valid_second;
+  logic        result_clk;
+  logic        bist_frame;
+
+  // Count the frame phase
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_divider <= 1'b0;
+      phase_high    <= 1'b0;
+    end else begin
+      phase_divider <= !phase_divider;
+      phase_high    <= phase_high ^ phase_divider;
+    end
+  end
+
+  assign frame_phase = {phase_high, phase_divider};
+
+  // The divider itself is the out_phase source, so the output registers
+  // launch on the edges where the frame phase turns to 1 and to 3
+  wb_clock_buffer u_out_phase_buffer (
+    .clk_in (phase_divider),
+    .clk_out(out_phase)
+  );
+
+  // Lag the phase by half a cycle for out_clk
+  always_ff @(negedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_clk_divider <= 1'b0;
+    end else begin
+      out_clk_divider <= phase_high;
+    end
+  end
+
+  wb_clock_buffer u_out_clk_buffer (
+    .clk_in (out_clk_divider),
+    .clk_out(out_clk)
+  );
+
+  // Follow the frame kind down the read pipeline
+  wb_clock_gate u_kind_gate (
+    .clk        (clk),
+    .enable     (frame_phase == 2'd1),
+    .test_enable(scan_enable),
+    .gated_clk  (kind_clk)
+  );
+
+  always_ff @(posedge kind_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kind_early <= '0;
+      kind_late  <= '0;
+    end else begin
+      kind_early <= {frame_sample, frame_marker};
+      kind_late  <= kind_early;
+    end
+  end
+
+  // Load the frame result
+  assign bist_frame = bist_mode & bist_done;
+
+  wb_clock_gate u_result_gate (
+    .clk        (clk),
+    .enable     (frame_phase == 2'd3),
+    .test_enable(scan_enable),
+    .gated_clk  (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_data         <= '0;
+      result_valid_first  <= 1'b0;
+      result_valid_second <= 1'b0;
+    end else if (bist_frame) begin
+      result_data         <= {7'd0, 1'b1, bist_fail};
+      result_valid_first  <= 1'b1;
+      result_valid_second <= 1'b1;
+    end else begin
+      result_data         <= kind_late[1] ? beam_sample : '0;
+      result_valid_first  <= kind_late[1] | kind_late[0];
+      result_valid_second <= kind_late[1];
+    end
+  end
+
+  // Drive the halves on out_phase
+  always_ff @(posedge out_phase or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_data  <= '0;
+    end else if (phase_high) begin
+      out_valid <= result_valid_second;
+      out_data  <= result_data[19:10];
+    end else begin
+      out_valid <= result_valid_first;
+      out_data  <= result_data[9:0];
+    end
+  end
+
+endmodule
