@@ -1,0 +1,1 @@
+# Bench cases and model tests
