@@ -28,8 +28,6 @@ module wb_command_dispatch (
   logic register_write;
   logic table_write;
   logic set_in_use;
-  logic length_clk;
-  logic mask_clk;
   logic data_clk;
 
   // Take every command at once
@@ -48,32 +46,15 @@ module wb_command_dispatch (
   assign line_start_base    = command_payload[15:0];
 
   // Write the registers
-  wb_clock_gate u_length_gate (
-    .clk        (clk),
-    .enable     (register_write && command_payload[23:16] == 8'h00),
-    .test_enable(scan_enable),
-    .gated_clk  (length_clk)
-  );
-
-  always_ff @(posedge length_clk or negedge rst_n) begin
+  // Keep these two off clock gates so that they reach their reset values in
+  // a simulation whose reset never falls, because lines use them unwritten.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      line_length <= '0;
-    end else begin
-      line_length <= command_payload[12:0];
-    end
-  end
-
-  wb_clock_gate u_mask_gate (
-    .clk        (clk),
-    .enable     (register_write && command_payload[23:16] == 8'h01),
-    .test_enable(scan_enable),
-    .gated_clk  (mask_clk)
-  );
-
-  always_ff @(posedge mask_clk or negedge rst_n) begin
-    if (!rst_n) begin
+      line_length  <= '0;
       channel_mask <= 16'hffff;
-    end else begin
+    end else if (register_write && command_payload[23:16] == 8'h00) begin
+      line_length <= command_payload[12:0];
+    end else if (register_write && command_payload[23:16] == 8'h01) begin
       channel_mask <= command_payload[15:0];
     end
   end

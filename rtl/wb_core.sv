@@ -264,7 +264,6 @@ module wb_core #(
   wb_output_formatter u_output_formatter (
     .clk         (clk),
     .rst_n       (rst_n),
-    .scan_enable (scan_enable),
     .bist_mode   (bist_mode),
     .bist_done   (bist_done),
     .bist_fail   (bist_fail),

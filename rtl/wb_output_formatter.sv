@@ -3,7 +3,6 @@
 module wb_output_formatter (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_enable,
   input  logic        bist_mode,
   input  logic        bist_done,
   input  logic [11:0] bist_fail,
@@ -16,17 +15,15 @@ module wb_output_formatter (
   output logic [9:0]  out_data
 );
 
-  logic       phase_divider;
-  logic       phase_high;
-  logic       out_clk_divider;
-  logic       out_phase;
-  logic [1:0] kind_early;
-  logic [1:0] kind_late;
-  logic       kind_clk;
+  logic        phase_divider;
+  logic        phase_high;
+  logic        out_clk_divider;
+  logic        out_phase;
+  logic [1:0]  kind_early;
+  logic [1:0]  kind_late;
   logic [19:0] result_data;
   logic        result_valid_first;
   logic        result_valid_second;
-  logic        result_clk;
   logic        bist_frame;
 
   // Count the frame phase
@@ -64,18 +61,13 @@ module wb_output_formatter (
   );
 
   // Follow the frame kind down the read pipeline
-  wb_clock_gate u_kind_gate (
-    .clk        (clk),
-    .enable     (frame_phase == 2'd1),
-    .test_enable(scan_enable),
-    .gated_clk  (kind_clk)
-  );
-
-  always_ff @(posedge kind_clk or negedge rst_n) begin
+  // The kind and result registers stay off clock gates, so that no stale frame
+  // follows a reset in a simulation whose reset never falls.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       kind_early <= '0;
       kind_late  <= '0;
-    end else begin
+    end else if (frame_phase == 2'd1) begin
       kind_early <= {frame_sample, frame_marker};
       kind_late  <= kind_early;
     end
@@ -84,26 +76,21 @@ module wb_output_formatter (
   // Load the frame result
   assign bist_frame = bist_mode & bist_done;
 
-  wb_clock_gate u_result_gate (
-    .clk        (clk),
-    .enable     (frame_phase == 2'd3),
-    .test_enable(scan_enable),
-    .gated_clk  (result_clk)
-  );
-
-  always_ff @(posedge result_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_data         <= '0;
       result_valid_first  <= 1'b0;
       result_valid_second <= 1'b0;
-    end else if (bist_frame) begin
-      result_data         <= {7'd0, 1'b1, bist_fail};
-      result_valid_first  <= 1'b1;
-      result_valid_second <= 1'b1;
-    end else begin
-      result_data         <= kind_late[1] ? beam_sample : '0;
-      result_valid_first  <= kind_late[1] | kind_late[0];
-      result_valid_second <= kind_late[1];
+    end else if (frame_phase == 2'd3) begin
+      if (bist_frame) begin
+        result_data         <= {7'd0, 1'b1, bist_fail};
+        result_valid_first  <= 1'b1;
+        result_valid_second <= 1'b1;
+      end else begin
+        result_data         <= kind_late[1] ? beam_sample : '0;
+        result_valid_first  <= kind_late[1] | kind_late[0];
+        result_valid_second <= kind_late[1];
+      end
     end
   end
 
