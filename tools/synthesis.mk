@@ -13,8 +13,16 @@ $(SYNTH_SOURCES): design.json
 	    [print("+define+" + name) for name in d.get("defines") or []]; \
 	    [print(name) for name in d["files"]]' > $@
 
+# Parameters of the last run, rewritten only when they change
+$(SYNTH_DIR)/parameters.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "MULTIPLIERS=$(MULTIPLIERS)" | cmp -s - $@ || echo "MULTIPLIERS=$(MULTIPLIERS)" > $@
+
+FORCE:
+
 # Netlist, reports and the reference for the equivalence check
-$(SYNTH_NETLIST): $(SYNTH_SOURCES) $(RTL_FILES) constraints/whitebeam_func.sdc tools/synth.tcl tools/synthesis.mk
+$(SYNTH_NETLIST): $(SYNTH_SOURCES) $(SYNTH_DIR)/parameters.txt $(RTL_FILES) constraints/whitebeam_func.sdc \
+    tools/synth.tcl tools/synthesis.mk
 	@mkdir -p $(@D)
 	@echo "synthesis: MULTIPLIERS=$(MULTIPLIERS), log in $(SYNTH_DIR)/synth.log"
 	rm -rf $(SYNTH_DIR)/stages
