@@ -111,8 +111,9 @@ class Chip:
     def run(self):
         stimulus = self.stimulus
         resets = stimulus.resets
-        if not resets or resets[0].fall > 0:
-            raise ModelError("a case must begin with a reset at time 0")
+        first_edge = min(stimulus.core.start, stimulus.adc.start, stimulus.cmd.start)
+        if not resets or resets[0].fall >= first_edge:
+            raise ModelError("a case must begin with a reset before the first clock edge")
         sets = assemble_sets(stimulus.adc, stimulus.adc_cycles, [(r.fall, r.rise) for r in resets])
         packets = frame_packets(stimulus.cmd, stimulus.cmd_bytes, self.ready_edges())
         for i, reset in enumerate(resets):

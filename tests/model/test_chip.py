@@ -15,7 +15,7 @@ class Bench:
     """Builds a stimulus cycle by cycle, as the testbench drives it."""
 
     def __init__(self):
-        self.stimulus = Stimulus(CORE, ADC, CMD, resets=[Reset(0, 200_000)], end=200_000_000)
+        self.stimulus = Stimulus(CORE, ADC, CMD, resets=[Reset(1_000, 200_000)], end=200_000_000)
         self.adc_cycle = ADC.first_slot_after(200_000) + 4
         self.cmd_edge = CMD.first_slot_after(200_000) + 5
 
