@@ -120,6 +120,7 @@ module whitebeam_tb;
   longint measure_start = -1;
   longint measure_end = -1;
   int measure_samples = 0;
+  int measure_idle = 0;
   bit measuring = 1'b0;
 
   function automatic void fail(string message);
@@ -493,6 +494,7 @@ module whitebeam_tb;
       seen = "marker";
     end else if (valid_rise === 1'b0 && data_rise === 10'd0 && valid_fall === 1'b0 && data_fall === 10'd0) begin
       if (bist_mode && repeat_count > 0) fail("idle frame after the self-test result");
+      if (measuring) measure_idle++;
       return;
     end else begin
       fail($sformatf("malformed frame: rising edge %b %h, falling edge %b %h", valid_rise, data_rise,
@@ -590,8 +592,11 @@ module whitebeam_tb;
         end
         OP_END: begin
           close_segment(int'(op.a), 1'b0);
-          if (measure_end > measure_start && measure_samples > 0)
+          if (measure_end > measure_start && measure_samples > 0) begin
+            $display("%0d samples and %0d idle frames between the first and last measured sample",
+                     measure_samples, measure_idle);
             $display("FIGURE cycles_per_set %0.3f", real'(measure_end - measure_start) / measure_samples);
+          end
           if (failures == 0 && frame_index >= expected.size()) $display("BENCH PASS");
           else $display("BENCH FAIL %0d failures", failures);
           $finish;
