@@ -15,6 +15,8 @@ KIT_MODELS = ["sg13g2_io/verilog/sg13g2_io.v",
               "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
               "sg13g2_stdcell/verilog/sg13g2_udp.v"]
 RESULT_DONE = 1 << 12
+BENCH_TOP = "whitebeam_tb"
+BENCH_FILES = ["tb/whitebeam_tb.sv"]
 
 # Echo SRAM k sits in u_echo_k and table SRAM t in u_table_t of the top
 CASES = [
@@ -38,7 +40,7 @@ def file_list(design, work):
     lines += [str(kit / path) for path in KIT_MODELS]
     lines += [str(ROOT / path) for path in design["files"]]
     lines.append(str(HERE / "stuck_sram.sv"))
-    lines += [str(ROOT / path) for path in design["bench"]["files"]]
+    lines += [str(ROOT / path) for path in BENCH_FILES]
     for path in lines:
         if not path.startswith("+") and not Path(path).is_file():
             raise SystemExit(f"bist_stuck: missing file {path}")
@@ -94,7 +96,7 @@ def main():
     design = json.loads(arguments.design.read_text())
     arguments.work.mkdir(parents=True, exist_ok=True)
     listing = file_list(design, arguments.work)
-    top = design["bench"]["top"]
+    top = BENCH_TOP
     period_ns = design["clocks"][0]["period_ns"]
 
     # Run each case, then the control that must fail
