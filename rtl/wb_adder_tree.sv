@@ -6,21 +6,45 @@ module wb_adder_tree (
   input  logic              scan_enable,
   input  logic [1:0]        frame_phase,
   input  logic [15:0][21:0] product,
-  output logic [25:0]       beam_sum
+  output logic [25:0]       beam_sum,
+  output logic [25:0]       beam_carry
 );
 
-  logic [3:0][23:0] quad_sum;
-  logic [3:0][23:0] quad_next;
+  logic [3:0][25:0] quad_sum;
+  logic [3:0][25:0] quad_carry;
+  logic [3:0][25:0] quad_sum_next;
+  logic [3:0][25:0] quad_carry_next;
+  logic [7:0][25:0] beam_term;
+  logic [25:0]      beam_sum_next;
+  logic [25:0]      beam_carry_next;
   logic             quad_clk;
   logic             beam_clk;
 
-  // Sum each quad
+  // Add three terms into a sum and a carry word
+  function automatic logic [51:0] compress(input logic [25:0] first, input logic [25:0] second,
+                                           input logic [25:0] third);
+    logic [25:0] sum;
+    logic [25:0] carry;
+    sum   = first ^ second ^ third;
+    carry = ((first & second) | (first & third) | (second & third)) << 1;
+    return {carry, sum};
+  endfunction
+
+  // Keep each quad as a sum and a carry word
+  // Both words keep the full width, because each alone may overflow a quad's
+  // own range even where their sum does not.
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      quad_next[q] = ({{2{product[4*q][21]}}, product[4*q]}
-                   +  {{2{product[4*q + 1][21]}}, product[4*q + 1]})
-                   + ({{2{product[4*q + 2][21]}}, product[4*q + 2]}
-                   +  {{2{product[4*q + 3][21]}}, product[4*q + 3]});
+      logic [3:0][25:0] term;
+      logic [51:0]      first;
+      logic [51:0]      second;
+      for (int i = 0; i < 4; i++) begin
+        term[i] = {{4{product[4*q + i][21]}}, product[4*q + i]};
+      end
+      first              = compress(term[0], term[1], term[2]);
+      second             = compress(first[25:0], first[51:26], term[3]);
+      quad_sum_next[q]   = second[25:0];
+      quad_carry_next[q] = second[51:26];
     end
   end
 
@@ -33,13 +57,36 @@ module wb_adder_tree (
 
   always_ff @(posedge quad_clk or negedge rst_n) begin
     if (!rst_n) begin
-      quad_sum <= '0;
+      quad_sum   <= '0;
+      quad_carry <= '0;
     end else begin
-      quad_sum <= quad_next;
+      quad_sum   <= quad_sum_next;
+      quad_carry <= quad_carry_next;
     end
   end
 
-  // Sum the four quads
+  // Compress the eight quad words to two
+  always_comb begin
+    logic [51:0] level_a;
+    logic [51:0] level_b;
+    logic [51:0] level_c;
+    logic [51:0] level_d;
+    logic [51:0] level_e;
+    logic [51:0] level_f;
+    for (int q = 0; q < 4; q++) begin
+      beam_term[2*q]     = quad_sum[q];
+      beam_term[2*q + 1] = quad_carry[q];
+    end
+    level_a         = compress(beam_term[0], beam_term[1], beam_term[2]);
+    level_b         = compress(beam_term[3], beam_term[4], beam_term[5]);
+    level_c         = compress(level_a[25:0], level_a[51:26], level_b[25:0]);
+    level_d         = compress(level_b[51:26], beam_term[6], beam_term[7]);
+    level_e         = compress(level_c[25:0], level_c[51:26], level_d[25:0]);
+    level_f         = compress(level_e[25:0], level_e[51:26], level_d[51:26]);
+    beam_sum_next   = level_f[25:0];
+    beam_carry_next = level_f[51:26];
+  end
+
   wb_clock_gate u_beam_gate (
     .clk        (clk),
     .enable     (frame_phase == 2'd2),
@@ -49,10 +96,11 @@ module wb_adder_tree (
 
   always_ff @(posedge beam_clk or negedge rst_n) begin
     if (!rst_n) begin
-      beam_sum <= '0;
+      beam_sum   <= '0;
+      beam_carry <= '0;
     end else begin
-      beam_sum <= ({{2{quad_sum[0][23]}}, quad_sum[0]} + {{2{quad_sum[1][23]}}, quad_sum[1]})
-                + ({{2{quad_sum[2][23]}}, quad_sum[2]} + {{2{quad_sum[3][23]}}, quad_sum[3]});
+      beam_sum   <= beam_sum_next;
+      beam_carry <= beam_carry_next;
     end
   end
 

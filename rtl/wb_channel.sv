@@ -1,29 +1,29 @@
 // Delay channel
 
 module wb_channel (
-  input  logic            clk,
-  input  logic            rst_n,
-  input  logic            scan_enable,
-  input  logic [1:0]      frame_phase,
-  input  logic            line_tag,
-  input  logic            line_active,
-  input  logic [12:0]     depth_count,
-  input  logic            frame_sample,
-  input  logic            frame_begin,
-  input  logic            mask,
-  input  logic [1:0]      push,
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_enable,
+  input  logic [1:0]       frame_phase,
+  input  logic             line_tag,
+  input  logic             line_active,
+  input  logic [12:0]      depth_count,
+  input  logic             frame_sample,
+  input  logic             frame_begin,
+  input  logic             mask,
+  input  logic [1:0]       push,
   input  logic [1:0][13:0] push_entry,
-  input  logic            push_tag,
-  input  logic            header_load,
-  input  logic [8:0]      header_start,
-  input  logic [12:0]     header_threshold,
-  input  logic [9:0]      header_weight,
-  output logic [2:0]      fifo_count,
-  output logic            head_current,
-  output logic            head_next,
-  output logic [8:0]      read_pointer,
-  output logic            gate,
-  output logic [9:0]      weight
+  input  logic             push_tag,
+  input  logic             header_load,
+  input  logic [8:0]       header_start,
+  input  logic [12:0]      header_threshold,
+  input  logic [9:0]       header_weight,
+  output logic [2:0]       fifo_count,
+  output logic             head_current,
+  output logic             head_next,
+  output logic [8:0]       read_pointer,
+  output logic             gate,
+  output logic [9:0]       weight
 );
 
   logic [3:0][14:0] slot;
@@ -33,22 +33,29 @@ module wb_channel (
   logic [14:0]      head;
   logic             head_valid;
   logic             step;
+  logic             step_lower;
+  logic             stale;
   logic             pop;
+  logic             check_cycle;
   logic             step_cycle;
-  logic             gate_cycle;
+  logic             begin_load;
+  logic             weight_load;
   logic [8:0]       pending_start;
   logic [12:0]      pending_threshold;
   logic [9:0]       pending_weight;
   logic [12:0]      threshold;
-  logic [8:0]       pointer_base;
+  logic             gate_early;
   logic [1:0]       pointer_increment;
   logic             header_clk;
   logic             pointer_clk;
   logic             threshold_clk;
   logic             weight_clk;
 
-  assign step_cycle = frame_phase == 2'd2;
-  assign gate_cycle = frame_phase == 2'd1;
+  // Check the head a cycle after the decision, step a cycle later
+  assign check_cycle = frame_phase == 2'd1;
+  assign step_cycle  = frame_phase == 2'd2;
+  assign begin_load  = check_cycle & frame_begin;
+  assign weight_load = frame_phase == 2'd0 && frame_begin;
 
   // Entry FIFO
   assign head       = slot[read_slot];
@@ -59,11 +66,32 @@ module wb_channel (
   assign head_current = head_valid & (head[14] == line_tag);
   assign head_next    = head_valid & (head[14] != line_tag);
 
-  // Apply the head entry once the depth reaches it
-  assign step = step_cycle & frame_sample & head_current & (head[13:1] < depth_count);
+  // Note whether the head entry is due at this frame's depth
+  // The head cannot change between the check and the step of a sample frame,
+  // because only the flush of an ended line or a push into an exhausted list
+  // touches it there.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step       <= 1'b0;
+      step_lower <= 1'b0;
+    end else if (check_cycle) begin
+      step       <= frame_sample & head_current & (head[13:1] < depth_count);
+      step_lower <= head[0];
+    end
+  end
 
-  // Flush what an ended line left behind
-  assign pop = step | (head_current & !line_active);
+  // Flush what an ended line left behind, one entry every other cycle
+  // The flag is registered to keep the tag broadcast off the pointer path, and
+  // it is cleared by its own pop so that it never judges a head it has not seen.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale <= 1'b0;
+    end else begin
+      stale <= head_current & !line_active & !stale;
+    end
+  end
+
+  assign pop = (step_cycle & step) | stale;
 
   for (genvar i = 0; i < 4; i++) begin : gen_slot
 
@@ -125,14 +153,10 @@ module wb_channel (
   end
 
   // Step the read pointer
-  assign pointer_base = frame_begin ? pending_start : read_pointer;
-
   always_comb begin
-    if (!frame_sample) begin
-      pointer_increment = 2'd0;
-    end else if (!step) begin
+    if (!step) begin
       pointer_increment = 2'd1;
-    end else if (head[0]) begin
+    end else if (step_lower) begin
       pointer_increment = 2'd0;
     end else begin
       pointer_increment = 2'd2;
@@ -141,7 +165,7 @@ module wb_channel (
 
   wb_clock_gate u_pointer_gate (
     .clk        (clk),
-    .enable     (step_cycle & (frame_sample | frame_begin)),
+    .enable     (begin_load | (step_cycle & frame_sample)),
     .test_enable(scan_enable),
     .gated_clk  (pointer_clk)
   );
@@ -149,15 +173,17 @@ module wb_channel (
   always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= '0;
+    end else if (check_cycle) begin
+      read_pointer <= pending_start;
     end else begin
-      read_pointer <= pointer_base + 9'(pointer_increment);
+      read_pointer <= read_pointer + 9'(pointer_increment);
     end
   end
 
-  // Take the threshold at the line's first step
+  // Take the threshold with the start pointer
   wb_clock_gate u_threshold_gate (
     .clk        (clk),
-    .enable     (step_cycle & frame_begin),
+    .enable     (begin_load),
     .test_enable(scan_enable),
     .gated_clk  (threshold_clk)
   );
@@ -173,7 +199,7 @@ module wb_channel (
   // Switch the weight once the last line's final sample has been weighted
   wb_clock_gate u_weight_gate (
     .clk        (clk),
-    .enable     (gate_cycle & frame_begin),
+    .enable     (weight_load),
     .test_enable(scan_enable),
     .gated_clk  (weight_clk)
   );
@@ -186,12 +212,15 @@ module wb_channel (
     end
   end
 
-  // Open the aperture
+  // Open the aperture, then hold it for the multiply
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gate <= 1'b0;
-    end else if (gate_cycle) begin
-      gate <= mask & (threshold < depth_count);
+      gate_early <= 1'b0;
+      gate       <= 1'b0;
+    end else if (step_cycle) begin
+      gate_early <= mask & (threshold < depth_count);
+    end else if (check_cycle) begin
+      gate <= gate_early;
     end
   end
 

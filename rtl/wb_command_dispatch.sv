@@ -5,6 +5,7 @@ module wb_command_dispatch (
   input  logic        rst_n,
   input  logic        scan_enable,
   input  logic        bist_mode,
+  input  logic [1:0]  frame_phase,
   input  logic        command_available,
   input  logic [1:0]  command_type,
   input  logic [42:0] command_payload,
@@ -30,11 +31,12 @@ module wb_command_dispatch (
   logic set_in_use;
   logic data_clk;
 
-  // Take every command at once
-  assign command_take = command_available;
+  // Take every command at once, but hold a line start over the decision cycle
+  // so that it never meets the start of the pending line
+  assign command_take = command_available && !(command_type == 2'd3 && frame_phase == 2'd0);
 
   // Ignore commands during the memory self-test
-  assign accept = command_available & !bist_mode;
+  assign accept = command_take & !bist_mode;
 
   // Decode the packet
   assign register_write = accept && command_type == 2'd1;

@@ -77,6 +77,7 @@ module wb_core #(
   logic [7:0][11:0]  sample_odd;
   logic [15:0][21:0] product;
   logic [25:0]       beam_sum;
+  logic [25:0]       beam_carry;
   logic [19:0]       beam_sample;
 
   // Commands
@@ -85,6 +86,7 @@ module wb_core #(
     .rst_n              (rst_n),
     .scan_enable        (scan_enable),
     .bist_mode          (bist_mode),
+    .frame_phase        (frame_phase),
     .command_available  (command_available),
     .command_type       (command_type),
     .command_payload    (command_payload),
@@ -252,11 +254,13 @@ module wb_core #(
     .scan_enable(scan_enable),
     .frame_phase(frame_phase),
     .product    (product),
-    .beam_sum   (beam_sum)
+    .beam_sum   (beam_sum),
+    .beam_carry (beam_carry)
   );
 
   wb_round u_round (
     .beam_sum   (beam_sum),
+    .beam_carry (beam_carry),
     .beam_sample(beam_sample)
   );
 

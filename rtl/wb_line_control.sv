@@ -50,12 +50,13 @@ module wb_line_control (
 
   logic        decide;
   logic        reading;
+  logic        markers_left;
   logic        consume;
   logic        accept;
 
   assign pending_base = pending_base_full[8:0];
 
-  // Check the buffer window one cycle ahead
+  // Check the window and the line state a cycle ahead
   assign running_lag = sets_written + ~need_set;
   assign pending_lag = sets_written + ~pending_need;
   assign base_lag    = sets_written + ~pending_base_full;
@@ -68,6 +69,8 @@ module wb_line_control (
       window_drop         <= 1'b0;
       channels_ok_seen    <= 1'b0;
       channels_ready_seen <= 1'b0;
+      reading             <= 1'b0;
+      markers_left        <= 1'b0;
     end else begin
       buffer_full         <= buffer_full | (sets_written[15:9] != 7'd0);
       running_written     <= !running_lag[15];
@@ -77,13 +80,16 @@ module wb_line_control (
                           || (!buffer_full && base_lag >= sets_written);
       channels_ok_seen    <= channels_ok;
       channels_ready_seen <= channels_ready;
+      reading             <= line_active && depth_count != running_length;
+      markers_left        <= markers_due != 8'd0;
     end
   end
 
-  // Decide each frame in the cycle before its first step
-  assign decide  = frame_phase == 2'd1;
-  assign reading = line_active && depth_count != running_length;
-  assign consume = decide && !reading && markers_due == 8'd0 && pending_valid && channels_ready_seen;
+  // Decide each frame two cycles before its step
+  // The line state changes only at a decision, so the registered checks above
+  // are exact by the next one.
+  assign decide  = frame_phase == 2'd0;
+  assign consume = decide && !reading && !markers_left && pending_valid && channels_ready_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -111,7 +117,7 @@ module wb_line_control (
             depth_count  <= depth_count + 13'd1;
             need_set     <= need_set + 16'd1;
           end
-        end else if (markers_due != 8'd0) begin
+        end else if (markers_left) begin
           frame_marker <= 1'b1;
           markers_due  <= markers_due - 8'd1;
           line_active  <= 1'b0;
@@ -144,7 +150,7 @@ module wb_line_control (
   end
 
   // Hold the pending line, or count the starts it turns away
-  assign accept = line_start && (!pending_valid || consume);
+  assign accept = line_start && !pending_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -67,7 +67,7 @@ module wb_output_formatter (
     if (!rst_n) begin
       kind_early <= '0;
       kind_late  <= '0;
-    end else if (frame_phase == 2'd1) begin
+    end else if (frame_phase == 2'd0) begin
       kind_early <= {frame_sample, frame_marker};
       kind_late  <= kind_early;
     end

@@ -199,7 +199,7 @@ module wb_table_controller (
     end
   end
 
-  // Start from the base so that the first step lands on base plus delay
+  // Start one set early so that the first step lands on base plus delay
   assign header_start     = pending_base + read_word[31:23] - 9'd1;
   assign header_threshold = read_word[22:10];
   assign header_weight    = read_word[9:0];
