@@ -1,0 +1,5 @@
+# Place-and-route tool
+
+# laypnr runs the layout scripts in flow/, which keep to OpenROAD's commands.
+# Call it as $(call layout_run,SCRIPT,LOG).
+layout_run = laypnr -no_splash -threads $(THREADS) -log $(2) -exit $(1)
