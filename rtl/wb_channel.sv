@@ -26,10 +26,12 @@ module wb_channel (
   output logic [9:0]       weight
 );
 
-  logic [3:0][14:0] slot;
-  logic [3:0]       slot_write;
-  logic [1:0]       read_slot;
-  logic [1:0]       write_slot;
+  logic [4:0][14:0] slot;
+  logic [4:0]       slot_write;
+  logic [2:0]       read_slot;
+  logic [3:0]       write_sum;
+  logic [2:0]       write_slot;
+  logic [2:0]       second_slot;
   logic [14:0]      head;
   logic             head_valid;
   logic             step;
@@ -57,10 +59,13 @@ module wb_channel (
   assign begin_load  = check_cycle & frame_begin;
   assign weight_load = frame_phase == 2'd0 && frame_begin;
 
-  // Entry FIFO
-  assign head       = slot[read_slot];
-  assign head_valid = fifo_count != 3'd0;
-  assign write_slot = read_slot + fifo_count[1:0];
+  // Entry FIFO of five, so that the next line's first word fits beside the
+  // last three entries of the running line
+  assign head        = slot[read_slot];
+  assign head_valid  = fifo_count != 3'd0;
+  assign write_sum   = 4'(read_slot) + 4'(fifo_count);
+  assign write_slot  = (write_sum >= 4'd5) ? 3'(write_sum - 4'd5) : write_sum[2:0];
+  assign second_slot = (write_slot == 3'd4) ? 3'd0 : write_slot + 3'd1;
 
   // Tell the running line's entries from the next line's
   assign head_current = head_valid & (head[14] == line_tag);
@@ -93,13 +98,13 @@ module wb_channel (
 
   assign pop = (step_cycle & step) | stale;
 
-  for (genvar i = 0; i < 4; i++) begin : gen_slot
+  for (genvar i = 0; i < 5; i++) begin : gen_slot
 
     logic        slot_clk;
     logic [14:0] slot_entry;
 
-    assign slot_write[i] = (push != 2'd0 && write_slot == 2'(i))
-                         || (push == 2'd2 && write_slot + 2'd1 == 2'(i));
+    assign slot_write[i] = (push != 2'd0 && write_slot == 3'(i))
+                         || (push == 2'd2 && second_slot == 3'(i));
 
     wb_clock_gate u_slot_gate (
       .clk        (clk),
@@ -111,7 +116,7 @@ module wb_channel (
     always_ff @(posedge slot_clk or negedge rst_n) begin
       if (!rst_n) begin
         slot_entry <= '0;
-      end else if (write_slot == 2'(i)) begin
+      end else if (write_slot == 3'(i)) begin
         slot_entry <= {push_tag, push_entry[0]};
       end else begin
         slot_entry <= {push_tag, push_entry[1]};
@@ -127,7 +132,7 @@ module wb_channel (
       read_slot  <= '0;
       fifo_count <= '0;
     end else begin
-      read_slot  <= read_slot + 2'(pop);
+      read_slot  <= (pop && read_slot == 3'd4) ? 3'd0 : read_slot + 3'(pop);
       fifo_count <= fifo_count + 3'(push) - 3'(pop);
     end
   end

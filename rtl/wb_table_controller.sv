@@ -72,7 +72,7 @@ module wb_table_controller (
   // Find who wants the port
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      refill_request[c] = !in_flight[c] && !fetch_done[c] && fifo_count[c] <= 3'd2
+      refill_request[c] = !in_flight[c] && !fetch_done[c] && fifo_count[c] <= 3'd3
                        && (fetch_tag[c] != line_tag || line_active);
       header_request[c] = pending_valid && !header_loaded[c] && !in_flight[c];
       switch_list[c]    = pending_valid && !in_flight[c] && fetch_tag[c] == line_tag
