@@ -9,8 +9,8 @@ foreach lib $slow_libs {
 read_db $build/5_scan_swap.odb
 set block [ord::get_db_block]
 
-# Place for the functional mode
-read_mode_sdc func
+# Place for the functional and memory test modes
+read_placement_modes
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
@@ -18,7 +18,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 global_placement -timing_driven -routability_driven -density $place_density
 global_connect
 estimate_parasitics -placement
-puts [format "global placement: worst setup slack %.3f ns, total %.3f ns in mode func" \
+puts [format "global placement: worst setup slack %.3f ns, total %.3f ns in modes func and mbist" \
     [sta::worst_slack -max] [sta::total_negative_slack -max]]
 
 # Check the macros

@@ -63,7 +63,7 @@ set edge_of [dict create]
 foreach {clock count} $scan_chains {
     foreach edge {rise fall} {
         foreach sta_inst [all_registers -${edge}_clock [get_clocks $clock] -cells -edge_triggered] {
-            set name [get_full_name $sta_inst]
+            set name [[sta::sta_to_db_inst $sta_inst] getName]
             if {![dict exists $scan_flops $name]} {
                 continue
             }

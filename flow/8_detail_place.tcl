@@ -7,7 +7,7 @@ foreach lib $slow_libs {
     read_liberty $lib
 }
 read_db $build/7_scan_stitch.odb
-read_mode_sdc func
+read_placement_modes
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 

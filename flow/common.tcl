@@ -70,11 +70,19 @@ proc pad_gaps {names} {
     return $gaps
 }
 
+# Time the functional and memory test modes together at the slow corner
+proc read_placement_modes {} {
+    foreach mode {func mbist} {
+        read_mode_sdc $mode -mode $mode
+        define_scene $mode -mode $mode -liberty $::slow_libs
+    }
+}
+
 # Read one mode's constraints and stop on any warning they raise
-proc read_mode_sdc {mode} {
+proc read_mode_sdc {mode args} {
     set file $::env(LAYOUT_SDC_[string toupper $mode])
     puts "constraints: reading $file for mode $mode"
-    tee -variable sdc_messages [list read_sdc $file]
+    tee -variable sdc_messages [list read_sdc {*}$args $file]
     set faults [regexp -all -inline -line {^\[(?:WARNING|ERROR) .*$} $sdc_messages]
     foreach fault $faults {
         puts "constraints: $fault"
