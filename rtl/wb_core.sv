@@ -51,7 +51,7 @@ module wb_core #(
   logic        pending_valid;
   logic        pending_set;
   logic [12:0] pending_length;
-  logic [8:0]  pending_base;
+  logic [8:0]  pending_base_address;
   logic        pending_consumed;
 
   logic [15:0][2:0]  fifo_count;
@@ -110,32 +110,32 @@ module wb_core #(
 
   // Line sequencing
   wb_line_control u_line_control (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .frame_phase       (frame_phase),
-    .sets_written      (sets_written),
-    .line_start        (line_start),
-    .line_start_set    (line_start_set),
-    .line_start_largest(line_start_largest),
-    .line_start_base   (line_start_base),
-    .line_length       (line_length),
-    .channel_mask      (channel_mask),
-    .channels_ok       (channels_ok),
-    .channels_ready    (channels_ready),
-    .line_tag          (line_tag),
-    .line_active       (line_active),
-    .depth_count       (depth_count),
-    .frame_sample      (frame_sample),
-    .frame_begin       (frame_begin),
-    .frame_marker      (frame_marker),
-    .running_set       (running_set),
-    .running_length    (running_length),
-    .running_mask      (running_mask),
-    .pending_valid     (pending_valid),
-    .pending_set       (pending_set),
-    .pending_length    (pending_length),
-    .pending_base      (pending_base),
-    .pending_consumed  (pending_consumed)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .frame_phase         (frame_phase),
+    .sets_written        (sets_written),
+    .line_start          (line_start),
+    .line_start_set      (line_start_set),
+    .line_start_largest  (line_start_largest),
+    .line_start_base     (line_start_base),
+    .line_length         (line_length),
+    .channel_mask        (channel_mask),
+    .channels_ok         (channels_ok),
+    .channels_ready      (channels_ready),
+    .line_tag            (line_tag),
+    .line_active         (line_active),
+    .depth_count         (depth_count),
+    .frame_sample        (frame_sample),
+    .frame_begin         (frame_begin),
+    .frame_marker        (frame_marker),
+    .running_set         (running_set),
+    .running_length      (running_length),
+    .running_mask        (running_mask),
+    .pending_valid       (pending_valid),
+    .pending_set         (pending_set),
+    .pending_length      (pending_length),
+    .pending_base_address(pending_base_address),
+    .pending_consumed    (pending_consumed)
   );
 
   // Reduce the channel states
@@ -146,35 +146,35 @@ module wb_core #(
   for (genvar q = 0; q < 4; q++) begin : gen_quad
 
     wb_table_controller u_table_controller (
-      .clk              (clk),
-      .rst_n            (rst_n),
-      .scan_enable      (scan_enable),
-      .line_tag         (line_tag),
-      .line_active      (line_active),
-      .running_set      (running_set),
-      .running_length   (running_length),
-      .pending_valid    (pending_valid),
-      .pending_set      (pending_set),
-      .pending_length   (pending_length),
-      .pending_base     (pending_base),
-      .pending_consumed (pending_consumed),
-      .write_request    (table_write_request[q]),
-      .write_address    (table_write_address),
-      .fifo_count       (fifo_count[4*q +: 4]),
-      .table_address    (table_address[q]),
-      .table_enable     (table_enable[q]),
-      .table_write      (table_write[q]),
-      .table_read_data  (table_read_data[q]),
-      .push             (push[4*q +: 4]),
-      .push_entry       (push_entry[q]),
-      .push_tag         (push_tag[q]),
-      .header_load      (header_load[4*q +: 4]),
-      .header_start     (header_start[q]),
-      .header_threshold (header_threshold[q]),
-      .header_weight    (header_weight[q]),
-      .running_exhausted(running_exhausted[4*q +: 4]),
-      .pending_prepared (pending_prepared[4*q +: 4]),
-      .pending_done     (pending_done[4*q +: 4])
+      .clk                 (clk),
+      .rst_n               (rst_n),
+      .scan_enable         (scan_enable),
+      .line_tag            (line_tag),
+      .line_active         (line_active),
+      .running_set         (running_set),
+      .running_length      (running_length),
+      .pending_valid       (pending_valid),
+      .pending_set         (pending_set),
+      .pending_length      (pending_length),
+      .pending_base_address(pending_base_address),
+      .pending_consumed    (pending_consumed),
+      .write_request       (table_write_request[q]),
+      .write_address       (table_write_address),
+      .fifo_count          (fifo_count[4*q +: 4]),
+      .table_address       (table_address[q]),
+      .table_enable        (table_enable[q]),
+      .table_write         (table_write[q]),
+      .table_read_data     (table_read_data[q]),
+      .push                (push[4*q +: 4]),
+      .push_entry          (push_entry[q]),
+      .push_tag            (push_tag[q]),
+      .header_load         (header_load[4*q +: 4]),
+      .header_start        (header_start[q]),
+      .header_threshold    (header_threshold[q]),
+      .header_weight       (header_weight[q]),
+      .running_exhausted   (running_exhausted[4*q +: 4]),
+      .pending_prepared    (pending_prepared[4*q +: 4]),
+      .pending_done        (pending_done[4*q +: 4])
     );
 
   end
@@ -214,18 +214,18 @@ module wb_core #(
   for (genvar k = 0; k < 8; k++) begin : gen_pair
 
     wb_echo_reader u_echo_reader (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .scan_enable  (scan_enable),
-      .frame_phase  (frame_phase),
-      .frame_sample (frame_sample),
-      .pointer_even (read_pointer[2*k]),
-      .pointer_odd  (read_pointer[2*k + 1]),
-      .read_address (echo_read_address[k]),
-      .read_enable  (echo_read_enable[k]),
-      .read_data    (echo_read_data[k]),
-      .sample_even  (sample_even[k]),
-      .sample_odd   (sample_odd[k])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_enable (scan_enable),
+      .frame_phase (frame_phase),
+      .frame_sample(frame_sample),
+      .pointer_even(read_pointer[2*k]),
+      .pointer_odd (read_pointer[2*k + 1]),
+      .read_address(echo_read_address[k]),
+      .read_enable (echo_read_enable[k]),
+      .read_data   (echo_read_data[k]),
+      .sample_even (sample_even[k]),
+      .sample_odd  (sample_odd[k])
     );
 
     wb_apodization #(

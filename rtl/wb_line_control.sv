@@ -25,11 +25,11 @@ module wb_line_control (
   output logic        pending_valid,
   output logic        pending_set,
   output logic [12:0] pending_length,
-  output logic [8:0]  pending_base,
+  output logic [8:0]  pending_base_address,
   output logic        pending_consumed
 );
 
-  logic [15:0] pending_base_full;
+  logic [15:0] pending_base;
   logic [8:0]  pending_largest;
   logic [15:0] pending_mask;
   logic [15:0] pending_need;
@@ -54,12 +54,12 @@ module wb_line_control (
   logic        consume;
   logic        accept;
 
-  assign pending_base = pending_base_full[8:0];
+  assign pending_base_address = pending_base[8:0];
 
   // Check the window and the line state a cycle ahead
   assign running_lag = sets_written + ~need_set;
   assign pending_lag = sets_written + ~pending_need;
-  assign base_lag    = sets_written + ~pending_base_full;
+  assign base_lag    = sets_written + ~pending_base;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -72,10 +72,10 @@ module wb_line_control (
       reading             <= 1'b0;
       markers_left        <= 1'b0;
     end else begin
-      buffer_full         <= buffer_full | (sets_written[15:9] != 7'd0);
-      running_written     <= !running_lag[15];
-      pending_written     <= !pending_lag[15];
-      window_drop         <= pending_largest > 9'd495
+      buffer_full     <= buffer_full | (sets_written[15:9] != 7'd0);
+      running_written <= !running_lag[15];
+      pending_written <= !pending_lag[15];
+      window_drop     <= pending_largest > 9'd495
                           || (!base_lag[15] && base_lag >= 16'd496)
                           || (!buffer_full && base_lag >= sets_written);
       channels_ok_seen    <= channels_ok;
@@ -138,8 +138,8 @@ module wb_line_control (
               depth_count  <= 13'd1;
               need_set     <= pending_need + 16'd1;
             end else begin
-              depth_count  <= 13'd0;
-              need_set     <= pending_need;
+              depth_count <= 13'd0;
+              need_set    <= pending_need;
             end
           end
         end else begin
@@ -154,23 +154,23 @@ module wb_line_control (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending_valid     <= 1'b0;
-      pending_set       <= 1'b0;
-      pending_largest   <= '0;
-      pending_base_full <= '0;
-      pending_length    <= '0;
-      pending_mask      <= '0;
-      pending_need      <= '0;
-      pending_owed      <= '0;
+      pending_valid   <= 1'b0;
+      pending_set     <= 1'b0;
+      pending_largest <= '0;
+      pending_base    <= '0;
+      pending_length  <= '0;
+      pending_mask    <= '0;
+      pending_need    <= '0;
+      pending_owed    <= '0;
     end else if (accept) begin
-      pending_valid     <= 1'b1;
-      pending_set       <= line_start_set;
-      pending_largest   <= line_start_largest;
-      pending_base_full <= line_start_base;
-      pending_length    <= line_length;
-      pending_mask      <= channel_mask;
-      pending_need      <= line_start_base + 16'(line_start_largest);
-      pending_owed      <= '0;
+      pending_valid   <= 1'b1;
+      pending_set     <= line_start_set;
+      pending_largest <= line_start_largest;
+      pending_base    <= line_start_base;
+      pending_length  <= line_length;
+      pending_mask    <= channel_mask;
+      pending_need    <= line_start_base + 16'(line_start_largest);
+      pending_owed    <= '0;
     end else if (consume) begin
       pending_valid <= 1'b0;
     end else if (line_start && pending_owed != 8'hff) begin

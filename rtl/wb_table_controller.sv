@@ -11,7 +11,7 @@ module wb_table_controller (
   input  logic             pending_valid,
   input  logic             pending_set,
   input  logic [12:0]      pending_length,
-  input  logic [8:0]       pending_base,
+  input  logic [8:0]       pending_base_address,
   input  logic             pending_consumed,
   input  logic             write_request,
   input  logic [8:0]       write_address,
@@ -119,9 +119,10 @@ module wb_table_controller (
   end
 
   // Track each read to its data
+  assign issue_valid = table_enable & !table_write;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_valid     <= 1'b0;
       issue_header    <= 1'b0;
       issue_channel   <= '0;
       issue_tag       <= 1'b0;
@@ -137,7 +138,6 @@ module wb_table_controller (
       capture_tag     <= 1'b0;
       capture_last    <= 1'b0;
     end else begin
-      issue_valid     <= refill_grant | header_grant;
       issue_header    <= header_grant;
       issue_channel   <= grant_channel;
       issue_tag       <= fetch_tag[grant_channel];
@@ -200,7 +200,7 @@ module wb_table_controller (
   end
 
   // Start one set early so that the first step lands on base plus delay
-  assign header_start     = pending_base + read_word[31:23] - 9'd1;
+  assign header_start     = pending_base_address + read_word[31:23] - 9'd1;
   assign header_threshold = read_word[22:10];
   assign header_weight    = read_word[9:0];
 
