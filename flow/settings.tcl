@@ -17,7 +17,7 @@ set cell_lefs [list \
     $sram_dir/lef/$table_sram.lef]
 set slow_libs [list \
     $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
     $sram_dir/lib/${echo_sram}_slow_1p08V_125C.lib \
     $sram_dir/lib/${table_sram}_slow_1p08V_125C.lib]
 
