@@ -60,7 +60,7 @@ layout-clean:
 $(foreach step,$(LAYOUT_STEPS),$(eval $(LAYOUT_DIR)/$(step).sum: $(LAYOUT_INPUTS_$(step))))
 $(LAYOUT_DIR)/%.sum: layout-force
 	@mkdir -p $(LAYOUT_DIR)/logs
-	@sha256sum $(LAYOUT_COMMON) $(LAYOUT_INPUTS_$*) > $@.new
+	@{ sha256sum $(LAYOUT_COMMON) $(LAYOUT_INPUTS_$*) && echo "$(layout_version)"; } > $@.new
 	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; echo "layout: inputs of $* changed"; fi
 
 # Run a stage

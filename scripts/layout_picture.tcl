@@ -11,7 +11,7 @@ foreach lef $cell_lefs {
 read_def $build/8_detail_place.def
 
 # Draw cells, macros and pads without the grid or routing tracks
-save_image -width 1200 \
+save_image -width 800 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Tracks/Pref false} \
