@@ -6,7 +6,7 @@ module wb_apodization #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_enable,
-  input  logic [1:0]  frame_phase,
+  input  logic [3:0]  frame_slot,
   input  logic [11:0] sample_even,
   input  logic [11:0] sample_odd,
   input  logic        gate_even,
@@ -34,7 +34,7 @@ module wb_apodization #(
     // Multiply by each weight half
     wb_clock_gate u_partial_gate (
       .clk        (clk),
-      .enable     (frame_phase == 2'd3),
+      .enable     (frame_slot[3]),
       .test_enable(scan_enable),
       .gated_clk  (partial_clk)
     );
@@ -54,7 +54,7 @@ module wb_apodization #(
     // Join the halves
     wb_clock_gate u_product_gate (
       .clk        (clk),
-      .enable     (frame_phase == 2'd0),
+      .enable     (frame_slot[0]),
       .test_enable(scan_enable),
       .gated_clk  (product_clk)
     );
@@ -80,13 +80,13 @@ module wb_apodization #(
     logic             hold_clk;
 
     // Take the even channel first, the odd one a cycle later
-    assign operand = frame_phase[0] ? operand_odd : operand_even;
-    assign weight  = frame_phase[0] ? weight_odd  : weight_even;
+    assign operand = frame_slot[3] ? operand_odd : operand_even;
+    assign weight  = frame_slot[3] ? weight_odd  : weight_even;
 
     // Multiply by each weight half
     wb_clock_gate u_partial_gate (
       .clk        (clk),
-      .enable     (frame_phase[1]),
+      .enable     (frame_slot[2] | frame_slot[3]),
       .test_enable(scan_enable),
       .gated_clk  (partial_clk)
     );
@@ -103,7 +103,7 @@ module wb_apodization #(
     // Join the halves
     wb_clock_gate u_product_gate (
       .clk        (clk),
-      .enable     (frame_phase == 2'd3 || frame_phase == 2'd0),
+      .enable     (frame_slot[3] | frame_slot[0]),
       .test_enable(scan_enable),
       .gated_clk  (product_clk)
     );
@@ -119,7 +119,7 @@ module wb_apodization #(
     // Hold the even product for alignment
     wb_clock_gate u_hold_gate (
       .clk        (clk),
-      .enable     (frame_phase == 2'd0),
+      .enable     (frame_slot[0]),
       .test_enable(scan_enable),
       .gated_clk  (hold_clk)
     );

@@ -4,7 +4,7 @@ module wb_channel (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_enable,
-  input  logic [1:0]       frame_phase,
+  input  logic [3:0]       frame_slot,
   input  logic             line_tag,
   input  logic             line_active,
   input  logic [12:0]      depth_count,
@@ -22,6 +22,7 @@ module wb_channel (
   output logic             head_current,
   output logic             head_next,
   output logic [8:0]       read_pointer,
+  output logic             gate_early,
   output logic             gate,
   output logic [9:0]       weight
 );
@@ -46,7 +47,6 @@ module wb_channel (
   logic [12:0]      pending_threshold;
   logic [9:0]       pending_weight;
   logic [12:0]      threshold;
-  logic             gate_early;
   logic [1:0]       pointer_increment;
   logic             header_clk;
   logic             pointer_clk;
@@ -54,10 +54,10 @@ module wb_channel (
   logic             weight_clk;
 
   // Check the head a cycle after the decision, step a cycle later
-  assign check_cycle = frame_phase == 2'd1;
-  assign step_cycle  = frame_phase == 2'd2;
+  assign check_cycle = frame_slot[1];
+  assign step_cycle  = frame_slot[2];
   assign begin_load  = check_cycle & frame_begin;
-  assign weight_load = frame_phase == 2'd0 && frame_begin;
+  assign weight_load = frame_slot[0] & frame_begin;
 
   // Entry FIFO of five, so that the next line's first word fits beside the
   // last three entries of the running line

@@ -5,7 +5,7 @@ module wb_command_dispatch (
   input  logic        rst_n,
   input  logic        scan_enable,
   input  logic        bist_mode,
-  input  logic [1:0]  frame_phase,
+  input  logic        decision_cycle,
   input  logic        command_available,
   input  logic [1:0]  command_type,
   input  logic [42:0] command_payload,
@@ -25,15 +25,16 @@ module wb_command_dispatch (
   output logic [31:0] table_write_data
 );
 
-  logic accept;
-  logic register_write;
-  logic table_write;
-  logic set_in_use;
-  logic data_clk;
+  logic        accept;
+  logic [15:0] channel_closed;
+  logic        register_write;
+  logic        table_write;
+  logic        set_in_use;
+  logic        data_clk;
 
   // Take every command at once, but hold a line start over the decision cycle
   // so that it never meets the start of the pending line
-  assign command_take = command_available && !(command_type == 2'd3 && frame_phase == 2'd0);
+  assign command_take = command_available && !(command_type == 2'd3 && decision_cycle);
 
   // Ignore commands during the memory self-test
   assign accept = command_take & !bist_mode;
@@ -50,16 +51,19 @@ module wb_command_dispatch (
   // Write the registers
   // Keep these two off clock gates so that they reach their reset values in
   // a simulation whose reset never falls, because lines use them unwritten.
+  // CHANNEL_MASK is held inverted, so that every flop resets to zero.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      line_length  <= '0;
-      channel_mask <= 16'hffff;
+      line_length    <= '0;
+      channel_closed <= '0;
     end else if (register_write && command_payload[23:16] == 8'h00) begin
       line_length <= command_payload[12:0];
     end else if (register_write && command_payload[23:16] == 8'h01) begin
-      channel_mask <= command_payload[15:0];
+      channel_closed <= ~command_payload[15:0];
     end
   end
+
+  assign channel_mask = ~channel_closed;
 
   // Drop table writes to a set in use
   assign set_in_use = (line_active && command_payload[42] == running_set)

@@ -27,7 +27,7 @@ module wb_core #(
   output logic [9:0]       out_data
 );
 
-  logic [1:0]  frame_phase;
+  logic [3:0]  frame_slot;
 
   logic [12:0] line_length;
   logic [15:0] channel_mask;
@@ -68,6 +68,7 @@ module wb_core #(
   logic [15:0]       head_current;
   logic [15:0]       head_next;
   logic [15:0][8:0]  read_pointer;
+  logic [15:0]       gate_early;
   logic [15:0]       gate;
   logic [15:0][9:0]  weight;
   logic              channels_ok;
@@ -76,8 +77,8 @@ module wb_core #(
   logic [7:0][11:0]  sample_even;
   logic [7:0][11:0]  sample_odd;
   logic [15:0][21:0] product;
-  logic [25:0]       beam_sum;
-  logic [25:0]       beam_carry;
+  logic [25:2]       beam_sum;
+  logic [25:2]       beam_carry;
   logic [19:0]       beam_sample;
 
   // Commands
@@ -86,7 +87,7 @@ module wb_core #(
     .rst_n              (rst_n),
     .scan_enable        (scan_enable),
     .bist_mode          (bist_mode),
-    .frame_phase        (frame_phase),
+    .decision_cycle     (frame_slot[0]),
     .command_available  (command_available),
     .command_type       (command_type),
     .command_payload    (command_payload),
@@ -112,7 +113,7 @@ module wb_core #(
   wb_line_control u_line_control (
     .clk                 (clk),
     .rst_n               (rst_n),
-    .frame_phase         (frame_phase),
+    .decision_cycle      (frame_slot[0]),
     .sets_written        (sets_written),
     .line_start          (line_start),
     .line_start_set      (line_start_set),
@@ -186,7 +187,7 @@ module wb_core #(
       .clk             (clk),
       .rst_n           (rst_n),
       .scan_enable     (scan_enable),
-      .frame_phase     (frame_phase),
+      .frame_slot      (frame_slot),
       .line_tag        (line_tag),
       .line_active     (line_active),
       .depth_count     (depth_count),
@@ -204,6 +205,7 @@ module wb_core #(
       .head_current    (head_current[c]),
       .head_next       (head_next[c]),
       .read_pointer    (read_pointer[c]),
+      .gate_early      (gate_early[c]),
       .gate            (gate[c]),
       .weight          (weight[c])
     );
@@ -217,10 +219,12 @@ module wb_core #(
       .clk         (clk),
       .rst_n       (rst_n),
       .scan_enable (scan_enable),
-      .frame_phase (frame_phase),
+      .frame_slot  (frame_slot),
       .frame_sample(frame_sample),
       .pointer_even(read_pointer[2*k]),
       .pointer_odd (read_pointer[2*k + 1]),
+      .gate_even   (gate_early[2*k]),
+      .gate_odd    (gate_early[2*k + 1]),
       .read_address(echo_read_address[k]),
       .read_enable (echo_read_enable[k]),
       .read_data   (echo_read_data[k]),
@@ -234,7 +238,7 @@ module wb_core #(
       .clk         (clk),
       .rst_n       (rst_n),
       .scan_enable (scan_enable),
-      .frame_phase (frame_phase),
+      .frame_slot  (frame_slot),
       .sample_even (sample_even[k]),
       .sample_odd  (sample_odd[k]),
       .gate_even   (gate[2*k]),
@@ -252,7 +256,7 @@ module wb_core #(
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_enable(scan_enable),
-    .frame_phase(frame_phase),
+    .frame_slot (frame_slot),
     .product    (product),
     .beam_sum   (beam_sum),
     .beam_carry (beam_carry)
@@ -274,7 +278,7 @@ module wb_core #(
     .frame_sample(frame_sample),
     .frame_marker(frame_marker),
     .beam_sample (beam_sample),
-    .frame_phase (frame_phase),
+    .frame_slot  (frame_slot),
     .out_clk     (out_clk),
     .out_valid   (out_valid),
     .out_data    (out_data)

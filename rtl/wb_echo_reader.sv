@@ -4,10 +4,12 @@ module wb_echo_reader (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_enable,
-  input  logic [1:0]  frame_phase,
+  input  logic [3:0]  frame_slot,
   input  logic        frame_sample,
   input  logic [8:0]  pointer_even,
   input  logic [8:0]  pointer_odd,
+  input  logic        gate_even,
+  input  logic        gate_odd,
   output logic [8:0]  read_address,
   output logic        read_enable,
   input  logic [31:0] read_data,
@@ -20,8 +22,8 @@ module wb_echo_reader (
   logic even_clk;
   logic odd_clk;
 
-  // Launch the even channel, then the odd one
-  assign address_slot = frame_sample & (frame_phase == 2'd3 || frame_phase == 2'd0);
+  // Launch the even channel, then the odd one, unless its aperture is shut
+  assign address_slot = frame_sample && ((frame_slot[3] && gate_even) || (frame_slot[0] && gate_odd));
 
   wb_clock_gate u_address_gate (
     .clk        (clk),
@@ -34,7 +36,7 @@ module wb_echo_reader (
     if (!rst_n) begin
       read_address <= '0;
     end else begin
-      read_address <= frame_phase[1] ? pointer_even : pointer_odd;
+      read_address <= frame_slot[3] ? pointer_even : pointer_odd;
     end
   end
 
@@ -49,7 +51,7 @@ module wb_echo_reader (
   // Capture each half at the macro
   wb_clock_gate u_even_gate (
     .clk        (clk),
-    .enable     (frame_phase == 2'd1),
+    .enable     (frame_slot[1]),
     .test_enable(scan_enable),
     .gated_clk  (even_clk)
   );
@@ -64,7 +66,7 @@ module wb_echo_reader (
 
   wb_clock_gate u_odd_gate (
     .clk        (clk),
-    .enable     (frame_phase == 2'd2),
+    .enable     (frame_slot[2]),
     .test_enable(scan_enable),
     .gated_clk  (odd_clk)
   );

@@ -3,7 +3,7 @@
 module wb_line_control (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic [1:0]  frame_phase,
+  input  logic        decision_cycle,
   input  logic [15:0] sets_written,
   input  logic        line_start,
   input  logic        line_start_set,
@@ -30,7 +30,7 @@ module wb_line_control (
 );
 
   logic [15:0] pending_base;
-  logic [8:0]  pending_largest;
+  logic        pending_too_deep;
   logic [15:0] pending_mask;
   logic [15:0] pending_need;
   logic [7:0]  pending_owed;
@@ -48,7 +48,6 @@ module wb_line_control (
   logic [15:0] pending_lag;
   logic [15:0] base_lag;
 
-  logic        decide;
   logic        reading;
   logic        markers_left;
   logic        consume;
@@ -72,10 +71,10 @@ module wb_line_control (
       reading             <= 1'b0;
       markers_left        <= 1'b0;
     end else begin
-      buffer_full     <= buffer_full | (sets_written[15:9] != 7'd0);
-      running_written <= !running_lag[15];
-      pending_written <= !pending_lag[15];
-      window_drop     <= pending_largest > 9'd495
+      buffer_full         <= buffer_full | (sets_written[15:9] != 7'd0);
+      running_written     <= !running_lag[15];
+      pending_written     <= !pending_lag[15];
+      window_drop         <= pending_too_deep
                           || (!base_lag[15] && base_lag >= 16'd496)
                           || (!buffer_full && base_lag >= sets_written);
       channels_ok_seen    <= channels_ok;
@@ -88,8 +87,7 @@ module wb_line_control (
   // Decide each frame two cycles before its step
   // The line state changes only at a decision, so the registered checks above
   // are exact by the next one.
-  assign decide  = frame_phase == 2'd0;
-  assign consume = decide && !reading && !markers_left && pending_valid && channels_ready_seen;
+  assign consume = decision_cycle && !reading && !markers_left && pending_valid && channels_ready_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -107,7 +105,7 @@ module wb_line_control (
       pending_consumed <= 1'b0;
     end else begin
       pending_consumed <= consume;
-      if (decide) begin
+      if (decision_cycle) begin
         frame_sample <= 1'b0;
         frame_begin  <= 1'b0;
         frame_marker <= 1'b0;
@@ -154,23 +152,23 @@ module wb_line_control (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending_valid   <= 1'b0;
-      pending_set     <= 1'b0;
-      pending_largest <= '0;
-      pending_base    <= '0;
-      pending_length  <= '0;
-      pending_mask    <= '0;
-      pending_need    <= '0;
-      pending_owed    <= '0;
+      pending_valid    <= 1'b0;
+      pending_set      <= 1'b0;
+      pending_too_deep <= 1'b0;
+      pending_base     <= '0;
+      pending_length   <= '0;
+      pending_mask     <= '0;
+      pending_need     <= '0;
+      pending_owed     <= '0;
     end else if (accept) begin
-      pending_valid   <= 1'b1;
-      pending_set     <= line_start_set;
-      pending_largest <= line_start_largest;
-      pending_base    <= line_start_base;
-      pending_length  <= line_length;
-      pending_mask    <= channel_mask;
-      pending_need    <= line_start_base + 16'(line_start_largest);
-      pending_owed    <= '0;
+      pending_valid    <= 1'b1;
+      pending_set      <= line_start_set;
+      pending_too_deep <= line_start_largest > 9'd495;
+      pending_base     <= line_start_base;
+      pending_length   <= line_length;
+      pending_mask     <= channel_mask;
+      pending_need     <= line_start_base + 16'(line_start_largest);
+      pending_owed     <= '0;
     end else if (consume) begin
       pending_valid <= 1'b0;
     end else if (line_start && pending_owed != 8'hff) begin

@@ -9,7 +9,7 @@ module wb_output_formatter (
   input  logic        frame_sample,
   input  logic        frame_marker,
   input  logic [19:0] beam_sample,
-  output logic [1:0]  frame_phase,
+  output logic [3:0]  frame_slot,
   output logic        out_clk,
   output logic        out_valid,
   output logic [9:0]  out_data
@@ -37,7 +37,18 @@ module wb_output_formatter (
     end
   end
 
-  assign frame_phase = {phase_high, phase_divider};
+  // Rotate a one-hot copy of the phase for the decoders across the core
+  // The copy keeps the fan-out off the two dividers. It starts empty, so that
+  // no flop needs a set, and only misses phase 0 in the first cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_slot <= '0;
+    end else if (frame_slot == 4'd0) begin
+      frame_slot <= 4'b0010;
+    end else begin
+      frame_slot <= {frame_slot[2:0], frame_slot[3]};
+    end
+  end
 
   // The divider itself is the out_phase source, so the output registers
   // launch on the edges where the frame phase turns to 1 and to 3
@@ -67,7 +78,7 @@ module wb_output_formatter (
     if (!rst_n) begin
       kind_early <= '0;
       kind_late  <= '0;
-    end else if (frame_phase == 2'd0) begin
+    end else if (frame_slot[0]) begin
       kind_early <= {frame_sample, frame_marker};
       kind_late  <= kind_early;
     end
@@ -81,7 +92,7 @@ module wb_output_formatter (
       result_data         <= '0;
       result_valid_first  <= 1'b0;
       result_valid_second <= 1'b0;
-    end else if (frame_phase == 2'd3) begin
+    end else if (frame_slot[3]) begin
       if (bist_frame) begin
         result_data         <= {7'd0, 1'b1, bist_fail};
         result_valid_first  <= 1'b1;

@@ -1,15 +1,15 @@
 // Beam sample rounding
 
 module wb_round (
-  input  logic [25:0] beam_sum,
-  input  logic [25:0] beam_carry,
+  input  logic [25:2] beam_sum,
+  input  logic [25:2] beam_carry,
   output logic [19:0] beam_sample
 );
 
-  logic [25:0] rounded;
+  logic [25:2] rounded;
 
-  // Add half a step, then drop six bits
-  assign rounded     = beam_sum + beam_carry + 26'd32;
+  // Add half a step, then drop the remaining four fraction bits
+  assign rounded     = beam_sum + beam_carry + 24'd8;
   assign beam_sample = rounded[25:6];
 
 endmodule

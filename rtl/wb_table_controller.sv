@@ -63,7 +63,7 @@ module wb_table_controller (
   logic [31:0]     read_word;
   logic            capture_clk;
 
-  logic [12:0]     fetch_length;
+  logic [12:0]     capture_length;
   logic            marker_first;
   logic            marker_second;
   logic [1:0]      entry_count;
@@ -136,6 +136,7 @@ module wb_table_controller (
       capture_header  <= 1'b0;
       capture_channel <= '0;
       capture_tag     <= 1'b0;
+      capture_length  <= '0;
       capture_last    <= 1'b0;
     end else begin
       issue_header    <= header_grant;
@@ -151,6 +152,7 @@ module wb_table_controller (
       capture_header  <= access_header;
       capture_channel <= access_channel;
       capture_tag     <= access_tag;
+      capture_length  <= (access_tag == line_tag) ? running_length : pending_length;
       capture_last    <= access_last;
     end
   end
@@ -172,9 +174,10 @@ module wb_table_controller (
   end
 
   // Stop at the first entry at or past the line length
-  assign fetch_length  = (capture_tag == line_tag) ? running_length : pending_length;
-  assign marker_first  = read_word[15:3] >= fetch_length;
-  assign marker_second = read_word[31:19] >= fetch_length;
+  // The length is picked a cycle early. Should the pending line begin in
+  // between, its length moves to the running line unchanged.
+  assign marker_first  = read_word[15:3] >= capture_length;
+  assign marker_second = read_word[31:19] >= capture_length;
   assign list_end      = marker_first | marker_second | capture_last;
 
   always_comb begin
