@@ -233,7 +233,9 @@ def case_reset_traffic():
 
 def case_reset_crossing():
     case = CaseBuilder("reset_crossing")
-    edge = case.packets(case.first_open_edge(), short_tables(largest=12))
+    dense = tables(1, [2 + c % 5 for c in range(beam.CHANNELS)],
+                   lists=[steps(range(1, 17)) for _ in range(beam.CHANNELS)])
+    edge = case.packets(case.first_open_edge(), short_tables(largest=12) + dense)
     t = case.cmd.slot_time(edge)
 
     # Reset in each core cycle around a packet crossing into the core
@@ -244,6 +246,18 @@ def case_reset_crossing():
         edge = case.packet(edge_at(case, case.adc.slot_time(case.adc_free)), beam.line_start(0, 12, 2))
         last_byte = case.cmd.slot_time(edge - 2)
         fall = last_byte + offset * case.core.period + 1300
+        case.reset(fall, fall + 100 * NS)
+        t = fall + 100 * NS
+
+    # Reset in each core cycle of a line that refills its lists at every depth
+    for offset in range(8):
+        t = verify_line(case, t)
+        case.adc_sets(cycle_at(case, t), 40)
+        t = case.adc.slot_time(case.adc_free)
+        edge = case.packets(edge_at(case, t), [length_write(20), beam.line_start(1, 8, 40)])
+        frames = case.frames_so_far(case.cmd.slot_time(edge) + 20 * US)
+        middle = [f for f in frames if f.time > case.cmd.slot_time(edge)][8].time
+        fall = middle + offset * case.core.period + 700
         case.reset(fall, fall + 100 * NS)
         t = fall + 100 * NS
 
@@ -360,6 +374,12 @@ def case_tables():
     lists[5] = unmarked
     lists[9] = steps([4, 9]) + [beam.entry(length, 0), beam.entry(12, 1), beam.entry(13, 1)]
     lists[13] = steps([2, 6]) + [beam.entry(length + 40, 1), beam.entry(3, 0)]
+
+    # End entries whose depth loses its end if bit 7 is dropped, in either half of a word
+    lists[3] = steps([2, 4, 7]) + [beam.entry(200, 0), beam.entry(1, 1), beam.entry(2, 1)]
+    lists[10] = steps([3, 6]) + [beam.entry(210, 1), beam.entry(1, 0), beam.entry(2, 0)]
+    lists[11] = steps([1]) + [beam.entry(130, 1), beam.entry(1, 0), beam.entry(2, 0), beam.entry(3, 0)]
+    lists[12] = steps([4, 5]) + [beam.entry(131, 0), beam.entry(1, 1), beam.entry(2, 1)]
     thresholds = [(11 * c) % 40 for c in range(beam.CHANNELS)]
     weights = weights_spread()
 
@@ -399,8 +419,11 @@ def case_tables():
 def case_order():
     case = CaseBuilder("order")
     largest = 30
-    edge = case.packets(case.first_open_edge(),
-                        short_tables(0, largest=largest) + short_tables(1, largest=largest) + registers(12))
+    set_one = tables(1, [(5 * c + 2) % (largest - 1) for c in range(beam.CHANNELS)],
+                     weights=[37 + 61 * c for c in range(beam.CHANNELS)],
+                     thresholds=[(c + 1) % 4 for c in range(beam.CHANNELS)],
+                     lists=[steps([2 + c % 2, 5]) for c in range(beam.CHANNELS)])
+    edge = case.packets(case.first_open_edge(), short_tables(0, largest=largest) + set_one + registers(12))
     case.adc_sets(cycle_at(case, case.cmd.slot_time(edge) - 20 * US), 200)
     written = 200
     t = max(case.cmd.slot_time(edge), case.adc.slot_time(case.adc_free)) + 1 * US
@@ -428,6 +451,12 @@ def case_order():
     case.adc_sets(cycle_at(case, case.cmd.slot_time(edge) + 2 * US), 60)
     written += 100
     t = settle_sync(case, case.adc.slot_time(case.adc_free))
+
+    # Writes to addresses one bit away from the registers are ignored
+    others = [address for bit in range(1, 8) for address in (1 << bit, (1 << bit) | 1)]
+    edge = case.packets(edge_at(case, t), [beam.register_write(address, 0x0003) for address in others])
+    edge = case.packet(edge, beam.line_start(1, largest, written - 35))
+    t = settle_sync(case, case.cmd.slot_time(edge))
 
     # Table write done while no line uses the set
     edge = case.packets(edge_at(case, t), [beam.table_write(0, 2, 0, beam.header_word(3, 0, 1)),
