@@ -54,7 +54,30 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
+  "bench": {
+    "top": "whitebeam_tb",
+    "files": [
+      "tb/whitebeam_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 15,
+    "plusargs": [
+      "+test=workload",
+      "+test=mbist",
+      "+test=reset_traffic",
+      "+test=reset_traffic +verilator+rand+reset+2",
+      "+test=reset_crossing",
+      "+test=window",
+      "+test=phases",
+      "+test=tables",
+      "+test=order",
+      "+test=port_open",
+      "+test=adc_frame"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/chip.py",
   "macros": [

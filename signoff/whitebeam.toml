@@ -38,3 +38,9 @@ sdc = ["constraints/whitebeam_shift.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/whitebeam_mbist.sdc"]
+
+# Power virus window of the workload run
+[power]
+workload = "test=workload"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
