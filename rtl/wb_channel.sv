@@ -28,6 +28,7 @@ module wb_channel (
 );
 
   logic [4:0][14:0] slot;
+  logic [7:0][14:0] slot_view;
   logic [4:0]       slot_write;
   logic [2:0]       read_slot;
   logic [3:0]       write_sum;
@@ -61,7 +62,10 @@ module wb_channel (
 
   // Entry FIFO of five, so that the next line's first word fits beside the
   // last three entries of the running line
-  assign head        = slot[read_slot];
+  // The head is read through eight places, so that the three slot numbers
+  // never used still read defined values.
+  assign slot_view   = {slot[2:0], slot};
+  assign head        = slot_view[read_slot];
   assign head_valid  = fifo_count != 3'd0;
   assign write_sum   = 4'(read_slot) + 4'(fifo_count);
   assign write_slot  = (write_sum >= 4'd5) ? 3'(write_sum - 4'd5) : write_sum[2:0];

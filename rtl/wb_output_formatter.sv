@@ -25,6 +25,8 @@ module wb_output_formatter (
   logic        result_valid_first;
   logic        result_valid_second;
   logic        bist_frame;
+  logic        half_valid;
+  logic [9:0]  half_data;
 
   // Count the frame phase
   always_ff @(posedge clk or negedge rst_n) begin
@@ -105,17 +107,31 @@ module wb_output_formatter (
     end
   end
 
+  // Stage each half on the falling edge before it leaves
+  // The out_phase registers then read flops of the other edge, which keeps
+  // zero-delay simulations free of a race with the divider and gives the
+  // transfer half a cycle of hold.
+  always_ff @(negedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_valid <= 1'b0;
+      half_data  <= '0;
+    end else if (phase_high) begin
+      half_valid <= result_valid_second;
+      half_data  <= result_data[19:10];
+    end else begin
+      half_valid <= result_valid_first;
+      half_data  <= result_data[9:0];
+    end
+  end
+
   // Drive the halves on out_phase
   always_ff @(posedge out_phase or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_data  <= '0;
-    end else if (phase_high) begin
-      out_valid <= result_valid_second;
-      out_data  <= result_data[19:10];
     end else begin
-      out_valid <= result_valid_first;
-      out_data  <= result_data[9:0];
+      out_valid <= half_valid;
+      out_data  <= half_data;
     end
   end
 
