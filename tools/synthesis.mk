@@ -31,11 +31,24 @@ $(SYNTH_NETLIST): $(SYNTH_SOURCES) $(SYNTH_DIR)/parameters.txt $(RTL_FILES) cons
 	@grep -E '^(Note: \[FLOW-04[0-6]\]|Note: \[PROOF-001\])' $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/cell_count.txt
 
+# Netlist of a layout database, without the pad ring's bond pads, corners and fill
+EQ_LAYOUT_DB ?= build/layout/8_detail_place.odb
+EQ_LAYOUT_NETLIST := build/eq/layout.v
+PAD_RING_CELLS := bondpad_70x70 sg13g2_Corner sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 \
+    sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000
+
+$(EQ_LAYOUT_NETLIST): $(EQ_LAYOUT_DB) FORCE
+	@mkdir -p $(@D)
+	@echo "equivalence: writing the netlist of $<"
+	echo "read_db $<" > $(@D)/export.tcl
+	echo "write_verilog -remove_cells {$(PAD_RING_CELLS)} $@" >> $(@D)/export.tcl
+	laypnr -no_splash -threads 4 -exit $(@D)/export.tcl > $(@D)/export.log 2>&1 || (tail -5 $(@D)/export.log; exit 1)
+
 # Equivalence of a netlist with the RTL
-# EQ_KIND=synth proves the synthesized netlist; EQ_KIND=scan proves a layout
-# netlist with scan flops, swapped and stitched, in functional mode.
+# EQ_KIND=synth proves the synthesized netlist; EQ_KIND=scan proves the layout
+# netlist, with scan flops swapped and stitched, in functional mode.
 EQ_KIND ?= synth
-EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_NETLIST ?= $(if $(filter scan,$(EQ_KIND)),$(EQ_LAYOUT_NETLIST),$(SYNTH_NETLIST))
 EQ_DIR := build/eq/$(EQ_KIND)
 
 .PHONY: equivalence-run

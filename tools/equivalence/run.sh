@@ -19,7 +19,7 @@ work=$(cd "$work" && pwd -P)
 rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log"
 mkdir "$work/in"
 cp "$netlist" "$work/in/netlist.v"
-cp "$synth_dir/reference.v" "$synth_dir/reference.v.boxes" tools/equivalence/pads.v "$work/in/"
+cp "$synth_dir/reference.v" "$synth_dir/reference.v.boxes" tools/equivalence/pads.lib "$work/in/"
 cp -r "$synth_dir/stages" "$work/in/stages"
 
 # List what the reference leaves open
