@@ -18,7 +18,7 @@ synth: $(SYNTH_NETLIST)
 equivalence: equivalence-run
 
 # Early sign-off on the placed layout, or on the netlist before there is one
-EARLY_INPUT ?= $(firstword $(wildcard build/layout/3_place.def) $(SYNTH_NETLIST))
+EARLY_INPUT ?= $(firstword $(wildcard build/layout/8_detail_place.def) $(SYNTH_NETLIST))
 
 early: $(EARLY_INPUT)
 	signoff run signoff/whitebeam.toml --early $(EARLY_INPUT)
