@@ -225,29 +225,31 @@ class Chip:
 
     def frame(self, t):
         line = self.running
-        if line is not None:
-            if line.depth < line.length:
-                needed = (line.base + line.depth + line.largest_delay) % SET_MODULUS
-                if self.is_written(needed):
-                    self.emit_sample(line, t)
+        if line is not None and line.depth >= line.length:
+            self.markers += line.owed
+            self.running = line = None
+        if line is None:
+            if self.markers:
+                self.markers -= 1
+                self.frames.append(Frame(t, "marker"))
                 return
-            self.markers += line.owed
-            self.running = None
-        if self.markers:
-            self.markers -= 1
-            self.frames.append(Frame(t, "marker"))
-            return
-        line = self.pending
-        if line is None or line.ready > t:
-            return
-        self.pending = None
-        if self.window_drops(line):
-            self.log.append((t, f"line {line.number} dropped by the window"))
-            self.frames.append(Frame(t, "marker", line=line.number))
-            self.markers += line.owed
-            return
-        self.begin(line)
-        self.running = line
+            line = self.pending
+            if line is None or line.ready > t:
+                return
+            self.pending = None
+            if self.window_drops(line):
+                self.log.append((t, f"line {line.number} dropped by the window"))
+                self.frames.append(Frame(t, "marker", line=line.number))
+                self.markers += line.owed
+                return
+
+            # Begin the pending line and read its first depth in the same frame
+            self.begin(line)
+            self.running = line
+        if line.depth < line.length:
+            needed = (line.base + line.depth + line.largest_delay) % SET_MODULUS
+            if self.is_written(needed):
+                self.emit_sample(line, t)
 
     def window_drops(self, line):
         written = self.written

@@ -592,6 +592,7 @@ module whitebeam_tb;
         end
         OP_END: begin
           close_segment(int'(op.a), 1'b0);
+          $display("FIGURE cycles %0d", core_cycles);
           if (measure_end > measure_start && measure_samples > 0) begin
             $display("%0d samples and %0d idle frames between the first and last measured sample",
                      measure_samples, measure_idle);

@@ -9,7 +9,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
-from model import beam  # noqa: E402
+from model import SLOW, beam  # noqa: E402
 from tests.case_builder import ADC_HALF_PS, EXTREME, RAMP, TOGGLE, CaseBuilder, CaseError  # noqa: E402
 
 CASES_DIR = Path(__file__).resolve().parent / "cases"
@@ -17,6 +17,7 @@ GENERATOR = "tests/generate_cases.py"
 US = 1_000_000
 NS = 1_000
 SET_PS = 4 * ADC_HALF_PS
+WORKLOAD_CYCLE_LIMIT = 20_000
 
 
 # Table contents
@@ -84,72 +85,99 @@ def settle_sync(case, t):
 
 def case_workload():
     case = CaseBuilder("workload")
-    lines = 36
-    length = 125
-    largest = 200
-    lag = 320
-    period = 4 * length * case.core.period
+    lines = 32
+    length = 39
+    largest = 64
+    lag = 200
+    frame = 4 * case.core.period
+    period = length * frame
 
-    # Load set 0 with 125-step lists that step at every depth
-    delays = [(13 * c) % (largest - 1) for c in range(beam.CHANNELS)]
-    lists = [steps(range(length)) for _ in range(beam.CHANNELS)]
+    # Load set 0 with lists that raise every delay at every depth
+    delays = [(7 * c) % 23 for c in range(beam.CHANNELS)]
+    lists = [[beam.entry(depth, 0) for depth in range(length)] for _ in range(beam.CHANNELS)]
     load = tables(0, delays, weights=weights_spread(), lists=lists) + registers(length)
     edge = case.packets(case.first_open_edge(), load)
-    load_end = case.cmd.slot_time(edge)
 
-    # Start the ADC stream early enough to fill the buffer
-    stream_start = load_end - 30 * US
-    first_cycle = cycle_at(case, stream_start)
-    stream_sets = int((lines * period + 40 * US) // SET_PS) + 800
-    case.adc_sets(first_cycle, stream_sets, pattern=TOGGLE)
+    # Stream toggling sets from the first allowed cycle to the end of the run
+    first_cycle = case.adc_free
+    stream_end = case.core_cycles(WORKLOAD_CYCLE_LIMIT)
+    case.adc_sets(first_cycle, (stream_end - case.adc.slot_time(first_cycle)) // SET_PS, pattern=TOGGLE)
     first_done = case.adc.slot_time(first_cycle + 2)
 
-    def written_by(t):
-        return (t - first_done) // SET_PS + 1
+    def base_at(t, lag):
+        written = (t - first_done) // SET_PS + 1
+        return (written - 1 - lag) % beam.SET_MODULUS
 
-    # Stream set 1 tables between the line starts
-    final_length = 60
-    final_largest = 100
-    final_delays = [(7 * c) % (final_largest - 1) for c in range(beam.CHANNELS)]
-    final_lists = [steps(range(40)) for _ in range(beam.CHANNELS)]
-    streamed = tables(1, final_delays, weights=weights_spread()[::-1], lists=final_lists)
-    filler_word = 30
-    while len(streamed) < 12 * lines:
-        channel = len(streamed) % beam.CHANNELS
-        data = (0xA5A5A5A5 if len(streamed) % 2 else 0x5A5A5A5A) ^ len(streamed)
-        streamed.append(beam.table_write(1, channel, filler_word + len(streamed) % 30, data))
+    # Send the first line and find where it begins under both timings
+    edge = case.packet(edge + 2, beam.line_start(0, largest, base_at(case.cmd.slot_time(edge + 2), lag)))
+    horizon = case.cmd.slot_time(edge) + 10 * US
+    begins = {name: min(f.time for f in frames if f.line == 0)
+              for name, frames in case.run_models(horizon).items()}
 
-    # Send back-to-back lines whose bases lag the writer
-    start_edge = edge + 20
-    start_time = case.cmd.slot_time(start_edge)
-    case.mark(start_time - 1, "virus_start_ns")
-    begin_estimate = start_time + 300 * NS
-    line_edges = [start_edge]
-    spacing = (period + 12 * NS) // case.cmd.period
-    first_follow = case.cmd_edge_after(start_time + 2200 * NS)
-    line_edges += [first_follow + spacing * (k - 1) for k in range(1, lines)]
+    # Send each later line start after the line before it has begun under
+    # the slow timing, and early enough for its tables to be read in time
+    line_edges = []
+    for k in range(1, lines):
+        fast_begin = begins["fast"] + (k - 1) * period
+        slow_begin = begins["slow"] + (k - 1) * period
+        line_edge = case.cmd_edge_after(slow_begin + frame - SLOW.packet_delay * case.core.period) - 4
+        effect = case.cmd.slot_time(line_edge + 4)
+        ready = effect + (SLOW.packet_delay + SLOW.prefetch) * case.core.period
+        if ready > slow_begin + period - frame or effect + 2 * case.core.period > fast_begin + period:
+            raise CaseError(f"workload: line {k} cannot arrive inside its window")
+        line_edges.append(line_edge)
+
+    # Fill the gaps with writes to set 1, one table SRAM after the other
+    final_length = 16
+    final_largest = 40
+    final_delays = [(5 * c) % 30 for c in range(beam.CHANNELS)]
+    final_lists = [steps([2 * i + c % 2 for i in range(7)]) for c in range(beam.CHANNELS)]
+    set_one = tables(1, final_delays, weights=weights_spread()[::-1], lists=final_lists)
+    words = len(set_one) // beam.CHANNELS
+    streamed = [set_one[words * (4 * sram + slot) + word]
+                for word in range(words) for slot in range(4) for sram in range(4)]
+    gaps = [(line_edges[k] - (line_edges[k - 1] + 6 if k else edge)) // 8 for k in range(len(line_edges))]
+    while len(streamed) < sum(gaps):
+        n = len(streamed)
+        data = (0xA5A5A5A5 if n % 2 else 0x5A5A5A5A) ^ n
+        streamed.append(beam.table_write(1, 4 * (n % 4) + n // 4 % 4, 40 + n % 20, data))
     streamed_index = 0
-    for k, line_edge in enumerate(line_edges):
-        base = (written_by(begin_estimate + k * period) - 1 - lag) % beam.SET_MODULUS
-        edge = case.packet(line_edge, beam.line_start(0, largest, base))
-        next_edge = line_edges[k + 1] if k + 1 < lines else edge + 40
-        while edge + 8 < next_edge and streamed_index < len(streamed):
+    for line_edge in line_edges:
+        while edge + 8 <= line_edge and streamed_index < len(streamed):
             edge = case.packet(edge, streamed[streamed_index])
             streamed_index += 1
+        edge = case.packet(line_edge, beam.line_start(0, largest, base_at(case.cmd.slot_time(line_edge), lag)))
+
+    # Mark the window in which every line runs back to back under either timing
+    case.mark(begins["slow"] + period, "virus_start_ns")
+    case.mark(begins["fast"] + lines * period, "virus_end_ns")
     case.measure(1, lines - 1)
-    virus_end = begin_estimate + lines * period + 2 * US
-    case.mark(virus_end, "virus_end_ns")
 
     # Read the streamed set 1 back through one line
-    edge = edge_at(case, virus_end)
+    edge = max(edge, edge_at(case, begins["slow"] + (lines - 1) * period + frame))
     while streamed_index < len(streamed):
         edge = case.packet(edge, streamed[streamed_index])
         streamed_index += 1
-    edge = case.packet(edge + 2, length_write(final_length))
-    t = case.cmd.slot_time(edge)
-    base = (written_by(t + 2 * US) - 1 - lag) % beam.SET_MODULUS
+    edge = case.packet(edge, length_write(final_length))
+    base = base_at(case.cmd.slot_time(edge), 60)
     edge = case.packet(edge, beam.line_start(1, final_largest, base))
-    case.end(case.settle(case.cmd.slot_time(edge), horizon=40 * US))
+    end = case.settle(case.cmd.slot_time(edge), horizon=20 * US)
+    cycles = case.core.first_slot_after(end)
+    if end >= stream_end:
+        raise CaseError(f"workload: ends after {cycles} core cycles, the limit is {WORKLOAD_CYCLE_LIMIT}")
+    case.end(end)
+
+    # Check that the window lines are whole and back to back
+    def back_to_back(segments):
+        samples = [f for _, frames, _ in segments for f in frames if f.kind == "sample"]
+        for name, frames in case.run_models(end).items():
+            window = [f for f in frames if 1 <= f.line < lines]
+            steps_ok = all(b.time - a.time == frame for a, b in zip(window, window[1:]))
+            if len(window) != (lines - 1) * length or not steps_ok:
+                raise CaseError(f"workload: the window lines are not back to back under {name} timing")
+        print(f"generate: workload: {len(samples)} samples, {len(streamed)} table writes to set 1, "
+              f"ends after {cycles} core cycles")
+    case.checks.append(back_to_back)
     return case
 
 

@@ -130,3 +130,19 @@ def test_frame_inside_the_quiet_time_is_refused():
     first = ADC.first_slot_after(200_000) + 3
     with pytest.raises(ModelError):
         assemble_sets(ADC, {first: (1, 0, 0), first + 1: (0, 0, 0)}, [(0, 200_000)])
+
+
+def test_pending_line_follows_without_an_idle_frame():
+    bench = Bench()
+    bench.send(*channel_zero_tables(), beam.register_write(0, 60))
+    bench.sets([[n] + [0] * 15 for n in range(200)])
+    bench.wait(2_000)
+
+    # B arrives while A runs, early enough for its tables
+    bench.send(beam.line_start(0, 0, 10))
+    bench.wait(1_400)
+    bench.send(beam.line_start(0, 0, 100))
+    for timing in (FAST, SLOW):
+        frames = Chip(bench.stimulus, timing).run()
+        assert [f.line for f in frames] == [0] * 60 + [1] * 60
+        assert {b.time - a.time for a, b in zip(frames, frames[1:])} == {4 * CORE.period}
