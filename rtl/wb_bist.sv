@@ -92,7 +92,7 @@ module wb_bist (
       write_phase  <= 1'b0;
       address      <= '0;
     end else if (!running) begin
-      running <= ~finished;
+      running <= bist_mode & ~finished;
     end else if (element_end) begin
       write_phase <= 1'b0;
       element     <= sweep_end ? 3'd0 : element + 3'd1;
