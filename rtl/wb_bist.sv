@@ -44,7 +44,6 @@ module wb_bist (
   logic        expect_even_second;
   logic        expect_odd_second;
   logic [11:0] capture_clk;
-  logic [11:0][31:0] captured;
   logic [11:0] mismatch;
 
   // Stop the clock once the test is over or never runs
@@ -159,6 +158,7 @@ module wb_bist (
   // Even SRAMs of either kind form group 0 and odd ones group 1.
   for (genvar m = 0; m < 12; m++) begin : g_check
     logic [31:0] read_data;
+    logic [31:0] captured;
 
     if (m < 8) begin : g_echo
       assign read_data = echo_read_data[m];
@@ -175,13 +175,13 @@ module wb_bist (
 
     always_ff @(posedge capture_clk[m] or negedge rst_n) begin
       if (!rst_n) begin
-        captured[m] <= '0;
+        captured <= '0;
       end else begin
-        captured[m] <= read_data;
+        captured <= read_data;
       end
     end
 
-    assign mismatch[m] = |(captured[m] ^ {16{expect_odd_second, expect_even_second}});
+    assign mismatch[m] = |(captured ^ {16{expect_odd_second, expect_even_second}});
   end
 
   // Keep the fail flags and the done flag

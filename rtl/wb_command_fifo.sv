@@ -61,13 +61,17 @@ module wb_command_fifo (
       .gated_clk  (entry_clk[e])
     );
 
+    logic [44:0] entry;
+
     always_ff @(posedge entry_clk[e] or negedge write_rst_n) begin
       if (!write_rst_n) begin
-        entries[e] <= '0;
+        entry <= '0;
       end else begin
-        entries[e] <= {write_type, write_payload};
+        entry <= {write_type, write_payload};
       end
     end
+
+    assign entries[e] = entry;
   end
 
   // Exchange the pointers
