@@ -18,32 +18,29 @@ read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set_dont_use {sg13g2_IOPad* sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp}
 
 # Read the sources listed in the design description
+set read_options [list -top whitebeam -parameter MULTIPLIERS=$multipliers]
 set sources {}
-set includes {}
 set list [open $sources_file]
 foreach line [split [read $list] \n] {
     switch -glob -- $line {
-        "+incdir+*" { lappend includes [string range $line 8 end] }
+        "+incdir+*" { lappend read_options -include [string range $line 8 end] }
+        "+define+*" { lappend read_options -define [string range $line 8 end] }
         "" {}
         default { lappend sources $line }
     }
 }
 close $list
-set read_options [list -top whitebeam -parameter MULTIPLIERS=$multipliers]
-foreach folder $includes {
-    lappend read_options -include $folder
-}
 read_rtl {*}$read_options {*}$sources
 
 # Keep every register of the source under its own name and polarity
-# The sign-off register check and the equivalence check pair registers by name,
-# so constant and duplicate registers must stay.
+# The sign-off checks of the netlist against the RTL pair registers by name, so
+# constant and duplicate registers must stay.
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
 # Constrain by the functional mode
-read_sdc -read_dir /opt/signoff constraints/whitebeam_func.sdc
+read_sdc constraints/whitebeam_func.sdc
 
 # Keep the kit cells that the source places
 # Scan taps read nothing until the chains are stitched, and clock gates, clock
