@@ -74,6 +74,7 @@ module whitebeam #(
   logic              core_out_valid;
   logic [9:0]        core_out_data;
   logic [9:0]        pad_out_data;
+
   // The chain heads have no reader until the chains are stitched
   /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0]        scan_chain_head;
