@@ -5,6 +5,7 @@ module wb_core #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             scan_enable,
   input  logic             bist_mode,
   input  logic [15:0]      sets_written,
@@ -24,7 +25,8 @@ module wb_core #(
   input  logic [11:0]      bist_fail,
   output logic             out_clk,
   output logic             out_valid,
-  output logic [9:0]       out_data
+  output logic [9:0]       out_data,
+  output logic             out_bist_done
 );
 
   logic [3:0]  frame_slot;
@@ -272,6 +274,7 @@ module wb_core #(
   wb_output_formatter u_output_formatter (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .bist_mode   (bist_mode),
     .bist_done   (bist_done),
     .bist_fail   (bist_fail),
@@ -281,7 +284,8 @@ module wb_core #(
     .frame_slot  (frame_slot),
     .out_clk     (out_clk),
     .out_valid   (out_valid),
-    .out_data    (out_data)
+    .out_data    (out_data),
+    .out_bist_done(out_bist_done)
   );
 
 endmodule

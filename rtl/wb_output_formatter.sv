@@ -3,6 +3,7 @@
 module wb_output_formatter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        bist_mode,
   input  logic        bist_done,
   input  logic [11:0] bist_fail,
@@ -12,12 +13,14 @@ module wb_output_formatter (
   output logic [3:0]  frame_slot,
   output logic        out_clk,
   output logic        out_valid,
-  output logic [9:0]  out_data
+  output logic [9:0]  out_data,
+  output logic        out_bist_done
 );
 
   logic        phase_divider;
   logic        phase_high;
   logic        out_clk_divider;
+  logic        phase_source;
   logic        out_phase;
   logic [1:0]  kind_early;
   logic [1:0]  kind_late;
@@ -27,6 +30,7 @@ module wb_output_formatter (
   logic        bist_frame;
   logic        half_valid;
   logic [9:0]  half_data;
+  logic        half_done;
 
   // Count the frame phase
   always_ff @(posedge clk or negedge rst_n) begin
@@ -54,8 +58,17 @@ module wb_output_formatter (
 
   // The divider itself is the out_phase source, so the output registers
   // launch on the edges where the frame phase turns to 1 and to 3
+  // In scan mode the output registers shift on core_clk, because the
+  // divided clock does not exist there.
+  wb_clock_mux u_out_phase_mux (
+    .clk0   (phase_divider),
+    .clk1   (clk),
+    .select (test_mode),
+    .clk_out(phase_source)
+  );
+
   wb_clock_buffer u_out_phase_buffer (
-    .clk_in (phase_divider),
+    .clk_in (phase_source),
     .clk_out(out_phase)
   );
 
@@ -113,6 +126,14 @@ module wb_output_formatter (
   // transfer half a cycle of hold.
   always_ff @(negedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      half_done <= 1'b0;
+    end else begin
+      half_done <= bist_frame;
+    end
+  end
+
+  always_ff @(negedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       half_valid <= 1'b0;
       half_data  <= '0;
     end else if (phase_high) begin
@@ -124,14 +145,18 @@ module wb_output_formatter (
     end
   end
 
-  // Drive the halves on out_phase
+  // Drive the halves and the self-test status on out_phase
+  // The status leaves with the bus, so that it is timed against out_clk like
+  // the data.
   always_ff @(posedge out_phase or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
-      out_data  <= '0;
+      out_valid     <= 1'b0;
+      out_data      <= '0;
+      out_bist_done <= 1'b0;
     end else begin
-      out_valid <= half_valid;
-      out_data  <= half_data;
+      out_valid     <= half_valid;
+      out_data      <= half_data;
+      out_bist_done <= half_done;
     end
   end
 

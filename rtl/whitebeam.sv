@@ -68,6 +68,7 @@ module whitebeam #(
   logic [1:0]        bist_group_write;
   logic [1:0]        bist_group_read;
   logic              bist_done;
+  logic              core_bist_done;
   logic [11:0]       bist_fail;
 
   logic              core_out_clk;
@@ -159,7 +160,7 @@ module whitebeam #(
   end
 
   wb_pad_output u_pad_test_bist_done (
-    .core_data(bist_done),
+    .core_data(core_bist_done),
     .pad      (test_bist_done)
   );
 
@@ -342,6 +343,7 @@ module whitebeam #(
   ) u_core (
     .clk              (core_clk_in),
     .rst_n            (core_rst_n),
+    .test_mode        (test_mode_in),
     .scan_enable      (scan_enable),
     .bist_mode        (bist_mode),
     .sets_written     (sets_written),
@@ -361,7 +363,8 @@ module whitebeam #(
     .bist_fail        (bist_fail),
     .out_clk          (core_out_clk),
     .out_valid        (core_out_valid),
-    .out_data         (core_out_data)
+    .out_data         (core_out_data),
+    .out_bist_done    (core_bist_done)
   );
 
   // Memory self-test
@@ -579,48 +582,56 @@ module whitebeam #(
   (* keep *)
   wb_scan_tap u_scan_in_0 (
     .pad_data (adc_data_in[0]),
+    .test_mode(test_mode_in),
     .scan_data(scan_chain_head[0])
   );
 
   (* keep *)
   wb_scan_tap u_scan_in_1 (
     .pad_data (adc_data_in[1]),
+    .test_mode(test_mode_in),
     .scan_data(scan_chain_head[1])
   );
 
   (* keep *)
   wb_scan_tap u_scan_in_2 (
     .pad_data (adc_data_in[2]),
+    .test_mode(test_mode_in),
     .scan_data(scan_chain_head[2])
   );
 
   (* keep *)
   wb_scan_tap u_scan_in_3 (
     .pad_data (adc_data_in[3]),
+    .test_mode(test_mode_in),
     .scan_data(scan_chain_head[3])
   );
 
   (* keep *)
   wb_scan_tap u_scan_in_4 (
     .pad_data (adc_data_in[4]),
+    .test_mode(test_mode_in),
     .scan_data(scan_chain_head[4])
   );
 
   (* keep *)
   wb_scan_tap u_scan_in_5 (
     .pad_data (adc_data_in[5]),
+    .test_mode(test_mode_in),
     .scan_data(scan_chain_head[5])
   );
 
   (* keep *)
   wb_scan_tap u_scan_in_6 (
     .pad_data (adc_data_in[6]),
+    .test_mode(test_mode_in),
     .scan_data(scan_chain_head[6])
   );
 
   (* keep *)
   wb_scan_tap u_scan_in_7 (
     .pad_data (adc_data_in[7]),
+    .test_mode(test_mode_in),
     .scan_data(scan_chain_head[7])
   );
 
