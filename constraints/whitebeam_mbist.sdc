@@ -9,7 +9,7 @@ set_case_analysis 1 [get_ports test_bist_en]
 # core clock
 create_clock -name core_clk -period 8.695 [get_ports core_clk]
 
-# Create out_phase on the buffer behind the divider, because the clock tree builder fails on a clock that starts at a register output.
+# Create out_phase on the buffer behind the divider and its scan mux, because the clock tree builder fails on a clock that starts at a register output.
 create_generated_clock -name out_phase -source [get_ports core_clk] -divide_by 2 \
     [get_pins u_core.u_output_formatter.u_out_phase_buffer.u_buffer/X]
 
