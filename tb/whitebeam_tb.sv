@@ -117,6 +117,7 @@ module whitebeam_tb;
   logic [9:0] first_data;
   longint frame_cycle;
   longint previous_out_cycle = -1;
+  longint last_out_edge = -1;
   longint measure_start = -1;
   longint measure_end = -1;
   int measure_samples = 0;
@@ -454,6 +455,18 @@ module whitebeam_tb;
   always @(negedge rst_n) begin
     half_pending = 1'b0;
     previous_out_cycle = -1;
+    last_out_edge = -1;
+  end
+
+  // Output timing, half a core cycle after each out_clk edge
+  always @(out_clk) begin
+    if (rst_n === 1'b1) last_out_edge = $time;
+  end
+
+  always @(out_valid or out_data) begin
+    if (rst_n === 1'b1 && armed && last_out_edge >= 0 && $time - last_out_edge != core_half)
+      fail($sformatf("out_valid or out_data changed %0d ps after an out_clk edge, not %0d ps",
+                     $time - last_out_edge, core_half));
   end
 
   always @(negedge out_clk) begin

@@ -345,6 +345,12 @@ def case_window():
     t = pause_line(t, 0, beam.line_start(0, 4, written + 12))
     case.adc_sets(cycle_at(case, t), 40)
     t = settle_sync(case, case.adc.slot_time(case.adc_free))
+
+    # Lags of 495 and 496 once bit 14 of the set count is set
+    written += 40
+    newest = (1 << 14) + 40
+    t = pause_line(t, newest + 1 - written, beam.line_start(0, 4, newest - 496))
+    t = pause_line(t, 0, beam.line_start(0, 4, newest - 495))
     case.end(t + 1 * US)
     return case
 
