@@ -22,3 +22,33 @@ EARLY_INPUT ?= $(firstword $(wildcard build/layout/8_detail_place.def) $(SYNTH_N
 
 early: $(EARLY_INPUT)
 	signoff run signoff/whitebeam.toml --early $(EARLY_INPUT)
+-include tools/simulation.mk
+
+.PHONY: model-tests case-check function-checks bist-stuck ci
+
+# Reference model and generated cases
+model-tests:
+	python3 -m pytest -q tests/model
+
+case-check:
+	python3 tests/generate_cases.py --check
+
+# Bench, coverage and mutants in the sign-off command
+SIGNOFF_JOBS ?= 8
+function-checks:
+	signoff run signoff/whitebeam.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+# Self-test with stuck SRAM cells, outside the sign-off bench
+bist-stuck:
+	python3 tests/bist_stuck/run.py
+
+# Checks of every landing, counted by scripts/run_checks.sh
+CI_CHECKS = model-tests case-check function-checks synth layout check-floorplan-fails \
+    equivalence equivalence-scan early bist-stuck
+
+.PHONY: equivalence-scan
+equivalence-scan:
+	$(MAKE) equivalence EQ_KIND=scan
+
+ci:
+	scripts/run_checks.sh $(CI_CHECKS)
