@@ -12,6 +12,7 @@ MULTIPLIERS ?= 16
 include tools/synthesis.mk
 -include flow/layout.mk
 -include tools/layout.mk
+-include flow/route.mk
 
 synth: $(SYNTH_NETLIST)
 
