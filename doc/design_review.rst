@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before the RTL was written,
 and a second review worked further cases through it. Each row gives a case
 that fails the plan as first written, the fix now in the specification, and
 the test or run that shows the fix. Bench runs are named by their ``+test``
-argument. Rows R12 to R17 come from the second review, and R18 from working
-the window rules into the specification.
+argument. Rows R12 to R17 come from the second review, R18 from working the
+window rules into the specification, and R19 from the first workload run.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +168,12 @@ the window rules into the specification.
      - The window is checked when a line begins, and a running line is
        never cut short.
      - Reasoning in the specification's window section
+   * - R19
+     - major
+     - With 4-entry delay FIFOs, back-to-back 125-depth lines with a step at
+       every depth and streamed table writes lose one frame every third
+       line, because the next line's first entries arrive a cycle after the
+       line-begin decision: 4.005 cycles per set.
+     - Each channel's FIFO holds five entries, so the refill runs a frame
+       ahead, for about 1,550 cells.
+     - ``test=workload``: ``FIGURE cycles_per_set`` 3.997

@@ -130,7 +130,7 @@ sits in the band that faces those SRAMs' pins.
        first entries, takes table writes to free sets
    * - Channel (x16)
      - ``core_clk``
-     - 4-entry delay FIFO, delay register, echo read address
+     - 5-entry delay FIFO, delay register, echo read address
    * - Echo reader (x8)
      - ``core_clk``
      - port B of one echo SRAM, two channels a frame
@@ -152,9 +152,8 @@ Throughput
 
 A frame is four core cycles, so the read engine takes one set per 34.78 ns
 (28.75 MS/s). The ADC writes one set per two ``adc_clk`` cycles, 41.67 ns
-(24 MS/s). Each echo reader reads its two channels in the first two cycles
-of a frame and leaves two cycles free, which the self-test does not need
-either, because it runs on the BIST ports.
+(24 MS/s). Each echo reader reads its two channels in two cycles of a frame
+and leaves the other two free.
 
 The read engine gains 0.165 sets per depth on the writer. A line whose base
 lags the newest set by ``L`` sets with largest delay ``D`` runs at full rate
@@ -168,14 +167,22 @@ line's headers and first entries and the table writes. The headers and first
 entries of the pending line are fetched while the running line still runs, so
 lines follow each other without idle frames.
 
+Each channel's delay FIFO holds five entries, one more than first planned.
+With four, the refill read the last word of a running list only three depths
+before the line ended. Where a streamed table write then fell on the next
+line's table reads, its first word arrived a cycle after the line-begin
+decision, and every third line of the workload lost one frame (4.005 cycles
+per set). The fifth entry lets the refill run a frame ahead, and the workload
+measures 3.999 for about 1,550 more cells (R19).
+
 Read path and latency
 ---------------------
 
 The boundary rule is the main timing risk: the compare of the head entry
 against the depth, the step of the delay and the address add that uses the
-new delay form the read address in one cycle. Only the nine address bits are
-added there. The full 16-bit set number is needed only for the window and
-throttle checks in line control, once per frame.
+new delay must form the read address of the same depth. Only the nine address
+bits are needed there. The full 16-bit set number is needed only for the
+window and throttle checks in line control, once per frame.
 
 .. list-table::
    :header-rows: 1
@@ -187,21 +194,28 @@ throttle checks in line control, once per frame.
    * - 1
      - SRAM access, 6.6 ns at the slow corner, data captured next to the
        macro pins
-   * - 2
-     - half-word select, aperture gate and channel mask
-   * - 3 to 4
-     - multiply in two stages
-   * - 5
-     - channel ``2k+1``, read one cycle later, aligned with channel ``2k``
-   * - 6 to 7
-     - adder tree, two levels a stage
-   * - 8
-     - rounding
-   * - 9 to 12
-     - output registers and DDR halves at the pins
+   * - 2 to 3
+     - multiply by each half of the weight, then join the halves; channel
+       ``2k+1`` follows one cycle later and is aligned with ``2k``
+   * - 4 to 5
+     - adder tree as carry-save words, quad sums then the beam sum
+   * - 6
+     - rounding into the frame result register
+   * - 7 to 9
+     - half staged on the falling edge, then the ``out_phase`` output
+       register at the pin
 
-The first half of a sample reaches the pins by cycle 13, inside the limit of
-16 core cycles, with three cycles to spare.
+The first half of a sample leaves the chip 9 core cycles after its read
+address is launched, inside the limit of 16 core cycles. The aperture gate and
+channel mask are decided with the read address, so a closed channel's read is
+skipped and its product is zero.
+
+Instead of adding base, depth and delay in the boundary cycle, each channel
+keeps its read address as a running pointer. A line loads it with the base plus
+the initial delay, and every depth adds 1, or 0 or 2 where a boundary lowers or
+raises the delay. The boundary compare is done one cycle ahead of the step, so
+the step and the address register need only a 9-bit increment in the cycle
+that forms the address.
 
 The SRAM read path has 8.695 - 6.6 = 2.1 ns beyond the access time. The
 250 ps setup uncertainty, 5% derate on the clock and data paths and the

@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack figures are
+setup at the slow corner with ideal clocks before the clock tree, and
+propagated clocks after it. WNS and TNS are for ``core_clk`` unless the record
+says otherwise. A dash means the stage did not reach that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - S01
+     - 90370cd
+     - synthesis
+     - -0.13
+     - -
+     - -
+     - -
+     - -
+     - 510,192
+     - `S01 first synthesis <s01_first_synthesis.rst>`_
+   * - P01
+     - 05acc8d
+     - global placement (check failed)
+     - 1.11
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - `P01 first placement <p01_first_placement.rst>`_
+   * - P02
+     - 90370cd
+     - detailed placement
+     - -1.68
+     - -10.28
+     - -
+     - 0
+     - -
+     - 644,596
+     - `P02 placement with scan clocks fixed <p02_placement.rst>`_
