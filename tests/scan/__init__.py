@@ -1,0 +1,1 @@
+# Scan shift test
