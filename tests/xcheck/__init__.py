@@ -1,0 +1,1 @@
+# Unknown output check
