@@ -6,3 +6,8 @@ SIMULATOR_TEMPLATE = poppy sim -f {files} --top {top} --seed 1 {plusargs}
 export BIST_STUCK_SIMULATOR = $(SIMULATOR_TEMPLATE)
 
 simulator_version = $(shell poppy --version 2>&1 | head -1)
+
+# Gate-level runs without timing checks, for the scan and unknown-output tests
+GATE_SIMULATOR_TEMPLATE = poppy sim --threads 4 -f {files} --top {top} --timescale 1ns/1ps -nospecify {plusargs}
+export SCAN_SIMULATOR = $(GATE_SIMULATOR_TEMPLATE)
+export XCHECK_SIMULATOR = $(GATE_SIMULATOR_TEMPLATE)
