@@ -43,9 +43,19 @@ function-checks:
 bist-stuck:
 	python3 tests/bist_stuck/run.py
 
+# No control output unknown after reset, in the RTL and both netlists
+.PHONY: xcheck scan-test
+xcheck: $(SYNTH_NETLIST) $(EQ_LAYOUT_NETLIST)
+	python3 tests/xcheck/run.py --netlist $(SYNTH_NETLIST)
+	python3 tests/xcheck/run.py --no-rtl --netlist $(EQ_LAYOUT_NETLIST) --work build/tb/xcheck_layout
+
+# Shift through every chain of the placed netlist
+scan-test: $(EQ_LAYOUT_NETLIST)
+	python3 tests/scan/run.py --netlist $(EQ_LAYOUT_NETLIST) --chains build/layout/scan_chains.tsv
+
 # Checks of every landing, counted by scripts/run_checks.sh
 CI_CHECKS = model-tests case-check function-checks synth layout check-floorplan-fails \
-    equivalence equivalence-scan early bist-stuck
+    equivalence equivalence-scan early bist-stuck xcheck
 
 .PHONY: equivalence-scan
 equivalence-scan:
