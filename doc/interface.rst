@@ -381,11 +381,12 @@ newest written set is ``W - 1``, and let the lag be
 * ``D`` is above 495;
 * ``lambda`` lies from 496 to 32767, so the base is more than 495 sets behind
   the newest set;
-* fewer than 512 sets have been written since reset and ``lambda`` is at least
-  ``W``, so the base lies before set 0.
+* fewer than 512 sets have been written since reset and ``lambda``, read as
+  an unsigned number, is at least ``W``. This drops a base before set 0, and
+  also a base ahead of the writer while the buffer is still filling.
 
-A ``lambda`` of 32768 or more means that the base lies ahead of the writer.
-Such a line begins and waits for its sets.
+Once 512 sets have been written, a ``lambda`` of 32768 or more means that the
+base lies ahead of the writer. Such a line begins and waits for its sets.
 
 A running line reads depth ``d`` only when set ``B + d + D`` has been written.
 A frame in which the line waits carries no sample. The read engine takes one
@@ -401,8 +402,8 @@ sample is read only after the set pointer shows it written.
 A dropped line produces one marker frame in place of its samples. The output
 bus thus shows, in the order in which the line starts arrived, either the
 ``L`` samples of each line or one marker frame. Idle frames may lie between
-them. Up to 255 marker frames can be owed to line starts that arrived while a
-line was pending; further ones are not reported.
+them. Up to 255 marker frames can be owed to the line starts that arrive
+while one line is pending. Further ones are not reported.
 
 Table writes and line starts
 ----------------------------
