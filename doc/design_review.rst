@@ -44,7 +44,7 @@ window rules into the specification, and R19 from the first workload run.
        entries.
      - At most 125 steps and an end marker. The controller never reads past
        word 63, and a list without a marker ends after its 126th entry.
-     - ``test=lists``: a full 125-step list and a list with no marker in
+     - ``test=tables``: a full 125-step list and a list with no marker in
        word 63
    * - R4
      - major
@@ -65,7 +65,7 @@ window rules into the specification, and R19 from the first workload run.
      - A packet starts with the first byte after ``cmd_valid`` rises, with
        one idle cycle between packets. The port opens only after both
        domains leave reset and ``cmd_valid`` has been seen low.
-     - ``test=framing``: reset released at each byte of a packet, and
+     - ``test=port_open``: reset released at each byte of a packet, and
        ``core_clk`` started late
    * - R6
      - major
@@ -120,7 +120,7 @@ window rules into the specification, and R19 from the first workload run.
      - An entry at or beyond the line length ends the list. Entries carry a
        line tag and are flushed when a line begins or is dropped. A line
        begins only when all 16 channels hold its header and first entries.
-     - ``test=lists``: entries beyond a short line, an end marker beyond the
+     - ``test=tables``: entries beyond a short line, an end marker beyond the
        line length
    * - R13
      - major
@@ -129,15 +129,14 @@ window rules into the specification, and R19 from the first workload run.
        beams are one set apart until the next reset.
      - ``adc_frame`` must stay low during reset and for four ``adc_clk``
        cycles after it, so every chip calls the same frame set 0.
-     - ``test=reset``: frames held low after reset at several release
-       phases
+     - ``test=adc_frame``: the first set after reset
    * - R14
      - major
      - A receiver cannot tell a dropped line from a run of throttled frames,
        so chips that drop different lines sum different lines from then on.
      - A dropped line gives one marker frame, ``out_valid`` high in the
        first half only, in the order of the line starts.
-     - ``test=window`` and ``test=pending``: marker frames against the model
+     - ``test=window`` and ``test=order``: marker frames against the model
    * - R15
      - major
      - The east side holds all output drivers but no I/O supply pair, so
@@ -152,14 +151,14 @@ window rules into the specification, and R19 from the first workload run.
        behind it until they are lost.
      - Such a line start is dropped and reported by a marker frame after the
        pending line. The core takes every packet within 12 core cycles.
-     - ``test=pending``
+     - ``test=order``: 262 line starts behind one pending line
    * - R17
      - minor
      - A new line length or channel mask written while a line runs cuts it
        short, lets it run on, or changes a pending line.
      - Each line copies the line length and channel mask when its line start
        reaches the core.
-     - ``test=pending``: register writes between line starts
+     - ``test=order``: register writes between line starts
    * - R18
      - minor
      - The plan ends a running line that falls more than 495 sets behind.
