@@ -14,8 +14,10 @@ read_placement_modes
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
-# Place
+# Place, and legalize so that the scan chains are ordered on the cells' own
+# rows rather than on places over the macros
 global_placement -timing_driven -routability_driven -density $place_density
+detailed_placement
 global_connect
 estimate_parasitics -placement
 puts [format "global placement: worst setup slack %.3f ns, total %.3f ns in modes func and mbist" \

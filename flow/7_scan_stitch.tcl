@@ -12,7 +12,8 @@ set block [ord::get_db_block]
 # Clocks as they run during shift
 read_mode_sdc shift
 
-# Order flip-flops in lanes that run back and forth, starting at the end nearer (x, y)
+# Order flip-flops in lanes that run back and forth, starting at the end nearer (x, y).
+# Empty lanes are skipped, so that each lane starts where the last one ended.
 proc lane_order {insts start_x start_y lanes} {
     if {[llength $insts] == 0} {
         return {}
@@ -31,18 +32,25 @@ proc lane_order {insts start_x start_y lanes} {
     set from_top [expr {abs($start_y - $y1) < abs($start_y - $y0)}]
     set from_east [expr {abs($start_x - $x1) < abs($start_x - $x0)}]
     set height [expr {max(1, $y1 - $y0 + 1)}]
-    set keyed {}
+    set members [dict create]
     foreach inst $insts x $x_values y $y_values {
         set lane [expr {int(double($y - $y0) / $height * $lanes)}]
         if {$from_top} {
             set lane [expr {$lanes - 1 - $lane}]
         }
-        set key [expr {($lane % 2) == $from_east ? $x : -$x}]
-        lappend keyed [list $lane $key $inst]
+        dict lappend members $lane [list $x $inst]
     }
     set result {}
-    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        lappend result [lindex $item 2]
+    set turn $from_east
+    foreach lane [lsort -integer [dict keys $members]] {
+        set row [lsort -integer -index 0 [dict get $members $lane]]
+        if {$turn} {
+            set row [lreverse $row]
+        }
+        foreach item $row {
+            lappend result [lindex $item 1]
+        }
+        set turn [expr {!$turn}]
     }
     return $result
 }
@@ -226,6 +234,7 @@ proc first_stage {inst clock_of} {
 }
 
 # Order, check and connect each chain
+set um [$block getDbUnitsPerMicron]
 set chain_file [open $build/scan_chains.tsv w]
 puts $chain_file "chain\tposition\tinstance\tclock\tedge"
 set index 0
@@ -279,6 +288,15 @@ foreach chain $chains k $ports_of_chain {
     set previous [output_net $in_inst $in_pin]
     $previous setDoNotTouch 0
     set position 0
+    set hops 0
+    set longest 0
+    set before $in_inst
+    foreach inst [concat $order [list $out_inst]] {
+        set hop [distance $inst [$before getLocation]]
+        set hops [expr {$hops + $hop}]
+        set longest [expr {max($longest, $hop)}]
+        set before $inst
+    }
     foreach inst $order {
         [$inst findITerm SCD] connect $previous
         set previous [output_net $inst Q]
@@ -306,8 +324,9 @@ foreach chain $chains k $ports_of_chain {
         odb::dbNet_destroy $tie_net
     }
 
-    puts [format "scan stitch: chain %d on %s, %d flip-flops (%d falling), from %s to %s" $k $clock \
-        [llength $order] [llength $falling] [$in_inst getName] [$out_inst getName]]
+    puts [format "scan stitch: chain %d on %s, %d flip-flops (%d falling), from %s to %s, %.1f mm long, longest hop %.0f um" \
+        $k $clock [llength $order] [llength $falling] [$in_inst getName] [$out_inst getName] \
+        [expr {$hops / 1000.0 / $um}] [expr {double($longest) / $um}]]
     incr index
 }
 close $chain_file
