@@ -14,6 +14,19 @@ read_placement_modes
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
+# Delay the ADC inputs behind their pads, with cells in series that the
+# placer and repairs keep as they are
+set delay_cells {}
+foreach port [get_ports $adc_delay_ports] {
+    set net [get_nets [[pad_core_net [get_full_name $port]] getName]]
+    for {set i 0} {$i < $adc_delay_count} {incr i} {
+        lappend delay_cells [insert_buffer -net $net -buffer_cell $adc_delay_cell \
+            -buffer_name adc_delay -net_name adc_delayed]
+    }
+}
+set_dont_touch $delay_cells
+puts "global placement: [llength $delay_cells] $adc_delay_cell cells behind the ADC pads"
+
 # Place, and legalize so that the scan chains are ordered on the cells' own
 # rows rather than on places over the macros
 global_placement -timing_driven -routability_driven -density $place_density

@@ -128,6 +128,11 @@ set scan_in_pattern u_scan_in_%d
 set scan_out_pattern u_scan_out_%d
 set scan_lanes 9
 
+# ADC input delay
+set adc_delay_ports {adc_data[*] adc_frame}
+set adc_delay_cell sg13g2_dlygate4sd3_1
+set adc_delay_count 2
+
 # Placement
 set place_density 0.70
 set max_fanout 8
