@@ -14,7 +14,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 # Repair fanout, load and slew, which builds the scan enable tree
 set scan_enable [pad_core_net $scan_enable_port]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 global_connect
 
 # Check the scan enable tree through its buffers and inverters, and that
@@ -58,7 +58,19 @@ if {$widest > $max_fanout} {
 # Legalize
 detailed_placement
 improve_placement
+estimate_parasitics -placement
+puts [format "detailed placement: worst setup slack %.3f ns, total %.3f ns before timing repair" \
+    [sta::worst_slack -max] [sta::total_negative_slack -max]]
+
+# Repair setup, then the limits that it may have broken, and legalize the new cells
+repair_timing -setup
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+detailed_placement
+global_connect
 check_placement -verbose
+estimate_parasitics -placement
+puts [format "detailed placement: worst setup slack %.3f ns, total %.3f ns after timing repair" \
+    [sta::worst_slack -max] [sta::total_negative_slack -max]]
 
 # Save
 write_db $build/8_detail_place.odb

@@ -135,6 +135,12 @@ set adc_delay_count 2
 
 # Placement
 set place_density 0.70
-set max_fanout 8
 set min_signal_layer Metal2
 set max_signal_layer Metal5
+
+# Repair
+set max_fanout 8
+# Repairs keep this share of each slew and load limit in hand, in percent,
+# because on global routes the slew at some SRAM data inputs came out a third
+# over the limit that the placement had met.
+set limit_margin 20
