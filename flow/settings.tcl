@@ -20,6 +20,11 @@ set slow_libs [list \
     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
     $sram_dir/lib/${echo_sram}_slow_1p08V_125C.lib \
     $sram_dir/lib/${table_sram}_slow_1p08V_125C.lib]
+set fast_libs [list \
+    $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+    $sram_dir/lib/${echo_sram}_fast_1p32V_m55C.lib \
+    $sram_dir/lib/${table_sram}_fast_1p32V_m55C.lib]
 
 # Floorplan
 set core_utilization 0.56
