@@ -1,0 +1,46 @@
+# Finish
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] route_settings.tcl]
+set build $::env(LAYOUT_DIR)
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+read_db $build/11_detail_route.odb
+set block [ord::get_db_block]
+
+# Fill the rows, with no decap cells, which break rule M1.b beside wires
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# Check that the pad ring has no gap between its cells
+set um [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set pads {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isPad] || [$master getType] in {PAD PAD_SPACER PAD_INPUT PAD_OUTPUT PAD_INOUT PAD_POWER ENDCAP_TOPLEFT ENDCAP_TOPRIGHT ENDCAP_BOTTOMLEFT ENDCAP_BOTTOMRIGHT}} {
+        lappend pads [$inst getBBox]
+    }
+}
+set ring_cells [llength $pads]
+set ring_area 0.0
+foreach box $pads {
+    set ring_area [expr {$ring_area + double([$box dx]) * [$box dy] / $um / $um}]
+}
+set ring_depth [expr {double($pad_depth)}]
+set ring_inner [expr {double([$die dx]) / $um - 2 * ($seal_ring_space + $bond_pad_size)}]
+set ring_full [expr {$ring_inner * $ring_inner - ($ring_inner - 2 * $ring_depth) ** 2}]
+puts [format "finish: pad ring of %d cells covers %.1f%% of its band" $ring_cells [expr {100 * $ring_area / $ring_full}]]
+if {abs($ring_area - $ring_full) > 1.0} {
+    error [format "the pad ring leaves %.1f um2 open" [expr {$ring_full - $ring_area}]]
+}
+
+# Save before any extraction, which drops the router's patches
+write_db $build/12_finish.odb
+write_def $build/12_finish.def
+file copy -force $build/12_finish.def $build/final.def
+write_verilog $build/final.v
+puts "finish: final layout in $build/final.def, netlist in $build/final.v"

@@ -1,0 +1,90 @@
+# Routing settings
+
+# Timing
+set corner_libs [dict create \
+    slow $slow_libs \
+    fast [list \
+        $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+        $sram_dir/lib/${echo_sram}_fast_1p32V_m55C.lib \
+        $sram_dir/lib/${table_sram}_fast_1p32V_m55C.lib]]
+set timed_modes {func mbist shift}
+set rc_rules $platform_dir/rcx_patterns.rules
+set dont_use_cells {
+    sg13g2_IOPad*
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+    sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp
+}
+
+# Clock tree
+set cts_cluster_size $max_fanout
+set echo_clock_pins {B_CLK B_BIST_CLK}
+set table_clock_pins {A_CLK A_BIST_CLK}
+# The SRAM clock pins hang this much ahead of the registers, because the
+# 6.6 ns read access leaves about 1 ns for the read capture.
+set sram_clock_advance 0.8
+set sram_tap_cell sg13g2_buf_16
+set setup_margin 0.0
+set hold_margin 0.1
+
+# Global routing
+set layer_adjustments {
+    Metal2 0.65
+    Metal3 0.5
+    Metal4 0.15
+    Metal5 0.15
+}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set route_start_slack -0.1
+
+# Detailed routing
+set route_iterations 64
+
+# Finish
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Read each mode's constraints, the first time with the fast libraries and
+# a scene at the slow corner named MODE_slow. Behind a built tree the clocks are propagated.
+proc read_route_modes {} {
+    if {[llength $::route_scenes] == 0} {
+        foreach lib [dict get $::corner_libs fast] {
+            read_liberty $lib
+        }
+    }
+    foreach mode $::timed_modes {
+        read_mode_sdc $mode -mode $mode
+    }
+    foreach mode $::timed_modes {
+        if {[lsearch -exact $::route_scenes ${mode}_slow] < 0} {
+            define_scene ${mode}_slow -mode $mode -liberty [dict get $::corner_libs slow]
+            lappend ::route_scenes ${mode}_slow
+        }
+        if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+            set_mode $mode
+            set_propagated_clock [all_clocks]
+        }
+    }
+    set_mode func
+}
+set route_scenes {}
+
+# Add a scene at the fast corner to each mode, once every constraint is
+# read, since a mode with two scenes warns at each later constraint
+proc add_fast_scenes {} {
+    foreach mode $::timed_modes {
+        define_scene ${mode}_fast -mode $mode -liberty [dict get $::corner_libs fast]
+        lappend ::route_scenes ${mode}_fast
+    }
+    set_mode func
+}
+
+# Print the worst setup and hold slack of each scene on one line each
+proc report_scene_slacks {stage} {
+    foreach scene_name $::route_scenes {
+        set scene [sta::find_scene $scene_name]
+        puts [format "%s: %s setup %.3f ns, hold %.3f ns" $stage $scene_name \
+            [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
+            [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
+    }
+}
