@@ -1,0 +1,89 @@
+# Clock tree check
+
+import argparse
+import csv
+import math
+import statistics
+import sys
+
+# Register arrivals of a clock must lie within this much of their mean, as
+# the sign-off asks of registers on port paths, and the tree from the clock
+# port to the latest register may take at most this share of the period.
+SPREAD_NS = 0.3
+INSERTION_SHARE = 0.5
+# The SRAM clock pins tapped early must run at least this far ahead of the
+# registers' mean, or the read capture loses its margin.
+SRAM_ADVANCE_NS = 0.3
+SRAM_TAP_PINS = {"u_echo_": ("/B_CLK", "/B_BIST_CLK"), "u_table_": ("/A_CLK", "/A_BIST_CLK")}
+PERIODS_NS = {"core_clk": 8.695, "adc_clk": 20.833, "cmd_clk": 40.0, "out_phase": 17.39}
+
+parser = argparse.ArgumentParser(description="Check clock skew and insertion delay on the routed design.")
+parser.add_argument("tables", nargs="+", help="clock_arrivals_CORNER.tsv files of the routed design")
+args = parser.parse_args()
+
+faults = []
+means = {}
+for path in args.tables:
+    corner = path.rsplit("_", 1)[-1].removesuffix(".tsv")
+    print(f"check clocks: reading {path}")
+
+    # Keep each pin under the last clock that lists it, so that a divided
+    # clock's registers leave their master
+    owner = {}
+    with open(path) as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            late = float(row["late_ns"])
+            early = float(row["early_ns"])
+            if math.isfinite(late) and math.isfinite(early):
+                owner[row["pin"]] = (row["clock"], row["kind"], late, early)
+    if not owner:
+        sys.exit(f"check clocks: no clock pin with an arrival in {path}")
+
+    # Judge the registers of each clock
+    for clock in sorted({value[0] for value in owner.values()}):
+        registers = [(late, early, name) for name, (owner_clock, kind, late, early) in owner.items()
+                     if owner_clock == clock and kind == "register"]
+        if not registers:
+            continue
+        if clock not in PERIODS_NS:
+            faults.append(f"{corner} {clock}: no period known for this clock")
+            continue
+        lates = [late for late, early, name in registers]
+        mean = statistics.mean(lates)
+        latest = max(registers)
+        earliest = min(registers, key=lambda register: register[1])
+        spread = max(latest[0] - mean, mean - earliest[1])
+        farthest = latest[2] if latest[0] - mean >= mean - earliest[1] else earliest[2]
+        insertion = latest[0]
+        means[corner, clock] = mean
+        limit = INSERTION_SHARE * PERIODS_NS[clock]
+        print(f"check clocks: {corner} {clock}: {len(registers)} registers, insertion {insertion:.3f} ns "
+              f"(limit {limit:.3f}), mean {mean:.3f} ns, skew {latest[0] - earliest[1]:.3f} ns, "
+              f"spread {spread:.3f} ns from the mean (limit {SPREAD_NS:.3f})")
+        if insertion > limit:
+            faults.append(f"{corner} {clock}: insertion {insertion:.3f} ns over {limit:.3f} ns at {latest[2]}")
+        if spread > SPREAD_NS:
+            faults.append(f"{corner} {clock}: registers spread {spread:.3f} ns from their mean, over {SPREAD_NS:.3f} ns, "
+                          f"farthest {farthest}")
+
+
+    # Judge the SRAM taps against the core clock's registers, whichever
+    # clock lists the SRAM
+    for name, (owner_clock, kind, late, early) in sorted(owner.items()):
+        if kind != "macro" or not any(name.startswith(prefix) and name.endswith(suffixes)
+                                      for prefix, suffixes in SRAM_TAP_PINS.items()):
+            continue
+        if (corner, "core_clk") not in means:
+            faults.append(f"{corner}: no core_clk registers to compare {name} with")
+            continue
+        advance = means[corner, "core_clk"] - late
+        print(f"check clocks: {corner} core_clk: {name} {advance:.3f} ns ahead of the registers")
+        if advance < SRAM_ADVANCE_NS:
+            faults.append(f"{corner} core_clk: {name} only {advance:.3f} ns ahead of the registers")
+
+# Print the verdict last
+for fault in faults:
+    print(f"check clocks: FAIL {fault}")
+if faults:
+    sys.exit(f"check clocks: {len(faults)} faults")
+print("check clocks: every clock within its limits")
