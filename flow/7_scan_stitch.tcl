@@ -161,7 +161,12 @@ proc distance {inst point} {
 set cost {}
 for {set c 0} {$c < $chain_total} {incr c} {
     set row {}
+    set allowed [dict get $scan_ports [lindex $chains $c 0]]
     for {set k 0} {$k < $chain_total} {incr k} {
+        if {$k ni $allowed} {
+            lappend row 1e12
+            continue
+        }
         lappend row [expr {[distance [dict get $scan_in $k] [lindex $centres $c]] \
             + [distance [dict get $scan_out $k] [lindex $centres $c]]}]
     }
@@ -169,6 +174,7 @@ for {set c 0} {$c < $chain_total} {incr c} {
 }
 
 # Cheapest assignment of scan ports to chains, trying every order
+# A port outside its clock's list costs far more than any wire.
 proc best_assignment {cost c free} {
     if {[llength $free] == 0} {
         return [list 0 {}]
