@@ -33,8 +33,9 @@ create_clock -name adc_clk -period 20.833 [get_ports adc_clk]
 # ADC bus, on both edges of adc_clk
 # The clock reaches the capture flops through its pad and a tree, and the falling-edge flops
 # also through the pad's slower falling edge and an inverter, while the data passes only its pad.
-# Plan two sg13g2_dlygate4sd3_1 in series on each of the 49 inputs (98 cells, about 1.2 ns at the
-# slow corner and 0.55 ns at the fast one), which the 5.9 ns of setup window can afford.
+# Plan three sg13g2_dlygate4sd3_1 in series on each of the 49 inputs (147 cells, about 1.8 ns at
+# the slow corner and 0.8 ns at the fast one), which the 5.9 ns of setup window can afford. Two
+# left -0.06 ns of hold at the slow corner once the capture flops were placed inside the core.
 set adc_inputs [get_ports {adc_data[*] adc_frame}]
 set_input_delay -clock adc_clk -max 4.5 $adc_inputs
 set_input_delay -clock adc_clk -min 1.0 $adc_inputs

@@ -129,6 +129,12 @@ set scan_chains {
     adc_clk 1
     cmd_clk 1
 }
+# The interface fixes which scan ports each clock's chains use
+set scan_ports {
+    core_clk {0 1 2 3 4 5}
+    adc_clk {6}
+    cmd_clk {7}
+}
 set scan_in_pattern u_scan_in_%d
 set scan_out_pattern u_scan_out_%d
 set scan_lanes 9
@@ -136,7 +142,7 @@ set scan_lanes 9
 # ADC input delay
 set adc_delay_ports {adc_data[*] adc_frame}
 set adc_delay_cell sg13g2_dlygate4sd3_1
-set adc_delay_count 2
+set adc_delay_count 3
 
 # Placement
 set place_density 0.70
