@@ -55,7 +55,7 @@ scan-test: $(EQ_LAYOUT_NETLIST)
 
 # Checks of every landing, counted by scripts/run_checks.sh
 CI_CHECKS = model-tests case-check function-checks synth layout check-floorplan-fails \
-    equivalence equivalence-scan early bist-stuck xcheck
+    equivalence equivalence-scan early bist-stuck xcheck scan-test
 
 .PHONY: equivalence-scan
 equivalence-scan:
