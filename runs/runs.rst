@@ -49,3 +49,13 @@ says otherwise. A dash means the stage did not reach that figure.
      - -
      - 644,596
      - `P02 placement with scan clocks fixed <p02_placement.rst>`_
+   * - P03
+     - 2c7fb03
+     - detailed placement
+     - 0.76
+     - 0
+     - -0.43 (SRAM inputs, before the tree)
+     - 0
+     - -
+     - 639,304
+     - `P03 placement timing met <p03_placement.rst>`_
