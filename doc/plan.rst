@@ -348,6 +348,12 @@ degrees, and all their pins lie on one long edge.
      - 260 um
      - quad 3 logic, south ADC capture
 
+The bands give each quad's logic its home, but the placer is not fenced.
+With fences, the line control's single-cycle broadcasts to the channels and
+the channel state reduction back to it cross the rows and miss by up to
+3.4 ns. Unfenced, the echo readers stand at their SRAMs' pins, and about 60%
+of each outer quad's logic sits in the centre band.
+
 Each row leaves a west channel of about 60 um for the west pads and the ADC
 write buses, and an east channel of about 110 um that joins the three bands
 for the quad sums, broadcasts and the clock. Metal5 is horizontal and the
