@@ -8,24 +8,24 @@ the samples and sums them into one 20-bit beam sample every four cycles of its
 115 MHz core clock. The chip has about 30,000 standard cells, twelve SRAMs and
 a ring of 96 pads, and a 64-element system uses four of them.
 
-![Placed layout](runs/p02_placed.png)
+![Placed layout](runs/p03_placed.png)
 
-The picture shows run P02 at detailed placement: the pad ring, the four rows
+The picture shows run P03 at detailed placement: the pad ring, the four rows
 of echo and table SRAMs and the standard cells between them.
 
 ## Targets and results
 
-Figures come from commit 90370cd unless the run says otherwise. Runs are
+Figures come from commit 2c7fb03 unless the run says otherwise. Runs are
 recorded in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) | `core_clk` WNS -1.68 ns at detailed placement, ideal clocks, slow corner | P02 |
+| Core clock | 115 MHz (8.695 ns) | `core_clk` setup +0.76 ns at detailed placement, ideal clocks, slow corner, `func` and `mbist` | P03 |
 | Throughput | at most 4.0 core cycles per set | 3.997 | bench, `test=workload` |
 | Read address to output pins | at most 16 core cycles | 9 core cycles | RTL pipeline, doc/plan.rst |
 | Standard cells | about 32,000 (64,000 allowed) | 29,822 with 16 multipliers, 24,221 with 8 | S01 |
-| Utilization (cells and macros over the core) | 56% | 54.1% at detailed placement | P02 |
-| Core outline | square, fixed at RTL freeze | 2,001 x 2,003 um (the macro rows bind) | P02 |
+| Utilization (cells and macros over the core) | 56% | 54.0% at detailed placement | P03 |
+| Core outline | square, fixed at RTL freeze | 2,001 x 2,003 um (the macro rows bind) | P03 |
 | Setup and hold, all modes, both corners | clean | not yet routed | open |
 | Static IR drop at the virus load | 1.6% per rail (2% at 1.25 times the power) | not yet analysed | open |
 | Memory self-test | passes on all twelve SRAMs | passes in RTL, 20,488 cycles; stuck cells found in the right SRAMs | bench, `test=mbist` |
@@ -38,9 +38,12 @@ The design is not signed off. What is closed and what is open:
   `func`, `shift` and `mbist` modes, synthesis, equivalence of the
   synthesized and placed netlists with the RTL, and the layout flow from the
   netlist to detailed placement with scan chains stitched.
-* Open: placed `core_clk` timing (-1.68 ns against the -0.43 ns allowed at
-  placement), the clock tree, routing, fill, seal ring and GDS, the whole
-  sign-off run, IR drop, gate-level simulation and the outline at RTL freeze.
+  Placed setup is met in `func` and `mbist` with scan flops, clock gates,
+  5% derates and 250 ps uncertainty in, and all eight scan chains of the
+  placed netlist shift correctly.
+* Open: the clock tree, routing, fill, seal ring and GDS, the whole sign-off
+  run, IR drop, gate-level simulation of the final netlist and the outline at
+  RTL freeze.
 
 ## Using the repository
 
