@@ -13,6 +13,7 @@ include tools/synthesis.mk
 -include flow/layout.mk
 -include tools/layout.mk
 -include flow/route.mk
+-include flow/handoff.mk
 
 synth: $(SYNTH_NETLIST)
 
