@@ -1,0 +1,125 @@
+# Hand-off views
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES = func shift mbist
+
+# Routed layout to hand off. Make brings the layout folder up to date first,
+# and takes a copy of its routed results elsewhere as it is.
+HANDOFF_LAYOUT ?= $(LAYOUT_DIR)
+HANDOFF_DB = $(HANDOFF_LAYOUT)/12_finish.odb
+HANDOFF_DEF = $(HANDOFF_LAYOUT)/final.def
+HANDOFF_COMMON = flow/settings.tcl flow/common.tcl flow/route_settings.tcl
+HANDOFF_PAD_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
+    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+export HANDOFF_DB
+
+HANDOFF_GDS = $(HANDOFF_DIR)/whitebeam.gds
+HANDOFF_NETLIST = $(HANDOFF_DIR)/whitebeam.v
+HANDOFF_LEF = $(HANDOFF_DIR)/whitebeam.lef
+HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/whitebeam_$(corner).lib)
+HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/whitebeam_$(corner).spef)
+HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/whitebeam_$(mode).sdc)
+HANDOFF_PINS = $(HANDOFF_DIR)/pins.csv
+HANDOFF_VIEWS = $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_LEF) $(HANDOFF_LIBERTY) $(HANDOFF_SPEF) \
+    $(HANDOFF_SDC) $(HANDOFF_PINS)
+
+# Activity of the sign-off power run, where it left a VCD or SAIF file
+HANDOFF_ACTIVITY ?= $(firstword $(wildcard $(SIGNOFF_OUT)/power/*.saif $(SIGNOFF_OUT)/power/*.vcd))
+
+# Run a command for a view and keep its run time beside the view's log
+# $(call handoff_timed,COMMAND,TARGET)
+handoff_timed = mkdir -p $(HANDOFF_DIR)/logs $(dir $(2)); \
+    start=$$(date +%s); \
+    { $(1); } || exit 1; \
+    echo "$$(( $$(date +%s) - start ))" > $(HANDOFF_DIR)/logs/$(notdir $(2)).seconds
+
+# Run a script of the router on the finished layout for a view
+# $(call handoff_step,SCRIPT,TARGET)
+handoff_step = $(call handoff_timed,export HANDOFF_OUT=$(2); \
+    $(call layout_step,$(1),$(HANDOFF_DIR)/logs/$(notdir $(2)).log,$(2)),$(2))
+
+.PHONY: handoff handoff-activity handoff-clean pin-list pin-list-fails
+
+# Build every view, then list them with their sizes and run times
+handoff: $(HANDOFF_VIEWS) handoff-activity
+	@echo "handoff: views in $(HANDOFF_DIR), run times at $(THREADS) threads"
+	@for view in $(HANDOFF_VIEWS); do \
+	    printf "handoff: %-46s %11s bytes %5s s\n" $$view $$(stat -c %s $$view) \
+	        $$(cat $(HANDOFF_DIR)/logs/$$(basename $$view).seconds); \
+	done
+
+handoff-clean:
+	rm -rf $(HANDOFF_DIR)
+
+# Copy the sealed and filled layout
+$(HANDOFF_GDS): $(HANDOFF_LAYOUT)/whitebeam.gds
+	@echo "handoff: copying the GDS"
+	@$(call handoff_timed,cp $< $@,$@)
+
+# Netlist without power pins and without the cells that carry no logic
+$(HANDOFF_NETLIST): flow/handoff_netlist.tcl $(HANDOFF_DB) $(HANDOFF_COMMON)
+	@echo "handoff: writing the netlist"
+	@$(call handoff_step,$<,$@)
+
+# Abstract of the whole chip
+$(HANDOFF_LEF): flow/handoff_lef.tcl $(HANDOFF_DB) $(HANDOFF_COMMON)
+	@echo "handoff: writing the abstract"
+	@$(call handoff_step,$<,$@)
+
+# Parasitics, one session a corner
+$(HANDOFF_DIR)/spef/whitebeam_%.spef: flow/handoff_spef.tcl $(HANDOFF_DB) $(HANDOFF_COMMON) tools/route.mk
+	@echo "handoff: extracting the parasitics for $*"
+	@export HANDOFF_CORNER=$*; $(call handoff_step,$<,$@)
+
+# Drop the board's driving cell from the functional constraints, because the
+# timing model would otherwise count it into every arc from an input.
+$(HANDOFF_DIR)/work/whitebeam_func_model.sdc: constraints/whitebeam_func.sdc
+	@mkdir -p $(@D)
+	@awk '/^[[:space:]]*set_driving_cell/ {skip = 1} !skip {print} skip && !/\\$$/ {skip = 0}' $< > $@
+	@echo "handoff: $(@F) keeps $$(wc -l < $@) of the $$(wc -l < $<) lines of $<"
+
+# Timing model, one session a corner with only that corner's libraries
+$(HANDOFF_DIR)/lib/whitebeam_%.lib: flow/handoff_liberty.tcl $(HANDOFF_DIR)/spef/whitebeam_%.spef \
+    $(HANDOFF_DIR)/work/whitebeam_func_model.sdc $(HANDOFF_DB) $(HANDOFF_COMMON)
+	@echo "handoff: writing the timing model for $*"
+	@export HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_DIR)/spef/whitebeam_$*.spef \
+	    LAYOUT_SDC_FUNC=$(HANDOFF_DIR)/work/whitebeam_func_model.sdc; \
+	$(call handoff_step,$<,$@)
+
+# Constraints of each mode, as they are
+$(HANDOFF_DIR)/sdc/whitebeam_%.sdc: constraints/whitebeam_%.sdc
+	@$(call handoff_timed,cp $< $@,$@)
+
+# Pins, pads and their places
+$(HANDOFF_PINS): scripts/pin_list.py $(HANDOFF_DEF) doc/interface.rst
+	@$(call handoff_timed,python3 scripts/pin_list.py --def $(HANDOFF_DEF) \
+	    $(addprefix --lef ,$(HANDOFF_PAD_LEFS)) --interface doc/interface.rst --out $@ \
+	    || { rm -f $@; exit 1; },$@)
+
+pin-list: $(HANDOFF_PINS)
+
+# See the pin list fail on a copy of the final DEF that lost one input pad
+pin-list-fails: $(HANDOFF_DEF)
+	@mkdir -p $(HANDOFF_DIR)/broken
+	@awk '/^COMPONENTS/ {inside = 1} /^END COMPONENTS/ {inside = 0} \
+	    inside && $$3 == "sg13g2_IOPadIn" && !done {done = 1; name = $$2; gsub(/\\/, "", name); \
+	    print name > "$(HANDOFF_DIR)/broken/pad.txt"; next} {print}' $< > $(HANDOFF_DIR)/broken/one_pad_less.def
+	@echo "pin-list-fails: removed the pad $$(cat $(HANDOFF_DIR)/broken/pad.txt)"
+	@python3 scripts/pin_list.py --def $(HANDOFF_DIR)/broken/one_pad_less.def \
+	    $(addprefix --lef ,$(HANDOFF_PAD_LEFS)) --interface doc/interface.rst \
+	    --out $(HANDOFF_DIR)/broken/pins.csv > $(HANDOFF_DIR)/broken/pins.log 2>&1; \
+	status=$$?; grep "FAIL" $(HANDOFF_DIR)/broken/pins.log; \
+	if [ $$status = 0 ] || ! grep -qF "$$(cat $(HANDOFF_DIR)/broken/pad.txt)" $(HANDOFF_DIR)/broken/pins.log; then \
+	    echo "pin-list-fails: the pin list missed the removed pad"; exit 1; \
+	fi
+	@echo "pin-list-fails: the pin list failed on the missing pad, as it must"
+
+# Copy the activity that the sign-off power run used, where there is a file
+handoff-activity:
+	@if [ -n "$(HANDOFF_ACTIVITY)" ]; then \
+	    mkdir -p $(HANDOFF_DIR)/activity; cp $(HANDOFF_ACTIVITY) $(HANDOFF_DIR)/activity/; \
+	    echo "handoff: activity $(HANDOFF_ACTIVITY) copied to $(HANDOFF_DIR)/activity"; \
+	else \
+	    echo "handoff: no VCD or SAIF file under $(SIGNOFF_OUT)/power, so no activity is copied"; \
+	fi
