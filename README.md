@@ -49,7 +49,7 @@ The design is not signed off. What is closed and what is open:
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the plan (specification, floorplan, clocking), the interface specification, the design review table |
+| `doc/` | the plan (specification, floorplan, clocking), the interface specification, the integration notes, the design review table |
 | `rtl/` | SystemVerilog RTL, one module per file, top `whitebeam` |
 | `tb/` | the self-checking chip testbench |
 | `model/` | the bit-exact reference model in Python |
@@ -63,6 +63,9 @@ The design is not signed off. What is closed and what is open:
 
 The test command is `bash .ci/run`, which installs what the checks use and
 runs `make ci`. Other targets: `make synth`, `make layout THREADS=8`,
+`make route THREADS=8` (clock tree, routing, fill, seal ring and GDS),
+`make handoff` (GDS, netlist, LEF, Liberty and SPEF per corner, SDC per mode
+and the pin list in `build/handoff/`), `make signoff` (the whole sign-off),
 `make equivalence`, `make early`, `make function-checks` and `make bist-stuck`.
 Every result is rebuilt under `build/`, which is never committed.
 
