@@ -56,12 +56,18 @@ detailed_placement
 check_placement -verbose
 puts "global route: $index diodes beside SRAM pins and the gates that SRAMs drive"
 
+# Repair slew and load, which the diodes raise on the SRAM nets
+estimate_parasitics -placement
+repair_design
+detailed_placement
+global_connect
+
 # Route
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_report_file $reports/congestion.rpt -verbose
-puts "global route: no overflow"
+puts "global route: routed with no gcell edge beyond its tracks"
 
 # Repair antennas
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
@@ -75,6 +81,7 @@ puts "global route: $antennas nets over the antenna ratio that bridges cannot cu
 estimate_parasitics -global_routing
 report_scene_slacks "global route before repair"
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -13,7 +13,6 @@ read_db $build/10_global_route.odb
 set ::clock_tree_built 1
 read_route_modes
 add_fast_scenes
-source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 read_guides $build/10_global_route.guide
 
@@ -35,4 +34,10 @@ puts "detailed route: $violations violations in $reports/route_drc.rpt, $antenna
 # Save
 write_db $build/11_detail_route.odb
 write_def $build/11_detail_route.def
-puts "detailed route: done"
+
+# Extract the wires for the repair that follows, only after the save,
+# since extraction drops the router's patches
+source $platform_dir/setRC.tcl
+extract_parasitics -ext_model_file $rc_rules {*}$::env(EXTRACT_OPTIONS)
+write_spef -nets [extracted_nets] $build/11_detail_route.spef
+puts "detailed route: done, wires extracted to $build/11_detail_route.spef"

@@ -7,7 +7,7 @@ set build $::env(LAYOUT_DIR)
 foreach lib $slow_libs {
     read_liberty $lib
 }
-read_db $build/11_detail_route.odb
+read_db $build/11_repair.odb
 set block [ord::get_db_block]
 
 # Fill the rows, with no decap cells, which break rule M1.b beside wires
@@ -37,6 +37,36 @@ puts [format "finish: pad ring of %d cells covers %.1f%% of its band" $ring_cell
 if {abs($ring_area - $ring_full) > 1.0} {
     error [format "the pad ring leaves %.1f um2 open" [expr {$ring_full - $ring_area}]]
 }
+
+# Give each signal port one pin, on the top signal layer over its pad's
+# pin. The pad ring leaves two on TopMetal2, one on the pad and one on the
+# bond pad, and sign-off reads a port above the top signal layer as a wire
+# there and no port of several pins.
+set pin_layer [[ord::get_db_tech] findLayer $max_signal_layer]
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set pad_pin ""
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isPad] && [[$iterm getMTerm] getName] eq "pad"} {
+            set pad_pin $iterm
+        }
+    }
+    if {$pad_pin eq ""} {
+        error "port [$bterm getName] reaches no pad pin"
+    }
+    set box [$pad_pin getBBox]
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $pin_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    $bpin setPlacementStatus FIRM
+    incr moved
+}
+puts "finish: $moved signal ports pinned on $max_signal_layer over their pads"
 
 # Save before any extraction, which drops the router's patches
 write_db $build/12_finish.odb

@@ -19,7 +19,7 @@ define_scene func_$corner -mode func -liberty [dict get $corner_libs $corner]
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 extract_parasitics -ext_model_file $rc_rules {*}$::env(EXTRACT_OPTIONS)
-write_spef $build/clocks_$corner.spef
+write_spef -nets [extracted_nets] $build/clocks_$corner.spef
 read_spef $build/clocks_$corner.spef
 
 # List the latency of every register and macro clock pin. Every flip-flop

@@ -17,7 +17,7 @@ source $platform_dir/setRC.tcl
 
 # Extract the routed wires
 extract_parasitics -ext_model_file $rc_rules {*}$::env(EXTRACT_OPTIONS)
-write_spef $build/route.spef
+write_spef -nets [extracted_nets] $build/route.spef
 read_spef $build/route.spef
 report_scene_slacks "route report"
 
@@ -40,6 +40,10 @@ foreach scene_name $route_scenes {
 }
 close $summary
 puts "route report: worst and total slack of each scene in $reports/route_timing.txt"
+
+# Report slew, load and fanout limits that fail
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.rpt
+puts "route report: limits that fail in $reports/route_electrical.rpt"
 
 # Report area and wires
 report_design_area

@@ -9,14 +9,15 @@ LAYOUT_INPUTS_10_global_route = flow/10_global_route.tcl $(ROUTE_COMMON) $(LAYOU
     $(LAYOUT_CONSTRAINTS)
 LAYOUT_INPUTS_11_detail_route = flow/11_detail_route.tcl $(ROUTE_COMMON) $(LAYOUT_DIR)/10_global_route.odb \
     $(LAYOUT_CONSTRAINTS)
-LAYOUT_INPUTS_12_finish = flow/12_finish.tcl $(ROUTE_COMMON) $(LAYOUT_DIR)/11_detail_route.odb
+LAYOUT_INPUTS_11_repair = flow/11_repair.tcl $(ROUTE_COMMON) $(LAYOUT_DIR)/11_detail_route.odb $(LAYOUT_CONSTRAINTS)
+LAYOUT_INPUTS_12_finish = flow/12_finish.tcl $(ROUTE_COMMON) $(LAYOUT_DIR)/11_repair.odb
 LAYOUT_INPUTS_report_route = flow/report_route.tcl flow/report_clocks.tcl $(ROUTE_COMMON) $(LAYOUT_DIR)/12_finish.odb \
     $(LAYOUT_CONSTRAINTS)
 LAYOUT_INPUTS_gds_merge = scripts/gds_merge.py $(LAYOUT_DIR)/12_finish.odb
 LAYOUT_INPUTS_seal_ring = $(LAYOUT_DIR)/merged.gds
 LAYOUT_INPUTS_fill = scripts/fill_layout.py $(LAYOUT_DIR)/sealed.gds
 LAYOUT_INPUTS_gds_picture = scripts/gds_picture.py $(LAYOUT_DIR)/whitebeam.gds
-ROUTE_STAGES = 9_tree 9_cts 10_global_route 11_detail_route 12_finish
+ROUTE_STAGES = 9_tree 9_cts 10_global_route 11_detail_route 11_repair 12_finish
 ROUTE_STEPS = $(ROUTE_STAGES) report_route gds_merge seal_ring fill gds_picture
 $(foreach step,$(ROUTE_STEPS),$(eval $(LAYOUT_DIR)/$(step).sum: $(LAYOUT_INPUTS_$(step))))
 

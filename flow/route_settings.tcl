@@ -41,6 +41,10 @@ set route_start_slack -0.1
 # Detailed routing
 set route_iterations 64
 
+# Routed repair
+set case_ports {test_mode test_scan_en test_bist_en}
+set electrical_margin 15
+
 # Finish
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -87,4 +91,18 @@ proc report_scene_slacks {stage} {
             [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
             [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
     }
+}
+
+# Names of the nets to time on extracted wires. The port nets join a pad to
+# its bond pad by abutment alone, so they carry no wire, and an extraction
+# of them is made up.
+proc extracted_nets {} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[llength [$net getBTerms]] > 0 && [$net getWire] eq "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            continue
+        }
+        lappend names [$net getName]
+    }
+    return $names
 }
