@@ -115,8 +115,13 @@ print(f"fill: {count} Activ and GatPoly tiles of {activ_size} um", flush=True)
 # those do not fit
 metal_space = rules["MFil_c"]
 small = (1.0, 1.0, rules["MFil_b"])
-for number, layer, vertical in ((1, 8, False), (2, 10, True), (3, 30, False), (4, 50, True), (5, 67, False)):
-    large = (rules["MFil_size_x"], rules["MFil_size_y"], rules["MFil_space"])
+# Metal2 tiles stand at the least fill spacing, because its upright wires
+# and the cells' pins leave it the least room and it fell short of the
+# global density at the usual spacing.
+for number, layer, vertical, space in ((1, 8, False, rules["MFil_space"]), (2, 10, True, rules["MFil_b"]),
+                                       (3, 30, False, rules["MFil_space"]), (4, 50, True, rules["MFil_space"]),
+                                       (5, 67, False, rules["MFil_space"])):
+    large = (rules["MFil_size_x"], rules["MFil_size_y"], space)
     if vertical:
         large = (large[1], large[0], large[2])
     keep_out = grown(shapes_of((layer, 0), (layer, 2), (layer, 22)), metal_space)
