@@ -313,7 +313,40 @@ The outline is fixed at RTL freeze as the larger of the area at 56% and the
 narrowest square that fits the macro rows with their channels. If the cells
 come out below about 0.62 mm2, the rows bind, and the table SRAMs move out of
 the rows so that the core can shrink to 56% (R9). The figures above are the
-estimate until the first placed run replaces them.
+estimate made before the RTL existed.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit 90370cd. Later RTL changes need a reason from a
+report, a review row or a failing test.
+
+The routed layout of the first whole sign-off run (R01) has 716,595 um2 of
+standard cells after the clock tree and repair, above the 0.62 mm2 at which
+the rows would bind, so the table SRAMs stay in the rows. Cells and macros
+fill 55.8% of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Core
+     - 2,001.12
+     - 2,003.40
+     - 4,009,044
+   * - Die
+     - 2,733.00
+     - 2,733.00
+     - 7,469,289
+
+The core is square to within one row, because its height is a whole number of
+rows and its corner sits on a common multiple of the site width and the row
+height. The die adds 40 um between core and pads, 180 um of pads, and 70 um
+of bond pad and 70 um of seal ring space on each side, and the east side's
+26 pads with the gaps beside its supply pads set its length.
 
 The macros stand in four rows of echo, echo and table SRAMs, one quad each.
 Macros keep their drawn orientation or its mirror image and never turn by 90
