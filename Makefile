@@ -64,3 +64,14 @@ equivalence-scan:
 
 ci:
 	scripts/run_checks.sh $(CI_CHECKS)
+
+# Own checks of the final netlist: equivalence, scan shift and unknown outputs
+FINAL_DB ?= build/layout/12_finish.odb
+.PHONY: final-checks release-checks
+final-checks:
+	$(MAKE) equivalence EQ_KIND=scan EQ_LAYOUT_DB=$(FINAL_DB)
+	$(MAKE) scan-test xcheck EQ_LAYOUT_DB=$(FINAL_DB)
+
+# Whole sign-off from a clean checkout, then every own check, counted
+release-checks:
+	scripts/run_checks.sh signoff final-checks own-checks bist-stuck
