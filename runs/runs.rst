@@ -59,3 +59,23 @@ says otherwise. A dash means the stage did not reach that figure.
      - -
      - 639,304
      - `P03 placement timing met <p03_placement.rst>`_
+   * - R01
+     - 29c726f
+     - GDS, whole sign-off (FAIL: routing, electrical, record)
+     - 0.95 (all clocks)
+     - 0
+     - 0.014
+     - 0
+     - 0
+     - 714,529
+     - `R01 first routed layout and whole sign-off <r01_first_signoff.rst>`_
+   * - R02
+     - 4c47401
+     - GDS, whole sign-off (PASS)
+     - 0.78 (all clocks)
+     - 0
+     - 0.083
+     - 0
+     - 0
+     - 716,595
+     - `R02 whole sign-off passes <r02_signoff_pass.rst>`_
