@@ -65,7 +65,7 @@ says otherwise. A dash means the stage did not reach that figure.
      - 0.95 (all clocks)
      - 0
      - 0.014
-     - 0
+     - 1,051 tracks over the adjusted capacity, none over the full
      - 0
      - 714,529
      - `R01 first routed layout and whole sign-off <r01_first_signoff.rst>`_
@@ -75,7 +75,7 @@ says otherwise. A dash means the stage did not reach that figure.
      - 0.78 (all clocks)
      - 0
      - 0.083
-     - 0
+     - 1,051 tracks over the adjusted capacity, none over the full
      - 0
      - 716,595
      - `R02 whole sign-off passes <r02_signoff_pass.rst>`_
