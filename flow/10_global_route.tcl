@@ -62,10 +62,57 @@ repair_design
 detailed_placement
 global_connect
 
-# Route
+# Cut the layers' capacity
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Cut Metal2 further outside the SRAM rows' placement blockages, widened by
+# the margin. The die is split into bands at the blockages' top and bottom
+# edges, and each band takes the areas between the blockages that span it.
+set die [$block getDieArea]
+set um [$block getDbUnitsPerMicron]
+set margin [expr {round($pin_access_gap_margin * $um)}]
+set blocked {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        set box [$blockage getBBox]
+        lappend blocked [list [expr {max([$box xMin] - $margin, [$die xMin])}] \
+            [expr {max([$box yMin] - $margin, [$die yMin])}] \
+            [expr {min([$box xMax] + $margin, [$die xMax])}] \
+            [expr {min([$box yMax] + $margin, [$die yMax])}]]
+    }
+}
+set blocked [lsort -integer -index 0 $blocked]
+set edges [list [$die yMin] [$die yMax]]
+foreach box $blocked {
+    lappend edges [lindex $box 1] [lindex $box 3]
+}
+set edges [lsort -integer -unique $edges]
+set cell_areas {}
+foreach y0 [lrange $edges 0 end-1] y1 [lrange $edges 1 end] {
+    set x0 [$die xMin]
+    foreach box $blocked {
+        lassign $box box_x0 box_y0 box_x1 box_y1
+        if {$box_y0 <= $y0 && $box_y1 >= $y1} {
+            if {$box_x0 > $x0} {
+                lappend cell_areas [list $x0 $y0 $box_x0 $y1]
+            }
+            set x0 [expr {max($x0, $box_x1)}]
+        }
+    }
+    if {$x0 < [$die xMax]} {
+        lappend cell_areas [list $x0 $y0 [$die xMax] $y1]
+    }
+}
+foreach area $cell_areas {
+    set_global_routing_region_adjustment [lmap value $area {expr {double($value) / $um}}] \
+        -layer $pin_access_layer -adjustment $pin_access_adjustment
+}
+puts "global route: $pin_access_layer cut by a further $pin_access_adjustment in [llength $cell_areas] areas\
+    around [llength $blocked] blocked SRAM rows"
+
+# Route
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 puts "global route: routed with no gcell edge beyond its tracks"
 

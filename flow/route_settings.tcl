@@ -37,11 +37,20 @@ set hold_margin 0.1
 
 # Global routing
 set layer_adjustments {
-    Metal2 0.65
+    Metal2 0.3
     Metal3 0.5
     Metal4 0.15
     Metal5 0.15
 }
+# Outside the SRAM rows, where cells need Metal2 for pin access, global
+# routing takes half again of the Metal2 tracks that the layer adjustment
+# leaves, which gives those areas 0.65 in all. The gaps between the SRAMs
+# hold no cells and keep 0.3.
+set pin_access_layer Metal2
+set pin_access_adjustment 0.5
+# The gaps keep their tracks this far beyond the rows, so that the gcells
+# at their mouths, 7.2 um tall, are not cut as cell areas.
+set pin_access_gap_margin 10.0
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set route_start_slack -0.1

@@ -163,6 +163,12 @@ for layer in re.finditer(r"^LAYER (\S+)(.*?)^END \1", tech, re.S | re.M):
     pitch = re.search(r"PITCH\s+([\d.]+)", layer.group(2))
     if layer.group(1) in adjustments and direction and pitch:
         layers[layer.group(1)] = (direction[1].lower(), float(pitch[1]))
+region_layer = re.search(r"set pin_access_layer (\S+)", settings)
+region_layer = region_layer[1] if region_layer else None
+region_adjustment = re.search(r"set pin_access_adjustment ([\d.]+)", settings)
+if region_layer and not region_adjustment:
+    fail(f"pin_access_layer without pin_access_adjustment in {args.settings}")
+region_adjustment = float(region_adjustment[1]) if region_adjustment else 0.0
 missing = sorted(set(adjustments) - set(layers))
 if missing:
     fail(f"no pitch or direction for {', '.join(missing)} in {args.tech_lef}")
@@ -253,6 +259,10 @@ if layer_overflow:
         lines.append(f"  {name} (route log): {overflow} tracks")
 for name, (direction, whole, adjusted) in tracks.items():
     lines.append(f"  {name} {direction}: {whole} tracks a gcell, {adjusted} after the {adjustments[name]:.2f} adjustment")
+    if name == region_layer:
+        lines.append(f"  {name} outside the SRAM rows: {math.floor(adjusted * (1 - region_adjustment) + 1e-6)} "
+                     f"after a further {region_adjustment:.2f} (the figures against the whole capacity below "
+                     f"take the layer adjustment alone, so they overstate the use of those gcells)")
 lines.append("")
 lines.append(f"By region (pin edge within {args.pin_margin:g} um of an SRAM's pin side, "
              f"pad ring within {args.ring_margin:g} um of the core edge)")
