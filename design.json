@@ -8,6 +8,7 @@
     "rtl/wb_channel.sv",
     "rtl/wb_clock_buffer.sv",
     "rtl/wb_clock_gate.sv",
+    "rtl/wb_clock_inverter.sv",
     "rtl/wb_clock_mux.sv",
     "rtl/wb_command_dispatch.sv",
     "rtl/wb_command_fifo.sv",

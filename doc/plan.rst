@@ -32,7 +32,7 @@ Clocks and modes
    * - ``adc_clk``
      - 20.833 ns (48 MHz, data on both edges)
      - pad
-     - ADC capture, echo writer, echo SRAM port A
+     - ADC capture, echo writer, echo SRAM port A (falling edge)
    * - ``cmd_clk``
      - 40 ns (25 MHz)
      - pad
@@ -238,7 +238,7 @@ Memories
    * - ``u_echo_0`` to ``u_echo_7``
      - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
      - 685.49 x 219.77
-     - write, ``adc_clk`` (``core_clk`` in self-test)
+     - write, falling edge of ``adc_clk`` (``core_clk`` in self-test)
      - read, ``core_clk``
    * - ``u_table_0`` to ``u_table_3``
      - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
@@ -250,7 +250,15 @@ Each macro's BIST clock pin shares the net of its functional clock pin,
 because the timing model has the read arc only from the functional clock. A
 clock mux ahead of echo port A selects ``core_clk`` when ``test_bist_en`` is
 high, so BIST writes and reads both run at 115 MHz and are timed in
-``mbist``. ``A_DLY`` and ``B_DLY`` are tied high, as the macro's datasheet
+``mbist``. In functional mode the mux passes ``adc_clk`` through an
+inverter, so port A writes on the falling edge, half a cycle after the
+rising-edge registers that drive it. The SRAM needs 0.37 ns of hold at the
+fast corner, more than a register's clock-to-output and the shortest route,
+and on the rising edge each write pin needed a hold buffer that every
+routing change could move. On the falling edge the hold margin is about
+10 ns, and the 10.4 ns left for setup is twice what the slowest write path
+takes at the slow corner. The write still ends before the pointer shows the
+set, which happens two rising edges later. ``A_DLY`` and ``B_DLY`` are tied high, as the macro's datasheet
 asks.
 
 Input and output timing
@@ -442,7 +450,7 @@ Clock tree
 
 Each of ``core_clk``, ``adc_clk`` and ``cmd_clk`` gets its own tree from its
 pad, built by the tree builder with a skew bound of 0.15 ns and clusters of at
-most eight sinks, because the kit's cells allow a fanout of eight. Three kinds
+most eight sinks, because the kit's cells allow a fanout of eight. Five kinds
 of sinks are then moved by script to a tree level that brings them to their
 target, each through a tap buffer placed beside the tree buffer that feeds it.
 The script picks the level from the timed arrivals, places the buffers, times
@@ -456,27 +464,43 @@ them again and moves any tap that misses its target by more than 0.06 ns.
      - Reason
    * - SRAM read clocks (``B_CLK`` of the echo SRAMs, ``A_CLK`` of the table
        SRAMs)
-     - 0.8 ns ahead of the ``core_clk`` registers' mean
-     - the read path has about 1 ns beyond the access time
-   * - Echo write clock mux, both inputs
-     - 0.6 ns ahead of the registers' mean of ``adc_clk`` and ``core_clk``,
-       or the clock root where that is too early
-     - the SRAM's hold time at the fast corner (0.37 ns) is longer than a
-       register's clock-to-output and the shortest route
+     - 1.0 ns ahead of the ``core_clk`` registers' mean
+     - the read path has about 1 ns beyond the access time, and the clock
+       check asks 0.3 ns at the fast corner (about 0.7 ns at the slow one),
+       while routed taps have landed up to 0.25 ns behind their aim
+   * - Inverter ahead of the echo write clock mux
+     - the ``adc_clk`` registers' mean, on the falling edge
+     - the write port takes the falling edge (see Memories)
+   * - Echo write clock mux, ``core_clk`` input
+     - 0.6 ns ahead of the ``core_clk`` registers' mean, or the clock root
+       where that is too early
+     - self-test writes launch on the rising edge, and the SRAM's hold time
+       at the fast corner (0.37 ns) is longer than a register's
+       clock-to-output and the shortest route
    * - Inverters in front of falling-edge registers
      - the mean of the rising-edge registers of the same clock
      - the pad's falling edge is slower than its rising edge
+   * - Clock gates whose registers lie more than 0.1 ns from their clock's
+       mean once the other taps are in place
+     - the mean of the rising-edge registers of the same clock
+     - the tree builder balances a gated branch against the free ones
+       only coarsely
 
 The echo write clock pins do not go to the tree builder, which spread the
 16 pins behind the mux over eight levels and balanced every tree to that
-depth. The mux moves to the centre of the eight echo SRAMs, one buffer beside
-it drives one buffer beside each SRAM's clock pins, and both mux inputs hang
-on their clock roots. With the write pins out of the trees, ``core_clk`` has
-13 levels instead of 17 and its registers arrive 0.16 ns earlier at the slow
-corner. The write pins still run only 0.3 ns (slow) and 0.1 ns (fast) ahead
-of the ``adc_clk`` registers, because the wires from the clock pad to the
-die's centre and out to the SRAMs take most of the time, so 100 to 130 of the
-600 echo write pins keep a hold buffer.
+depth. The mux and the inverter move to the centre of the eight echo SRAMs,
+one buffer beside them drives one buffer beside each SRAM's clock pins, and
+the ``core_clk`` input hangs on its clock root. With the write pins out of
+the trees, ``core_clk`` has 13 levels instead of 17. In self-test the write
+pins run only about 0.1 ns ahead of the BIST registers at the fast corner,
+because the wires from the clock pad to the die's centre and out to the
+SRAMs take most of the time, so some BIST write pins keep a hold buffer.
+
+A clock gate moves only after the SRAM taps, because a tap hung on a leaf
+that is driven by a small buffer slows that leaf. In a trial layout of run
+R05 an SRAM tap on a leaf of two ``sg13g2_buf_1`` made the gate behind it
+0.2 ns late, and the registers of channel 0 ended 0.34 ns after the mean once
+routed.
 
 The falling-edge registers of ``core_clk`` (output formatter) and
 ``adc_clk`` (ADC capture) sit behind inverters from synthesis. At the slow

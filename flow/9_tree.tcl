@@ -44,6 +44,10 @@ set write_mux [$block findInst u_echo_clock_mux.u_mux]
 if {$write_mux eq "NULL"} {
     error "the echo write clock mux u_echo_clock_mux.u_mux is missing"
 }
+set write_inverter [$block findInst u_echo_write_inverter.u_inverter]
+if {$write_inverter eq "NULL" || [[$write_inverter findITerm Y] getNet] ne [[$write_mux findITerm A0] getNet]} {
+    error "the echo write clock mux is not fed from the inverter u_echo_write_inverter.u_inverter"
+}
 set write_net [[$write_mux findITerm X] getNet]
 set write_pins {}
 foreach iterm [$write_net getITerms] {
@@ -134,9 +138,10 @@ proc pick_tap {nets inverted edge wanted x y} {
         if {$loads >= $::max_fanout} {
             continue
         }
+        set driver_inst [[dict get $candidate driver] getInst]
         if {[dict get $candidate inverted] != $inverted ||
-                [string match {*_tap_*} [[[dict get $candidate driver] getInst] getName]] ||
-                [string match {sram_clock_*} [[[dict get $candidate driver] getInst] getName]]} {
+                [string match {*_tap_*} [$driver_inst getName]] ||
+                [string match {sram_clock_*} [$driver_inst getName]]} {
             continue
         }
         set error [expr {abs([dict get $candidate $edge] - $wanted)}]
@@ -257,6 +262,26 @@ proc correct_tap {tap} {
     return 1
 }
 
+# Register clock pins below a net, through buffers, and whether any sits
+# behind an inverter
+proc branch_sinks {net} {
+    set pins {}
+    set inverted 0
+    foreach branch [tree_nets $net] {
+        foreach iterm [[dict get $branch net] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {[get_property $pin is_register_clock]} {
+                lappend pins $pin
+                set inverted [expr {$inverted || [dict get $branch inverted]}]
+            }
+        }
+    }
+    return [list $pins $inverted]
+}
+
 # Find the clock roots and the registers' mean arrival of each clock
 set clock_roots [dict create core_clk $core_clock adc_clk [pad_core_net adc_clk]]
 set register_means {}
@@ -306,11 +331,10 @@ foreach clock_name [dict keys $clock_roots] {
     }
 }
 
-# Clock the echo SRAMs' write ports ahead of the registers that write
-# them, because the SRAM's hold time at the fast corner is longer than a
-# register's clock-to-output and the shortest route. Each SRAM gets a buffer
-# beside its clock pins, and one buffer beside the mux, placed at the SRAMs'
-# centre, drives those eight.
+
+# Drive the echo SRAMs' write clock pins from the mux in two levels. Each
+# SRAM gets a buffer beside its clock pins, and one buffer beside the mux,
+# placed at the SRAMs' centre, drives those eight.
 set um [$block getDbUnitsPerMicron]
 set sum_x 0
 set sum_y 0
@@ -343,6 +367,7 @@ foreach inst [lsort -unique [lmap iterm $write_pins {$iterm getInst}]] {
 set centre_x [expr {$sum_x / [llength $local_inputs]}]
 set centre_y [expr {$sum_y / [llength $local_inputs]}]
 $write_mux setLocation $centre_x $centre_y
+$write_inverter setLocation $centre_x $centre_y
 insert_buffer -buffer_cell $sram_tap_cell -load_pins $local_inputs \
     -location [list [expr {double($centre_x) / $um}] [expr {double($centre_y) / $um}]] \
     -buffer_name echo_write_clock_root -net_name echo_write_clock_root
@@ -351,14 +376,16 @@ puts [format "clock tree: echo write clock driven from (%.0f %.0f) um through %d
 estimate_parasitics -placement
 set write_sinks [get_pins [list u_echo_*.u_sram/A_CLK u_echo_*.u_sram/A_BIST_CLK]]
 
-# Tap the ADC clock input against the SRAM pins. The functional mode does
-# not time the core clock input, so tap it against its own pin, as far
-# ahead of the SRAM pins as the ADC input is.
-set adc_input [$write_mux findITerm A0]
+# Tap the inverter of the ADC clock so that the SRAM pins take its falling
+# edge when the registers take theirs. Those registers write the SRAMs half a
+# cycle earlier, so this leg needs no advance. The functional mode does not
+# time the core clock input, so tap it against its own pin, ahead of the
+# SRAM pins by the advance and by the delay behind the mux.
+set adc_input [$write_inverter findITerm A]
 set core_input [$write_mux findITerm A1]
 set behind_mux [expr {[mean_arrival $write_sinks 0.0] - [get_property [sta::find_pin u_echo_clock_mux.u_mux/A0] arrival_max_rise]}]
-set target [expr {[dict get $register_means adc_clk] - $echo_write_advance}]
-lappend taps [retap adc_clk $adc_input $write_sinks rise $target clock_tap_echo_write_adc_clk]
+set target [dict get $register_means adc_clk]
+lappend taps [retap adc_clk $adc_input $write_sinks fall $target clock_tap_echo_write_adc_clk]
 set target [expr {[dict get $register_means core_clk] - $echo_write_advance - $behind_mux}]
 lappend taps [retap core_clk $core_input [get_pins u_echo_clock_mux.u_mux/A1] rise $target clock_tap_echo_write_core_clk]
 
@@ -418,6 +445,52 @@ foreach tap $taps {
     incr moved [correct_tap $tap]
 }
 puts "clock tree: $moved taps corrected"
+
+# Move the clock gates whose registers lie far from their clock's mean once
+# the other taps are in place, because the tree builder balances a gated
+# branch against the free ones only coarsely, and a tap's load can slow a
+# leaf that feeds a gate
+estimate_parasitics -placement
+set gate_taps {}
+foreach clock_name [dict keys $clock_roots] {
+    set gates [dict create]
+    foreach branch [tree_nets [dict get $clock_roots $clock_name]] {
+        foreach iterm [[dict get $branch net] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [[$inst getMaster] getName] in $clock_gate_cells} {
+                dict set gates [$inst getName] $iterm
+            }
+        }
+    }
+    set target [dict get $register_means $clock_name]
+    set moved 0
+    dict for {name iterm} $gates {
+        lassign [branch_sinks [[[$block findInst $name] findITerm GCLK] getNet]] sinks inverted
+        if {[llength $sinks] == 0 || $inverted} {
+            continue
+        }
+        if {[catch {mean_arrival $sinks 0.0} mean]} {
+            puts "clock tree: $name left in place, since no clock arrives at its registers in the functional mode"
+            continue
+        }
+        if {abs($mean - $target) > $gate_branch_tolerance} {
+            set tap_name [regsub -all {[.\[\]$]} "clock_tap_$name" _]
+            lappend gate_taps [retap $clock_name $iterm $sinks rise $target $tap_name]
+            incr moved
+        }
+    }
+    puts "clock tree: $moved of [dict size $gates] clock gates on $clock_name moved to bring their registers to the mean"
+}
+
+# Correct the gate taps in the same way
+detailed_placement
+estimate_parasitics -placement
+set moved 0
+foreach tap $gate_taps {
+    incr moved [correct_tap $tap]
+}
+puts "clock tree: $moved gate taps corrected"
+set taps [concat $taps $gate_taps]
 
 # Legalize the tap buffers
 detailed_placement

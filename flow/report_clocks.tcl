@@ -33,6 +33,10 @@ foreach clock [all_clocks] {
     foreach edge {rise fall} {
         set edge_time [expr {$edge eq "rise" ? 0.0 : $half}]
         foreach pin [all_registers -${edge}_clock $clock -clock_pins] {
+            # Skip an SRAM's clock pin of another port, which comes with the cell
+            if {[get_name $clock] ni [lmap pin_clock [get_property $pin clocks] {get_name $pin_clock}]} {
+                continue
+            }
             set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
             set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "register"}]
             puts $table [format "%s\t%s\t%s\t%s\t%.4f\t%.4f" [get_name $clock] $edge [get_full_name $pin] $kind \

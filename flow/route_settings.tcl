@@ -20,18 +20,26 @@ set dont_use_cells {
 set cts_cluster_size $max_fanout
 set echo_clock_pins {B_CLK B_BIST_CLK}
 set table_clock_pins {A_CLK A_BIST_CLK}
-# The SRAM clock pins hang this much ahead of the registers, because the
-# 6.6 ns read access leaves about 1 ns for the read capture.
-set sram_clock_advance 0.8
+# The SRAM clock pins hang this much ahead of the registers at the slow
+# corner, because the 6.6 ns read access leaves about 1 ns for the read
+# capture. The clock check asks 0.3 ns at the fast corner, about 0.7 ns at
+# the slow one, and the routed taps have landed up to 0.25 ns behind it.
+set sram_clock_advance 1.0
 set sram_tap_cell sg13g2_buf_16
-# The echo SRAMs' write clock runs this much ahead of the registers, for
-# the SRAM's long hold time at the fast corner.
+# During the self-test the echo SRAMs' write clock runs this much ahead of
+# the registers, for the SRAM's long hold time at the fast corner.
 set echo_write_advance 0.6
-# Taps of inverted and write clock branches, the delay of one tap buffer
-# with its wire, and how far a tap may miss before it moves
+# Taps of inverted, gated and write clock branches, the delay of one tap
+# buffer with its wire, and how far a tap may miss before it moves
 set clock_tap_cell sg13g2_buf_8
 set tap_delay 0.15
 set tap_tolerance 0.06
+# A clock gate moves when its registers' mean lies this far from their
+# clock's mean once the other taps are in place, two thirds of the tree's
+# skew bound, which leaves room for the change to extracted wires. An SRAM
+# tap on a leaf of two sg13g2_buf_1 slowed a gate behind it by 0.2 ns.
+set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set gate_branch_tolerance 0.1
 set setup_margin 0.0
 set hold_margin 0.1
 

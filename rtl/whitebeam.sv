@@ -38,6 +38,7 @@ module whitebeam #(
 
   logic              set_valid;
   logic [7:0][23:0]  set_words;
+  logic              adc_clk_inverted;
   logic              echo_write_clk;
   logic              echo_write_enable;
   logic [8:0]        echo_write_address;
@@ -384,10 +385,18 @@ module whitebeam #(
   );
 
   // Echo SRAMs
-  // Port A takes core_clk during the self-test so that its writes are
+  // Port A writes on the falling edge of adc_clk, half a cycle after the
+  // rising-edge registers that drive it, because the SRAM's hold time at the
+  // fast corner is longer than those registers' clock-to-output and shortest
+  // route. During the self-test port A takes core_clk so that its writes are
   // timed with the reads on port B.
+  wb_clock_inverter u_echo_write_inverter (
+    .clk_in (adc_clk_in),
+    .clk_out(adc_clk_inverted)
+  );
+
   wb_clock_mux u_echo_clock_mux (
-    .clk0   (adc_clk_in),
+    .clk0   (adc_clk_inverted),
     .clk1   (core_clk_in),
     .select (bist_mode),
     .clk_out(echo_write_clk)
