@@ -326,7 +326,7 @@ foreach clock_name [dict keys $clock_roots] {
     set target [dict get $register_means $clock_name]
     foreach name [dict keys $inverters] {
         set iterm [[$block findInst $name] findITerm A]
-        set tap_name [regsub -all {[.\[\]$]} "clock_tap_$name" _]
+        set tap_name [regsub -all {[\\.\[\]$]} "clock_tap_$name" _]
         lappend taps [retap $clock_name $iterm [dict get $inverters $name] fall $target $tap_name]
     }
 }
@@ -474,7 +474,7 @@ foreach clock_name [dict keys $clock_roots] {
             continue
         }
         if {abs($mean - $target) > $gate_branch_tolerance} {
-            set tap_name [regsub -all {[.\[\]$]} "clock_tap_$name" _]
+            set tap_name [regsub -all {[\\.\[\]$]} "clock_tap_$name" _]
             lappend gate_taps [retap $clock_name $iterm $sinks rise $target $tap_name]
             incr moved
         }
