@@ -257,8 +257,8 @@ fast corner, more than a register's clock-to-output and the shortest route,
 and on the rising edge each write pin needed a hold buffer that every
 routing change could move. On the falling edge the hold margin is about
 10 ns, and the 10.4 ns left for setup is twice what the slowest write path
-takes at the slow corner. The write still ends before the pointer shows the
-set, which happens two rising edges later. ``A_DLY`` and ``B_DLY`` are tied high, as the macro's datasheet
+takes at the slow corner. The pointer still shows the set at the second
+rising edge after the launch, now one and a half cycles after the write. ``A_DLY`` and ``B_DLY`` are tied high, as the macro's datasheet
 asks.
 
 Input and output timing
