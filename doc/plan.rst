@@ -256,8 +256,9 @@ rising-edge registers that drive it. The SRAM needs 0.37 ns of hold at the
 fast corner, more than a register's clock-to-output and the shortest route,
 and on the rising edge each write pin needed a hold buffer that every
 routing change could move. On the falling edge the hold margin is about
-10 ns, and the 10.4 ns left for setup is twice what the slowest write path
-takes at the slow corner. The pointer still shows the set at the second
+10 ns (9.92 ns at the fast corner in run R05), and the slowest write path
+takes 4.2 ns of the 10.4 ns left for setup at the slow corner (6.0 ns of
+slack in run R05). The pointer still shows the set at the second
 rising edge after the launch, now one and a half cycles after the write. ``A_DLY`` and ``B_DLY`` are tied high, as the macro's datasheet
 asks.
 
@@ -327,7 +328,9 @@ RTL freeze and outline
 ----------------------
 
 The RTL is frozen at commit 90370cd. Later RTL changes need a reason from a
-report, a review row or a failing test.
+report, a review row or a failing test. The one change since, the inverter
+that makes the echo SRAMs write on the falling edge of ``adc_clk``, answers
+the hold report of run R03 (see Memories).
 
 The routed layout of the first whole sign-off runs (R01 and R02) has about
 716,600 um2 of standard cells after the clock tree and repair, above the
@@ -406,7 +409,15 @@ Each row leaves a west channel of about 60 um for the west pads and the ADC
 write buses, and an east channel of about 110 um that joins the three bands
 for the quad sums, broadcasts and the clock. Metal5 is horizontal and the
 SRAMs block Metal1 to Metal4, so nets from one band to another pass through
-these channels.
+these channels and through the 21.6 um gaps between the SRAMs of a row.
+
+Global routing keeps back part of each layer's tracks for detailed routing,
+and on Metal2 most of all, because the cells' pins are reached on it. Where
+cells stand, 0.65 of the Metal2 tracks are kept back. The gaps between the
+SRAMs hold no cells and keep back only 0.3, up to 10 um beyond the rows. With
+0.65 everywhere, the vertical wires through the gaps overflowed the adjusted
+capacity by 2,674 tracks in run R03; with the split, 23 tracks remain at the
+gaps' mouths in run R05, none over the whole capacity.
 
 Pad ring
 --------
@@ -494,7 +505,8 @@ the ``core_clk`` input hangs on its clock root. With the write pins out of
 the trees, ``core_clk`` has 13 levels instead of 17. In self-test the write
 pins run only about 0.1 ns ahead of the BIST registers at the fast corner,
 because the wires from the clock pad to the die's centre and out to the
-SRAMs take most of the time, so some BIST write pins keep a hold buffer.
+SRAMs take most of the time, so 314 of the 344 self-test write pins keep a
+hold buffer or delay cell on their worst hold path (run R05).
 
 A clock gate moves only after the SRAM taps, because a tap hung on a leaf
 that is driven by a small buffer slows that leaf. In a trial layout of run

@@ -99,3 +99,23 @@ says otherwise. A dash means the stage did not reach that figure.
      - 0
      - 711,493
      - `R04 release 1.0 <r04_release.rst>`_
+   * - R05
+     - 4d1db1c
+     - clean rebuild to GDS, whole sign-off with ``--record`` (PASS)
+     - 0.36 (all clocks)
+     - 0
+     - 0.110
+     - 23 tracks over the adjusted capacity, none over the full
+     - 0
+     - 718,455
+     - `R05 falling-edge echo writes, SRAM gaps opened <r05_clean_rebuild.rst>`_
+   * - R06
+     - 4d1db1c
+     - release 1.1, whole sign-off with ``--release`` on the build of R05 (PASS)
+     - 0.36 (all clocks)
+     - 0
+     - 0.110
+     - as R05
+     - 0
+     - 718,455
+     - `R06 release 1.1 <r06_release.rst>`_

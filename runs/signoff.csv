@@ -3,16 +3,16 @@ whitebeam,bench_cycles,18001
 whitebeam,bench_cycles_per_set,3.997
 whitebeam,bench_virus_end_ns,152444
 whitebeam,bench_virus_start_ns,111573
-whitebeam,cell_area_um2,711493
+whitebeam,cell_area_um2,718455
 whitebeam,core_area_um2,4.00904e+06
 whitebeam,die_area_um2,7.46929e+06
 whitebeam,excepted_endpoints,24260
 whitebeam,exceptions,33
-whitebeam,hold_slack_ns,0.101403
+whitebeam,hold_slack_ns,0.110287
 whitebeam,max_delays_ns,48.695
 whitebeam,period_ns,8.695
-whitebeam,power_mw,109.741
-whitebeam,setup_slack_ns,0.688678
-whitebeam,synth_cells,29900
-whitebeam,timed_endpoints,53899
-whitebeam,wire_length_um,3.22981e+06
+whitebeam,power_mw,110.514
+whitebeam,setup_slack_ns,0.361376
+whitebeam,synth_cells,29935
+whitebeam,timed_endpoints,53916
+whitebeam,wire_length_um,2.93493e+06
