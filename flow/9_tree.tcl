@@ -262,6 +262,23 @@ proc correct_tap {tap} {
     return 1
 }
 
+# Name a buffer after the instance it serves, without the characters that
+# escaped instance names carry and that extraction files do not take
+proc buffer_name {prefix inst_name} {
+    return [regsub -all {[\\.\[\]$]} "$prefix$inst_name" _]
+}
+
+# Correct taps once their buffers and wires are timed, and count the moves
+proc correct_taps {taps} {
+    detailed_placement
+    estimate_parasitics -placement
+    set moved 0
+    foreach tap $taps {
+        incr moved [correct_tap $tap]
+    }
+    return $moved
+}
+
 # Register clock pins below a net, through buffers, and whether any sits
 # behind an inverter
 proc branch_sinks {net} {
@@ -326,11 +343,10 @@ foreach clock_name [dict keys $clock_roots] {
     set target [dict get $register_means $clock_name]
     foreach name [dict keys $inverters] {
         set iterm [[$block findInst $name] findITerm A]
-        set tap_name [regsub -all {[\\.\[\]$]} "clock_tap_$name" _]
+        set tap_name [buffer_name clock_tap_ $name]
         lappend taps [retap $clock_name $iterm [dict get $inverters $name] fall $target $tap_name]
     }
 }
-
 
 # Drive the echo SRAMs' write clock pins from the mux in two levels. Each
 # SRAM gets a buffer beside its clock pins, and one buffer beside the mux,
@@ -357,7 +373,7 @@ foreach inst [lsort -unique [lmap iterm $write_pins {$iterm getInst}]] {
     set pin_y [expr {$pin_y / [llength $load_pins]}]
     incr sum_x $pin_x
     incr sum_y $pin_y
-    set name [regsub -all {[.\[\]]} "echo_write_clock_[$inst getName]" _]
+    set name [buffer_name echo_write_clock_ [$inst getName]]
     insert_buffer -buffer_cell $sram_tap_cell -load_pins $load_pins \
         -location [list [expr {double($pin_x) / $um}] [expr {double($pin_y) / $um}]] \
         -buffer_name $name -net_name $name
@@ -420,7 +436,7 @@ foreach inst $sram_insts {
         $iterm connect [dict get $tap net]
         lappend load_pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
     }
-    set name [regsub -all {[.\[\]]} "sram_clock_[$inst getName]" _]
+    set name [buffer_name sram_clock_ [$inst getName]]
     lassign [[[dict get $tap driver] getInst] getLocation] driver_x driver_y
     insert_buffer -buffer_cell $sram_tap_cell -load_pins $load_pins \
         -location [list [expr {double($driver_x) / $um}] [expr {double($driver_y) / $um}]] \
@@ -438,13 +454,7 @@ foreach inst $sram_insts {
 }
 
 # Correct each tap once its buffer and wire are timed
-detailed_placement
-estimate_parasitics -placement
-set moved 0
-foreach tap $taps {
-    incr moved [correct_tap $tap]
-}
-puts "clock tree: $moved taps corrected"
+puts "clock tree: [correct_taps $taps] taps corrected"
 
 # Move the clock gates whose registers lie far from their clock's mean once
 # the other taps are in place, because the tree builder balances a gated
@@ -474,7 +484,7 @@ foreach clock_name [dict keys $clock_roots] {
             continue
         }
         if {abs($mean - $target) > $gate_branch_tolerance} {
-            set tap_name [regsub -all {[\\.\[\]$]} "clock_tap_$name" _]
+            set tap_name [buffer_name clock_tap_ $name]
             lappend gate_taps [retap $clock_name $iterm $sinks rise $target $tap_name]
             incr moved
         }
@@ -483,13 +493,7 @@ foreach clock_name [dict keys $clock_roots] {
 }
 
 # Correct the gate taps in the same way
-detailed_placement
-estimate_parasitics -placement
-set moved 0
-foreach tap $gate_taps {
-    incr moved [correct_tap $tap]
-}
-puts "clock tree: $moved gate taps corrected"
+puts "clock tree: [correct_taps $gate_taps] gate taps corrected"
 set taps [concat $taps $gate_taps]
 
 # Legalize the tap buffers
