@@ -6,7 +6,9 @@ empty build folder with ``THREADS=8``: synthesis, layout, clock tree,
 routing, fill, seal ring and GDS with ``make route``, then ``make signoff
 SIGNOFF_FLAGS=--record``, which wrote ``runs/signoff.csv``, and ``make
 release-checks`` on the same build. The routed DEF is byte for byte the one
-that the flow gave in the working build before the clone. The whole sign-off
+that the flow gave in the working build before the clone. Commit d733390
+later tidied the clock tree script, and its tree stage gives a database
+byte-identical to R05's. The whole sign-off
 took 21 minutes, ``make route`` 14 minutes.
 
 .. code-block:: text

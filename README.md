@@ -49,7 +49,8 @@ in [runs/runs.rst](runs/runs.rst).
 
 This is release 1.1, tagged `release-1.1` on the commit that records runs
 R05 and R06. Its design, constraints and flow are those of commit 4d1db1c,
-which R05 built from a clean checkout. The release run R06, with the
+which R05 built from a clean checkout. A later commit tidied the clock tree
+script, and its tree stage gives a database byte-identical to R05's. The release run R06, with the
 sign-off's release bars on the build of R05, gives SIGNOFF PASS with nothing
 pending, and `make release-checks` on that build passed all 13 of its checks,
 including `make handoff`, which wrote every hand-off view. Release 1.0
