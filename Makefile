@@ -13,6 +13,7 @@ include tools/synthesis.mk
 -include flow/layout.mk
 -include tools/layout.mk
 -include flow/route.mk
+-include eco/eco.mk
 -include flow/handoff.mk
 -include flow/handoff_checks.mk
 -include flow/antenna.mk

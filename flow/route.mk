@@ -98,10 +98,12 @@ $(LAYOUT_DIR)/route.png: $(LAYOUT_DIR)/gds_picture.sum
 	$(PYTHON_EXE) scripts/gds_picture.py $(LAYOUT_DIR)/whitebeam.gds $@
 	@echo "route: picture in $@"
 
-# Run the whole sign-off on the routed layout
+# Run the whole sign-off on the routed layout of release 1.1, then the ECO
+# on its extracted parasitics and the ECO's own sign-off
 SIGNOFF_FLAGS ?=
 signoff: route
 	signoff run signoff/whitebeam.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco-signoff
 
 # Own checks of the routed layout, each also seen to fail on a bad input
 own-checks: check-utilization check-clocks ir-maps check-utilization-fails check-clocks-fails

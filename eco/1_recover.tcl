@@ -1,0 +1,336 @@
+# Hold cell and diode recovery
+
+source flow/settings.tcl
+source flow/common.tcl
+source flow/route_settings.tcl
+source [file join [file dirname [info script]] settings.tcl]
+set start $::env(ECO_START)
+set build $::env(ECO_DIR)
+set parasitics $::env(ECO_PARASITICS)
+set reports $build/reports
+file mkdir $reports
+
+# Read the released layout and time it in every mode at every sign-off
+# corner, on the sign-off's own extraction of it
+foreach corner $eco_corners {
+    foreach lib [dict get $eco_libs $corner] {
+        read_liberty $lib
+    }
+}
+read_db $start
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+foreach mode $timed_modes {
+    read_mode_sdc $mode -mode $mode
+}
+foreach corner $eco_corners {
+    read_spef -name $corner $parasitics/[dict get $corner_names $corner].spef
+}
+set scenes {}
+foreach mode $timed_modes {
+    foreach corner $eco_corners {
+        define_scene ${mode}_$corner -mode $mode -liberty [dict get $eco_libs $corner] -spef $corner
+        lappend scenes ${mode}_$corner
+    }
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode func
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+# Worst hold slack through a cell's output, less the cell's own delay on
+# that path, over both transitions and every scene. Removing the cell
+# takes that delay off every path through it.
+proc hold_room {inst_name} {
+    set output [get_pins $inst_name/X]
+    set room 1e9
+    set where ""
+    foreach scene $::scenes {
+        foreach through {-rise_through -fall_through} {
+            set path [lindex [find_timing_paths $through $output -path_delay min -scenes $scene] 0]
+            if {$path eq ""} {
+                continue
+            }
+            set arrivals [dict create]
+            foreach point [get_property $path points] {
+                dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+            }
+            set delay [expr {[dict get $arrivals $inst_name/X] - [dict get $arrivals $inst_name/A]}]
+            set value [expr {[get_property $path slack] - $delay}]
+            if {$value < $room} {
+                set room $value
+                set where $scene
+            }
+        }
+    }
+    return [list $room $where]
+}
+
+# Worst hold slack through a cell's output over every scene
+proc hold_slack {inst_name} {
+    set worst 1e9
+    foreach scene $::scenes {
+        set path [lindex [find_timing_paths -through [get_pins $inst_name/X] -path_delay min -scenes $scene] 0]
+        if {$path ne ""} {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+    }
+    return $worst
+}
+
+# Load pins of a net
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Capacitance of a net at the slow corner, and the limit of its driver, in
+# pF. A net whose limit can't be read gets 0, and keeps its cells.
+proc net_capacitance {net} {
+    return [expr {[sta::Net_capacitance [get_nets [$net getName]] [sta::find_scene func_slow] max] * 1e12}]
+}
+proc capacitance_limit {net} {
+    tee -quiet -variable report [list report_check_types -max_capacitance -verbose -digits 4 -net [$net getName]]
+    if {![regexp {max capacitance\s+([0-9.]+)} $report -> limit]} {
+        return 0
+    }
+    return $limit
+}
+
+# Whether the cell's driver can take the cell's loads within the fanout
+# limit and a share of its capacitance limit. A cell behind a port is kept,
+# since the port's driver lies outside.
+proc driver_takes_loads {inst} {
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    if {[llength [$input_net getBTerms]] > 0 || [$input_net getFirstOutput] eq "NULL"} {
+        return 0
+    }
+    set fanout [expr {[llength [net_loads $input_net]] - 1 + [llength [net_loads $output_net]]}]
+    set load [expr {[net_capacitance $input_net] + [net_capacitance $output_net]}]
+    return [expr {$fanout <= $::max_fanout && $load <= $::load_share * [capacitance_limit $input_net]}]
+}
+
+# Collect the hold cells: the buffers that hold repair inserted and every
+# delay cell
+set candidates {}
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    set hold_name 0
+    foreach pattern $hold_cell_patterns {
+        if {[string match $pattern [$inst getName]]} {
+            set hold_name 1
+        }
+    }
+    if {$master_name in $delay_cell_masters || ($hold_name && [string match sg13g2_buf_* $master_name])} {
+        lappend candidates $inst
+    }
+}
+puts "recover: [llength $candidates] hold cells"
+
+# Free the delay cells that the placement put behind the ADC pads, which it
+# kept from the repairs, so that they are judged like the others
+foreach inst $candidates {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+    }
+}
+
+# Endpoints of every hold path through a cell's output, in any mode
+proc hold_endpoints {inst_name} {
+    set endpoints {}
+    foreach path [find_timing_paths -through [get_pins $inst_name/X] -path_delay min -scenes $::scenes \
+            -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend endpoints [get_full_name [get_property $path endpoint]]
+    }
+    return $endpoints
+}
+
+# Remove the cells in rounds. Each round ranks the cells left by their room
+# and removes those that keep the bound, but no two with a hold endpoint in
+# common, since two cells on one path would each count the other's delay as
+# slack. A cell without room stays, because later removals only take room.
+set target [expr {$hold_bound + $correlation_margin}]
+set decisions [open $reports/eco_cells.tsv w]
+puts $decisions "cell\tmaster\tnew_master\tdecision\troom_ns\tscene\tround"
+set touched {}
+set kept {}
+set removed 0
+set open_cells $candidates
+set round 0
+while {[llength $open_cells] > 0} {
+    incr round
+    set ranked {}
+    foreach inst $open_cells {
+        lappend ranked [list $inst {*}[hold_room [$inst getName]]]
+    }
+    set claimed [dict create]
+    set chosen {}
+    set open_cells {}
+    foreach entry [lsort -real -decreasing -index 1 $ranked] {
+        lassign $entry inst room scene
+        set name [$inst getName]
+        if {$scene eq "" || $room < $target || ![driver_takes_loads $inst]} {
+            lappend kept $entry
+            continue
+        }
+        set endpoints [hold_endpoints $name]
+        set shared 0
+        foreach endpoint $endpoints {
+            if {[dict exists $claimed $endpoint]} {
+                set shared 1
+                break
+            }
+        }
+        if {$shared} {
+            lappend open_cells $inst
+            continue
+        }
+        foreach endpoint $endpoints {
+            dict set claimed $endpoint 1
+        }
+        lappend chosen [list $inst $room $scene [[[$inst findITerm A] getNet] getFirstOutput]]
+    }
+    foreach entry $chosen {
+        lassign $entry inst room scene
+        puts $decisions [format "%s\t%s\t-\tremoved\t%.3f\t%s\t%d" [$inst getName] [[$inst getMaster] getName] \
+            $room $scene $round]
+    }
+    if {[llength $chosen] > 0} {
+        remove_buffers [lmap entry $chosen {[lindex $entry 0] getName}]
+    }
+    foreach entry $chosen {
+        lappend touched [[[lindex $entry 3] getNet] getName]
+    }
+    incr removed [llength $chosen]
+    puts "recover: round $round removed [llength $chosen] hold cells, [llength $open_cells] wait"
+}
+puts "recover: $removed hold cells removed"
+
+# Downsize the cells that stay, in rounds. Each round gives every cell left
+# its next smaller master, shortest delay first, times them together and
+# puts back each whose hold paths lose the bound. Putting a cell back only
+# adds delay, so the cells that pass keep the bound.
+set resized 0
+set resized_to [dict create]
+set resized_from [dict create]
+set trials [dict create]
+foreach entry $kept {
+    lassign $entry inst room scene
+    set master_name [[$inst getMaster] getName]
+    if {$scene ne "" && [dict exists $downsize_cells $master_name]} {
+        dict set trials [$inst getName] [list $master_name [dict get $downsize_cells $master_name]]
+    }
+}
+while {[dict size $trials] > 0} {
+    dict for {name trial} $trials {
+        replace_cell $name [lindex $trial 1 0]
+    }
+    set failed {}
+    dict for {name trial} $trials {
+        lassign $trial master_name smaller
+        if {[hold_slack $name] < $target} {
+            lappend failed $name
+            continue
+        }
+        set inst [$block findInst $name]
+        lappend touched [[[$inst findITerm A] getNet] getName] [[[$inst findITerm X] getNet] getName]
+        dict set resized_to $name [lindex $smaller 0]
+        dict set resized_from $name $master_name
+        dict unset trials $name
+        incr resized
+    }
+    foreach name $failed {
+        lassign [dict get $trials $name] master_name smaller
+        replace_cell $name $master_name
+        if {[llength $smaller] > 1} {
+            dict set trials $name [list $master_name [lrange $smaller 1 end]]
+        } else {
+            dict unset trials $name
+        }
+    }
+}
+foreach entry $kept {
+    lassign $entry inst room scene
+    set name [$inst getName]
+    set decision kept
+    set master_name [[$inst getMaster] getName]
+    set new_master "-"
+    if {[dict exists $resized_to $name]} {
+        set decision resized
+        set new_master $master_name
+        set master_name [dict get $resized_from $name]
+    }
+    if {$scene eq ""} {
+        set decision "kept (no hold path)"
+        set room "-"
+    } else {
+        set room [format %.3f $room]
+    }
+    puts $decisions "$name\t$master_name\t$new_master\t$decision\t$room\t$scene\t-"
+}
+puts "recover: $resized hold cells resized"
+
+# Remove each diode whose net has no SRAM pin and passes the antenna rules
+# without it. The SRAMs' LEF has no antenna values, so a net on an SRAM pin
+# keeps its diode; the router checks every other net from the cells' LEF.
+set diodes_removed 0
+set diodes_kept 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set diode 0
+    foreach pattern $diode_patterns {
+        if {[string match $pattern $name]} {
+            set diode 1
+        }
+    }
+    if {!$diode} {
+        continue
+    }
+    set net [[$inst findITerm A] getNet]
+    set on_sram 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set on_sram 1
+        }
+    }
+    set net_name [$net getName]
+    set reason "SRAM pin"
+    if {!$on_sram} {
+        [$inst findITerm A] disconnect
+        if {[check_antennas -net $net_name] == 0} {
+            odb::dbInst_destroy $inst
+            lappend touched $net_name
+            puts $decisions "$name\tsg13g2_antennanp\t-\tremoved\t-\t-\t-"
+            incr diodes_removed
+            continue
+        }
+        [$inst findITerm A] connect $net
+        set reason "antenna rule"
+    }
+    puts $decisions "$name\tsg13g2_antennanp\t-\tkept ($reason)\t-\t-\t-"
+    incr diodes_kept
+}
+close $decisions
+puts "recover: $diodes_removed diodes removed, $diodes_kept kept"
+
+# List the touched nets for the router
+set touched [lsort -unique $touched]
+set touched_file [open $build/touched_nets.txt w]
+foreach net_name $touched {
+    if {[$block findNet $net_name] ne "NULL"} {
+        puts $touched_file $net_name
+    }
+}
+close $touched_file
+puts "recover: [llength $touched] nets to route again"
+
+# Save
+write_db $build/1_recover.odb
+puts "recover: done"
