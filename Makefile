@@ -78,10 +78,17 @@ final-checks:
 	$(MAKE) equivalence EQ_KIND=scan EQ_LAYOUT_DB=$(FINAL_DB)
 	$(MAKE) scan-test xcheck EQ_LAYOUT_DB=$(FINAL_DB)
 
-# Every own check of the final netlist and layout, counted, after the whole
-# sign-off (make signoff, with SIGNOFF_FLAGS="--release --record" for a
-# release) has left its drop analysis in SIGNOFF_OUT
+# Every own check of the released layout, which is the ECO's, counted, after
+# the whole sign-off (make signoff) has left the ECO's drop analysis in
+# ECO_SIGNOFF_OUT. The ECO keeps reading the parasitics of release 1.1.
+RELEASE_LAYOUT = LAYOUT_DIR=$(ECO_DIR) FINAL_DB=$(ECO_DIR)/12_finish.odb SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+    ECO_PARASITICS=$(ECO_PARASITICS) ACTIVITY_NETLIST=$(ECO_DIR)/final.v \
+    ANTENNA_GDS=$(ECO_DIR)/whitebeam.gds ANTENNA_DEF=$(ECO_DIR)/final.def
+.PHONY: release-checks-run
 release-checks:
+	$(MAKE) --no-print-directory release-checks-run $(RELEASE_LAYOUT)
+
+release-checks-run:
 	scripts/run_checks.sh final-checks own-checks bist-stuck latency-check latency-check-fails \
 	    activity activity-items activity-items-fails antenna-strict antenna-strict-fails \
 	    handoff handoff-checks handoff-checks-fails

@@ -40,12 +40,13 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 # Worst hold slack through a cell's output, less the cell's own delay on
-# that path, over both transitions and every scene. Removing the cell
-# takes that delay off every path through it.
+# that path, over both transitions and every scene, with the scene and the
+# endpoint. Removing the cell takes that delay off every path through it.
 proc hold_room {inst_name} {
     set output [get_pins $inst_name/X]
     set room 1e9
     set where ""
+    set endpoint ""
     foreach scene $::scenes {
         foreach through {-rise_through -fall_through} {
             set path [lindex [find_timing_paths $through $output -path_delay min -scenes $scene] 0]
@@ -61,10 +62,25 @@ proc hold_room {inst_name} {
             if {$value < $room} {
                 set room $value
                 set where $scene
+                set endpoint [get_full_name [get_property $path endpoint]]
             }
         }
     }
-    return [list $room $where]
+    return [list $room $where $endpoint]
+}
+
+# Write the worst hold slack of every endpoint in every scene
+proc write_hold_slacks {file_name} {
+    set out [open $file_name w]
+    puts $out "scene\tendpoint\tslack_ns"
+    foreach scene $::scenes {
+        foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 10000000 \
+                -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            puts $out [format "%s\t%s\t%.4f" $scene [get_full_name [get_property $path endpoint]] \
+                [get_property $path slack]]
+        }
+    }
+    close $out
 }
 
 # Worst hold slack through a cell's output over every scene
@@ -90,31 +106,62 @@ proc net_loads {net} {
     return $loads
 }
 
-# Capacitance of a net at the slow corner, and the limit of its driver, in
-# pF. A net whose limit can't be read gets 0, and keeps its cells.
-proc net_capacitance {net} {
-    return [expr {[sta::Net_capacitance [get_nets [$net getName]] [sta::find_scene func_slow] max] * 1e12}]
-}
-proc capacitance_limit {net} {
-    tee -quiet -variable report [list report_check_types -max_capacitance -verbose -digits 4 -net [$net getName]]
-    if {![regexp {max capacitance\s+([0-9.]+)} $report -> limit]} {
+# Whether a net's slew and load stay within the share of their limits in
+# every scene, as the timer reads them; a report without both fails
+proc electrical_ok {net_name} {
+    tee -quiet -variable report [list report_check_types -max_slew -max_capacitance -verbose -digits 4 \
+        -net $net_name]
+    if {![regexp {max slew\s+([0-9.]+)\s+slew\s+([0-9.]+)} $report -> slew_limit slew]
+            || ![regexp {max capacitance\s+([0-9.]+)\s+capacitance\s+([0-9.]+)} $report -> load_limit load]} {
         return 0
     }
-    return $limit
+    return [expr {$slew <= $::electrical_share * $slew_limit && $load <= $::electrical_share * $load_limit}]
 }
 
 # Whether the cell's driver can take the cell's loads within the fanout
-# limit and a share of its capacitance limit. A cell behind a port is kept,
-# since the port's driver lies outside.
-proc driver_takes_loads {inst} {
+# limit. A cell at a port is kept, since the port's other end lies outside.
+proc driver_takes_fanout {inst} {
     set input_net [[$inst findITerm A] getNet]
     set output_net [[$inst findITerm X] getNet]
-    if {[llength [$input_net getBTerms]] > 0 || [$input_net getFirstOutput] eq "NULL"} {
+    if {[llength [$input_net getBTerms]] > 0 || [llength [$output_net getBTerms]] > 0
+            || [$input_net getFirstOutput] eq "NULL"} {
         return 0
     }
     set fanout [expr {[llength [net_loads $input_net]] - 1 + [llength [net_loads $output_net]]}]
-    set load [expr {[net_capacitance $input_net] + [net_capacitance $output_net]}]
-    return [expr {$fanout <= $::max_fanout && $load <= $::load_share * [capacitance_limit $input_net]}]
+    return [expr {$fanout <= $::max_fanout}]
+}
+
+# What a cell's removal undoes: its master, place, driver and loads
+proc cell_record {inst} {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    set loads {}
+    foreach iterm [net_loads [[$inst findITerm X] getNet]] {
+        lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+    return [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+        [[$driver getInst] getName] [[$driver getMTerm] getName] $loads]
+}
+
+# Put a removed cell back where it stood, between its driver and its loads,
+# on a new output net. Returns the two nets, which need routing again.
+proc put_back {record} {
+    lassign $record name master_name location orient driver_name driver_pin loads
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    set input_net [[[$block findInst $driver_name] findITerm $driver_pin] getNet]
+    set output_net [odb::dbNet_create $block ${name}_out]
+    foreach load $loads {
+        lassign $load load_name load_pin
+        set iterm [[$block findInst $load_name] findITerm $load_pin]
+        $iterm disconnect
+        $iterm connect $output_net
+    }
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm X] connect $output_net
+    return [list [$input_net getName] [$output_net getName]]
 }
 
 # Collect the hold cells: the buffers that hold repair inserted and every
@@ -133,13 +180,12 @@ foreach inst [$block getInsts] {
     }
 }
 puts "recover: [llength $candidates] hold cells"
+write_hold_slacks $reports/hold_before.tsv
 
 # Free the delay cells that the placement put behind the ADC pads, which it
 # kept from the repairs, so that they are judged like the others
 foreach inst $candidates {
-    if {[$inst isDoNotTouch]} {
-        $inst setDoNotTouch 0
-    }
+    $inst setDoNotTouch 0
 }
 
 # Endpoints of every hold path through a cell's output, in any mode
@@ -158,122 +204,130 @@ proc hold_endpoints {inst_name} {
 # slack. A cell without room stays, because later removals only take room.
 set target [expr {$hold_bound + $correlation_margin}]
 set decisions [open $reports/eco_cells.tsv w]
-puts $decisions "cell\tmaster\tnew_master\tdecision\troom_ns\tscene\tround"
+puts $decisions "cell\tmaster\tnew_master\tdecision\troom_ns\tscene\tendpoint\tround"
 set touched {}
 set kept {}
 set removed 0
-set open_cells $candidates
+set open_cells [lmap inst $candidates {$inst getName}]
 set round 0
 while {[llength $open_cells] > 0} {
     incr round
     set ranked {}
-    foreach inst $open_cells {
-        lappend ranked [list $inst {*}[hold_room [$inst getName]]]
+    foreach name $open_cells {
+        lappend ranked [list $name {*}[hold_room $name]]
     }
     set claimed [dict create]
     set chosen {}
     set open_cells {}
     foreach entry [lsort -real -decreasing -index 1 $ranked] {
-        lassign $entry inst room scene
-        set name [$inst getName]
-        if {$scene eq "" || $room < $target || ![driver_takes_loads $inst]} {
-            lappend kept $entry
+        lassign $entry name room scene endpoint
+        set inst [$block findInst $name]
+        if {$scene eq "" || $room < $target || ![driver_takes_fanout $inst]} {
+            lappend kept [list $name [[$inst getMaster] getName] $room $scene $endpoint kept]
             continue
         }
         set endpoints [hold_endpoints $name]
         set shared 0
-        foreach endpoint $endpoints {
-            if {[dict exists $claimed $endpoint]} {
+        foreach endpoint_name $endpoints {
+            if {[dict exists $claimed $endpoint_name]} {
                 set shared 1
                 break
             }
         }
         if {$shared} {
-            lappend open_cells $inst
+            lappend open_cells $name
             continue
         }
-        foreach endpoint $endpoints {
-            dict set claimed $endpoint 1
+        foreach endpoint_name $endpoints {
+            dict set claimed $endpoint_name 1
         }
-        lappend chosen [list $inst $room $scene [[[$inst findITerm A] getNet] getFirstOutput]]
+        lappend chosen [list $room $scene $endpoint [cell_record $inst]]
     }
-    foreach entry $chosen {
-        lassign $entry inst room scene
-        puts $decisions [format "%s\t%s\t-\tremoved\t%.3f\t%s\t%d" [$inst getName] [[$inst getMaster] getName] \
-            $room $scene $round]
-    }
+
+    # Remove the round's cells, then put back each whose driver breaks the
+    # share of its slew or load limit with the cell's loads
+    set passed 0
     if {[llength $chosen] > 0} {
-        remove_buffers [lmap entry $chosen {[lindex $entry 0] getName}]
+        remove_buffers [lmap entry $chosen {lindex $entry 3 0}]
     }
     foreach entry $chosen {
-        lappend touched [[[lindex $entry 3] getNet] getName]
+        lassign $entry room scene endpoint record
+        lassign $record name master_name location orient driver_name driver_pin
+        set net_name [[[$block findInst $driver_name] findITerm $driver_pin] getNet]
+        set net_name [$net_name getName]
+        if {[electrical_ok $net_name]} {
+            puts $decisions [format "%s\t%s\t-\tremoved\t%.3f\t%s\t%s\t%d" $name $master_name $room $scene \
+                $endpoint $round]
+            lappend touched $net_name
+            incr passed
+            continue
+        }
+        lappend touched {*}[put_back $record]
+        lappend kept [list $name $master_name $room $scene $endpoint "kept (slew or load)"]
     }
-    incr removed [llength $chosen]
-    puts "recover: round $round removed [llength $chosen] hold cells, [llength $open_cells] wait"
+    global_connect
+    incr removed $passed
+    puts "recover: round $round removed $passed hold cells, [llength $open_cells] wait"
 }
 puts "recover: $removed hold cells removed"
 
 # Downsize the cells that stay, in rounds. Each round gives every cell left
 # its next smaller master, shortest delay first, times them together and
-# puts back each whose hold paths lose the bound. Putting a cell back only
-# adds delay, so the cells that pass keep the bound.
+# puts back each whose hold paths lose the bound, or whose output breaks the
+# share of its slew or load limit. Putting a cell back only adds delay, so
+# the cells that pass keep the bound.
 set resized 0
 set resized_to [dict create]
-set resized_from [dict create]
 set trials [dict create]
 foreach entry $kept {
-    lassign $entry inst room scene
-    set master_name [[$inst getMaster] getName]
-    if {$scene ne "" && [dict exists $downsize_cells $master_name]} {
-        dict set trials [$inst getName] [list $master_name [dict get $downsize_cells $master_name]]
+    lassign $entry name master_name room scene endpoint decision
+    if {$scene ne "" && $decision eq "kept" && [dict exists $downsize_cells $master_name]} {
+        dict set trials $name [dict get $downsize_cells $master_name]
     }
 }
 while {[dict size $trials] > 0} {
-    dict for {name trial} $trials {
-        replace_cell $name [lindex $trial 1 0]
+    dict for {name smaller} $trials {
+        replace_cell $name [lindex $smaller 0]
     }
     set failed {}
-    dict for {name trial} $trials {
-        lassign $trial master_name smaller
-        if {[hold_slack $name] < $target} {
+    dict for {name smaller} $trials {
+        set inst [$block findInst $name]
+        set output_net [[[$inst findITerm X] getNet] getName]
+        if {[hold_slack $name] < $target || ![electrical_ok $output_net]} {
             lappend failed $name
             continue
         }
-        set inst [$block findInst $name]
-        lappend touched [[[$inst findITerm A] getNet] getName] [[[$inst findITerm X] getNet] getName]
+        lappend touched [[[$inst findITerm A] getNet] getName] $output_net
         dict set resized_to $name [lindex $smaller 0]
-        dict set resized_from $name $master_name
         dict unset trials $name
         incr resized
     }
     foreach name $failed {
-        lassign [dict get $trials $name] master_name smaller
-        replace_cell $name $master_name
+        set smaller [dict get $trials $name]
+        set entry [lsearch -inline -index 0 $kept $name]
+        replace_cell $name [lindex $entry 1]
         if {[llength $smaller] > 1} {
-            dict set trials $name [list $master_name [lrange $smaller 1 end]]
+            dict set trials $name [lrange $smaller 1 end]
         } else {
             dict unset trials $name
         }
     }
 }
 foreach entry $kept {
-    lassign $entry inst room scene
-    set name [$inst getName]
-    set decision kept
-    set master_name [[$inst getMaster] getName]
+    lassign $entry name master_name room scene endpoint decision
     set new_master "-"
     if {[dict exists $resized_to $name]} {
         set decision resized
-        set new_master $master_name
-        set master_name [dict get $resized_from $name]
+        set new_master [dict get $resized_to $name]
     }
     if {$scene eq ""} {
         set decision "kept (no hold path)"
         set room "-"
+        set endpoint "-"
     } else {
         set room [format %.3f $room]
     }
-    puts $decisions "$name\t$master_name\t$new_master\t$decision\t$room\t$scene\t-"
+    puts $decisions "$name\t$master_name\t$new_master\t$decision\t$room\t$scene\t$endpoint\t-"
 }
 puts "recover: $resized hold cells resized"
 
@@ -307,18 +361,22 @@ foreach inst [$block getInsts] {
         if {[check_antennas -net $net_name] == 0} {
             odb::dbInst_destroy $inst
             lappend touched $net_name
-            puts $decisions "$name\tsg13g2_antennanp\t-\tremoved\t-\t-\t-"
+            puts $decisions "$name\tsg13g2_antennanp\t-\tremoved\t-\t-\t$net_name\t-"
             incr diodes_removed
             continue
         }
         [$inst findITerm A] connect $net
         set reason "antenna rule"
     }
-    puts $decisions "$name\tsg13g2_antennanp\t-\tkept ($reason)\t-\t-\t-"
+    puts $decisions "$name\tsg13g2_antennanp\t-\tkept ($reason)\t-\t-\t$net_name\t-"
     incr diodes_kept
 }
 close $decisions
 puts "recover: $diodes_removed diodes removed, $diodes_kept kept"
+
+# Write the ECO's own hold timing, whose touched endpoints the sign-off
+# of the ECO's layout is compared with
+write_hold_slacks $reports/hold_after.tsv
 
 # List the touched nets for the router
 set touched [lsort -unique $touched]

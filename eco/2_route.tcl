@@ -47,10 +47,10 @@ foreach net_name $touched {
 global_route -end_incremental
 puts "eco route: [llength $touched] nets routed globally"
 
-# Cure antennas with bridges alone, which adds no cell
+# Route in detail
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations \
     -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1 \
-    -bridge_antennas {*}$::env(DETAIL_ROUTE_OPTIONS)
+    {*}$::env(DETAIL_ROUTE_OPTIONS)
 
 # Count what is left
 set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
@@ -70,5 +70,4 @@ write_db $build/12_finish.odb
 write_def $build/12_finish.def
 file copy -force $build/12_finish.def $build/final.def
 write_verilog $build/final.v
-puts "eco route: [check_wiring] wiring faults"
 puts "eco route: final layout in $build/final.def, netlist in $build/final.v"

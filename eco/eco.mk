@@ -58,3 +58,20 @@ $(ECO_DIR)/12_finish.odb: $(ECO_DIR)/2_route.sum
 # Sign off the ECO's layout
 eco-signoff: eco
 	signoff run signoff/whitebeam_eco.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+# Compare the ECO's own hold timing with the sign-off's, on release 1.1 and
+# on the endpoints that the ECO changed, and count the cells by endpoint
+# class and the echo SRAM write pins left on hold cells
+eco-report:
+	python3 eco/correlation.py $(ECO_DIR)/reports/hold_before.tsv $(SIGNOFF_OUT) \
+	    | tee $(ECO_DIR)/reports/correlation_release.txt
+	python3 eco/correlation.py $(ECO_DIR)/reports/hold_after.tsv $(ECO_SIGNOFF_OUT) \
+	    --before $(ECO_DIR)/reports/hold_before.tsv | tee $(ECO_DIR)/reports/correlation_eco.txt
+	python3 eco/hold_cells.py $(ECO_DIR)/reports/eco_cells.tsv | tee $(ECO_DIR)/reports/hold_cells.txt
+	@export REPORT_DB=$(ECO_START) REPORT_SPEF=$(ECO_PARASITICS)/fast_1p32V_m40C.spef \
+	    REPORT_OUT=$(ECO_DIR)/reports/write_pins_release.tsv; \
+	$(call layout_step,eco/report_write_pins.tcl,$(ECO_DIR)/logs/write_pins_release.log,$$REPORT_OUT)
+	@export REPORT_DB=$(ECO_DIR)/12_finish.odb REPORT_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
+	    REPORT_OUT=$(ECO_DIR)/reports/write_pins_eco.tsv; \
+	$(call layout_step,eco/report_write_pins.tcl,$(ECO_DIR)/logs/write_pins_eco.log,$$REPORT_OUT)
+	column -t $(ECO_DIR)/reports/write_pins_release.tsv $(ECO_DIR)/reports/write_pins_eco.tsv

@@ -34,9 +34,9 @@ set downsize_cells [dict create \
     sg13g2_buf_4 {sg13g2_buf_1 sg13g2_buf_2} \
     sg13g2_buf_2 {sg13g2_buf_1}]
 
-# A removal may load the driver with at most this share of its capacitance
-# limit, the routed repair's electrical margin
-set load_share 0.85
+# A removal or a smaller cell may bring a net's slew and load to at most
+# this share of their limits, the routed repair's electrical margin
+set electrical_share 0.85
 
 # Antenna diodes
 set diode_patterns {sram_antenna_* ANTENNA_*}

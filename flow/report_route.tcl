@@ -41,8 +41,17 @@ foreach scene_name $route_scenes {
 close $summary
 puts "route report: worst and total slack of each scene in $reports/route_timing.txt"
 
-# Sum up the worst slack of each endpoint class: SRAM pins, register pins
-# and output ports
+# Sum up the worst slack of each endpoint class: SRAM read and write pins,
+# register pins and output ports. Port B of an echo SRAM reads and port A
+# writes. A table SRAM reads and writes through its one port, whose data,
+# mask and write enable pins serve the writes alone.
+proc sram_class {pin_name} {
+    set pin [lindex [split $pin_name /] end]
+    if {[string match u_echo_* $pin_name]} {
+        return [expr {[string match B_* $pin] ? "sram_read" : "sram_write"}]
+    }
+    return [expr {[regexp {_(DIN|BM|WEN)} $pin] ? "sram_write" : "sram_read"}]
+}
 set classes [open $reports/route_endpoint_classes.txt w]
 puts $classes "scene\tcheck\tclass\tendpoints\tworst_ns\tworst_endpoint"
 foreach scene_name $route_scenes {
@@ -58,7 +67,7 @@ foreach scene_name $route_scenes {
             if {[get_property $pin is_port]} {
                 set class port
             } elseif {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-                set class sram
+                set class [sram_class $name]
             } else {
                 set class register
             }
@@ -67,7 +76,7 @@ foreach scene_name $route_scenes {
                 dict set worst $class [list $slack $name]
             }
         }
-        foreach class {sram register port} {
+        foreach class {sram_read sram_write register port} {
             if {[dict exists $worst $class]} {
                 lassign [dict get $worst $class] slack name
                 puts $classes [format "%s\t%s\t%s\t%d\t%.3f\t%s" $scene_name \

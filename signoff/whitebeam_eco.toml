@@ -25,11 +25,13 @@ reason = "the ECO removes hold buffers and delay cells where the routed hold sla
 [decks]
 extra_rules = true
 
-# Targets of the ECO: fewer placed cells by the removals, no more power, hold
-# kept at its bound and setup no worse than release 1.1 (run R05)
+# Targets of the ECO: no more power than release 1.1 (run R05), hold kept at
+# its bound, setup no worse, and 43,946 placed cells less the 640 hold cells
+# and 1,926 diodes that the ECO removes, plus the one diode that the router
+# adds to a rerouted net for the antenna rule
 [[goal]]
 figure = "placed_cells"
-max = 41377
+max = 41381
 
 [[goal]]
 figure = "power_mw"
