@@ -4,6 +4,7 @@ source flow/settings.tcl
 source flow/common.tcl
 source flow/route_settings.tcl
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
 set start $::env(ECO_START)
 set build $::env(ECO_DIR)
 set parasitics $::env(ECO_PARASITICS)
@@ -12,30 +13,11 @@ file mkdir $reports
 
 # Read the released layout and time it in every mode at every sign-off
 # corner, on the sign-off's own extraction of it
-foreach corner $eco_corners {
-    foreach lib [dict get $eco_libs $corner] {
-        read_liberty $lib
-    }
-}
+read_corner_libraries
 read_db $start
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-foreach mode $timed_modes {
-    read_mode_sdc $mode -mode $mode
-}
-foreach corner $eco_corners {
-    read_spef -name $corner $parasitics/[dict get $corner_names $corner].spef
-}
-set scenes {}
-foreach mode $timed_modes {
-    foreach corner $eco_corners {
-        define_scene ${mode}_$corner -mode $mode -liberty [dict get $eco_libs $corner] -spef $corner
-        lappend scenes ${mode}_$corner
-    }
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-}
-set_mode func
+time_scenes [lmap corner $eco_corners {file join $parasitics [dict get $corner_names $corner].spef}]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
@@ -67,20 +49,6 @@ proc hold_room {inst_name} {
         }
     }
     return [list $room $where $endpoint]
-}
-
-# Write the worst hold slack of every endpoint in every scene
-proc write_hold_slacks {file_name} {
-    set out [open $file_name w]
-    puts $out "scene\tendpoint\tslack_ns"
-    foreach scene $::scenes {
-        foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 10000000 \
-                -endpoint_path_count 1 -unique_paths_to_endpoint] {
-            puts $out [format "%s\t%s\t%.4f" $scene [get_full_name [get_property $path endpoint]] \
-                [get_property $path slack]]
-        }
-    }
-    close $out
 }
 
 # Worst hold slack through a cell's output over every scene
@@ -116,6 +84,20 @@ proc electrical_ok {net_name} {
         return 0
     }
     return [expr {$slew <= $::electrical_share * $slew_limit && $load <= $::electrical_share * $load_limit}]
+}
+
+# Whether the paths through a net's driver keep the setup floor in every
+# scene
+proc setup_ok {net_name} {
+    set driver [[[ord::get_db_block] findNet $net_name] getFirstOutput]
+    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    foreach scene $::scenes {
+        set path [lindex [find_timing_paths -through $pin -path_delay max -scenes $scene] 0]
+        if {$path ne "" && [get_property $path slack] < $::setup_floor} {
+            return 0
+        }
+    }
+    return 1
 }
 
 # Whether the cell's driver can take the cell's loads within the fanout
@@ -245,7 +227,8 @@ while {[llength $open_cells] > 0} {
     }
 
     # Remove the round's cells, then put back each whose driver breaks the
-    # share of its slew or load limit with the cell's loads
+    # share of its slew or load limit with the cell's loads, or slows a path
+    # through it below the setup floor
     set passed 0
     if {[llength $chosen] > 0} {
         remove_buffers [lmap entry $chosen {lindex $entry 3 0}]
@@ -255,7 +238,7 @@ while {[llength $open_cells] > 0} {
         lassign $record name master_name location orient driver_name driver_pin
         set net_name [[[$block findInst $driver_name] findITerm $driver_pin] getNet]
         set net_name [$net_name getName]
-        if {[electrical_ok $net_name]} {
+        if {[electrical_ok $net_name] && [setup_ok $net_name]} {
             puts $decisions [format "%s\t%s\t-\tremoved\t%.3f\t%s\t%s\t%d" $name $master_name $room $scene \
                 $endpoint $round]
             lappend touched $net_name
@@ -263,7 +246,7 @@ while {[llength $open_cells] > 0} {
             continue
         }
         lappend touched {*}[put_back $record]
-        lappend kept [list $name $master_name $room $scene $endpoint "kept (slew or load)"]
+        lappend kept [list $name $master_name $room $scene $endpoint "kept (slew, load or setup)"]
     }
     global_connect
     incr removed $passed
@@ -274,7 +257,7 @@ puts "recover: $removed hold cells removed"
 # Downsize the cells that stay, in rounds. Each round gives every cell left
 # its next smaller master, shortest delay first, times them together and
 # puts back each whose hold paths lose the bound, or whose output breaks the
-# share of its slew or load limit. Putting a cell back only adds delay, so
+# share of its slew or load limit or the setup floor. Putting a cell back only adds delay, so
 # the cells that pass keep the bound.
 set resized 0
 set resized_to [dict create]
@@ -293,7 +276,7 @@ while {[dict size $trials] > 0} {
     dict for {name smaller} $trials {
         set inst [$block findInst $name]
         set output_net [[[$inst findITerm X] getNet] getName]
-        if {[hold_slack $name] < $target || ![electrical_ok $output_net]} {
+        if {[hold_slack $name] < $target || ![electrical_ok $output_net] || ![setup_ok $output_net]} {
             lappend failed $name
             continue
         }

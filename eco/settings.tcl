@@ -15,13 +15,23 @@ set eco_libs [dict create \
         $sram_dir/lib/${table_sram}_typ_1p20V_25C.lib] \
     fast $fast_libs]
 
+# The kit's extraction rules are nominal, and the sign-off takes maximum
+# and minimum RC as their capacitance times these factors
+set rc_factors [dict create slow 1.12 typical 1 fast 0.88]
+
 # Hold recovery
 # A hold cell goes when every path through it keeps the sign-off's hold
-# bound of 0.10 ns without the cell's delay, plus the 0.05 ns by which this
-# session's timing has been seen to differ from the sign-off's on the same
-# parasitics.
+# bound of 0.10 ns without the cell's delay, plus a margin for the wires
+# that the ECO changes: where the first ECO sign-off (run R07) timed an
+# endpoint on its new wires, it read up to 0.07 ns less hold than this
+# session had foretold.
 set hold_bound 0.10
-set correlation_margin 0.05
+set correlation_margin 0.08
+
+# The finished ECO is timed on its own extraction, made as the sign-off
+# makes its own, and an endpoint that the ECO slowed must keep this much
+# beyond the bound there
+set routed_hold_margin 0.02
 set hold_cell_patterns {hold* adc_delay*}
 set delay_cell_masters {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
@@ -37,6 +47,11 @@ set downsize_cells [dict create \
 # A removal or a smaller cell may bring a net's slew and load to at most
 # this share of their limits, the routed repair's electrical margin
 set electrical_share 0.85
+
+# A driver that takes over a removed cell's loads is slower, so every path
+# through it must keep the setup slack of release 1.1 (0.361 ns in run R05)
+# with the same margin for new wires as hold
+set setup_floor [expr {0.361 + $correlation_margin}]
 
 # Antenna diodes
 set diode_patterns {sram_antenna_* ANTENNA_*}
