@@ -605,6 +605,109 @@ The memory self-test runs March C- with a solid and a checkerboard
 background, ten operations per address, on two groups of six SRAMs spread over
 the die: 2 x 2 x 10 x 512 = 20,480 core cycles.
 
+Hold recovery ECO
+-----------------
+
+Release 1.2 is an ECO on the routed layout of release 1.1. The RTL,
+constraints and flow of release 1.1 stay as they are, so make rebuilds its
+routed database, and the ECO works on a copy of it in ``build/eco`` with the
+scripts in ``eco/``. The hold repair after the clock tree timed the SRAM read
+taps up to 0.73 ns later than routing placed them, so it built chains of up
+to seven delay cells into SRAM read-port inputs that the routed layout does
+not need (``u_echo_0`` ``B_MEN`` kept 1.86 ns of hold at the fast corner and
+1.68 ns of setup at the slow one in run R05). The diodes that guard the SRAM
+pins were placed before repair split the nets, and about half of them ended
+on nets that no longer reach an SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - ``1_recover``
+     - times release 1.1 in all three modes at the slow, typical and fast
+       corners on the sign-off's extraction of it, then removes, downsizes
+       and keeps each hold cell and diode by the rules below
+   * - ``2_route``
+     - routes the touched nets again, globally with the flow's layer
+       adjustments and then in detail
+   * - ``3_finish``
+     - fills the freed sites with every other cell locked and writes the
+       finished layout
+   * - ``4_check``
+     - extracts the finished layout as the sign-off does and stops on any
+       hold below the bound
+
+The flow's own report, GDS and picture steps then run on the ECO's folder,
+and the ECO has its own sign-off configuration with a frozen start at the
+rebuilt release 1.1 layout, the kit's extra DRC rules and its own goals.
+
+A hold cell is any buffer that the hold repair inserted and any delay cell.
+It is removed when the worst hold path through it, less the cell's own delay
+on that path, keeps 0.18 ns of slack in every mode at every corner. That is
+the specification's bound of 0.10 ns plus 0.08 ns for the wires that the ECO
+changes. On unchanged wires the ECO's timing and the sign-off's agree within
+0.03 ns, but the ECO can only estimate the wire of a net that takes over a
+removed cell's loads, and in the first ECO sign-off (run R07) one such
+endpoint read 0.07 ns less hold than the ECO had foretold. Removals go in
+rounds. A round takes the cells in order of their margin but never two with
+a hold endpoint in common, because each would count the other's delay as
+slack, and the next round times the layout again. The driver that takes over
+a removed cell's loads must stay within the fanout limit of eight, within
+85% of its slew and capacitance limits (the margin of the routed repair), and
+every path through it must keep the 0.361 ns of setup of release 1.1 with
+the same 0.08 ns margin, or the cell is put back where it stood. A cell that
+stays is tried with a smaller master of the same pins, shortest delay first
+(``sg13g2_buf_1``, then the shorter delay cells), and keeps the first one
+that leaves the same margins.
+
+A diode stays on every net that still reaches an SRAM pin, because the
+SRAMs' LEF has no antenna values. On every other net it is removed when the
+router's antenna check passes without it, since the cells' LEF gives the
+router all it needs there.
+
+The check stage extracts with the kit's rules and the cut resistances of the
+technology LEF and scales the capacitance by 1.12 and 0.88 for the slow and
+fast corners, as the sign-off does. It stops when any endpoint falls below
+0.10 ns, or when one that the ECO slowed keeps less than 0.12 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Release 1.1
+     - Removed
+     - Downsized
+     - Release 1.2
+   * - Hold buffers (``sg13g2_buf_*``)
+     - 1,112
+     - 95
+     - 11
+     - 1,043, with 26 delay cells that became ``sg13g2_buf_1``
+   * - Delay cells (``sg13g2_dlygate4sd*``)
+     - 783
+     - 429
+     - 69
+     - 328
+   * - Diodes on SRAM nets
+     - 1,870
+     - 0
+     -
+     - 1,870
+   * - Diodes on other nets
+     - 1,945
+     - 1,926
+     -
+     - 19
+
+Most of the hold cells that stay are on scan and self-test paths whose
+registers sit close together. The self-test writes into the echo SRAMs keep
+theirs, because in self-test the write clock reaches those SRAMs only about
+0.1 ns ahead of the self-test registers at the fast corner, while the SRAM
+asks for 0.37 ns of hold. The fix lies in the clock tree, which must bring
+the write clock to these pins earlier or the self-test registers that drive
+them later, and it stays open.
+
 Size
 ----
 

@@ -47,21 +47,24 @@ def main():
     parser.add_argument("signoff", help="output folder of the sign-off run on the same layout")
     parser.add_argument("--before", help="the session's table before the edits; compare only endpoints it changed")
     parser.add_argument("--bound", type=float, default=0.10, help="sign-off hold bound in ns")
+    parser.add_argument("--near", type=float, default=1.0,
+                        help="compare only endpoints whose sign-off hold slack lies below this, in ns")
     args = parser.parse_args()
 
     ours = read_ours(args.ours)
     scenes = sorted({scene for scene, _ in ours})
     signoff = read_signoff(args.signoff, scenes)
-    keys = set(ours)
+    missing = [key for key in ours if key not in signoff]
+    if len(missing) > len(ours) // 100:
+        sys.exit(f"correlation: FAIL, the sign-off lacks {len(missing)} of {len(ours)} endpoints, "
+                 f"such as {missing[0][1]} in {missing[0][0]}")
+    keys = {key for key in ours if key in signoff and signoff[key] < args.near}
+    print(f"correlation: {len(keys)} endpoint slacks below {args.near} ns in the sign-off")
     if args.before:
         before = read_ours(args.before)
         keys = {key for key in keys if abs(ours[key] - before.get(key, float("inf"))) > 0.001}
-        print(f"correlation: {len(keys)} endpoint slacks changed by the edits")
+        print(f"correlation: {len(keys)} of them changed by the edits")
 
-    missing = [key for key in keys if key not in signoff]
-    if len(missing) > len(keys) // 100:
-        sys.exit(f"correlation: FAIL, the sign-off lacks {len(missing)} of {len(keys)} endpoints, "
-                 f"such as {missing[0][1]} in {missing[0][0]}")
 
     print("scene\tendpoints\tmean_ns\tlowest_ns\tlowest_endpoint\thighest_ns\tbelow_bound")
     differences_all = []

@@ -87,6 +87,8 @@ eco-report:
 	    | tee $(ECO_DIR)/reports/correlation_release.txt
 	python3 eco/correlation.py $(ECO_DIR)/reports/hold_after.tsv $(ECO_SIGNOFF_OUT) \
 	    --before $(ECO_DIR)/reports/hold_before.tsv | tee $(ECO_DIR)/reports/correlation_eco.txt
+	python3 eco/correlation.py $(ECO_DIR)/reports/hold_after.tsv $(ECO_SIGNOFF_OUT) --near 0.3 \
+	    --before $(ECO_DIR)/reports/hold_before.tsv | tee $(ECO_DIR)/reports/correlation_eco_near.txt
 	python3 eco/correlation.py $(ECO_DIR)/reports/hold_routed.tsv $(ECO_SIGNOFF_OUT) \
 	    | tee $(ECO_DIR)/reports/correlation_routed.txt
 	python3 eco/hold_cells.py $(ECO_DIR)/reports/eco_cells.tsv | tee $(ECO_DIR)/reports/hold_cells.txt
