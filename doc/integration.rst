@@ -13,7 +13,8 @@ These notes are for you if you put the chip in a package and on a board, or
 time and simulate it inside a larger system. The behaviour at the pins is
 specified in the Whitebeam-RBF interface document, and the clocks, floorplan
 and budgets in the Whitebeam-RBF plan. The measured figures come from the
-routed layout of run R05 (commit 4d1db1c) unless a row names another run.
+routed layout of release 1.2 in run R08, the hold recovery ECO on release
+1.1's layout, unless a row names another run.
 
 Pad ring
 --------
@@ -264,19 +265,19 @@ top of the chip's figures and has no share of this budget.
      - Run
    * - Power of the virus window, typical corner
      -
-     - 110.5 mW (SRAMs 60.3 mW, pads 27.4 mW)
-     - R05
+     - 110.2 mW (SRAMs 60.3 mW, pads 27.4 mW)
+     - R08
    * - Static IR drop on VDD at the virus power
      - 19.2 mV (1.6%)
-     - 4.74 mV (0.40%)
-     - R05
+     - 4.72 mV (0.39%)
+     - R08
    * - Static IR drop on VSS at the virus power
      - 19.2 mV (1.6%)
-     - 3.91 mV (0.33%)
-     - R05
+     - 3.90 mV (0.32%)
+     - R08
 
 The sign-off computes the drop at the typical corner with a 1.20 V supply,
-for the core's 83.2 mW of the virus window (the pads draw from IOVDD).
+for the core's 82.9 mW of the virus window (the pads draw from IOVDD).
 
 Clocks
 ------
@@ -374,7 +375,7 @@ clock tree has brought the capture edge.
 The margins are those of the Whitebeam-RBF interface document, section Output
 bus, and they do not include the skew between the data and clock pads. The
 sign-off times the bus against ``out_clk`` at its own pin into 10 pF at every
-corner, and run R05 passes it. Keep each output net at or below 10 pF,
+corner, and run R08 passes it. Keep each output net at or below 10 pF,
 package included, and keep the skew across your package and board small
 against the margins. The 10 pF load is above the 2.6 pF limit of the output
 pad's timing model at the slow corner, but inside the range of its delay
@@ -507,8 +508,8 @@ takes its input on a falling edge of ``adc_clk``.
 
 The layout flow writes the order and length of every chain to
 ``build/layout/scan_chains.tsv``, one line per flip-flop. Take the chain
-lengths for your patterns from that file of the layout you receive. In run
-R05 the chains hold 844, 845, 845, 845, 845 and 845 flip-flops on
+lengths for your patterns from that file of the layout you receive. The ECO
+keeps the chains of release 1.1. In run R08 the chains hold 844, 845, 845, 845, 845 and 845 flip-flops on
 ``core_clk`` (chains 0 to 5), 277 on ``adc_clk`` (chain 6) and 438 on
 ``cmd_clk`` (chain 7), and all eight shift through the final netlist.
 
@@ -552,15 +553,17 @@ stays high until the next reset.
      - high
      - high
 
-In run R05 the self-test passes on all twelve SRAMs in the gate-level
+In run R08 the self-test passes on all twelve SRAMs in the gate-level
 simulation of the final netlist, and the stuck-cell runs flag the SRAMs that
 hold the stuck cells.
 
 Hand-off views
 --------------
 
-Run ``make handoff`` from the repository root. It brings the routed layout up
-to date first, writes every view into ``build/handoff/``, rebuilds a view only
+Run ``make handoff LAYOUT_DIR=build/eco`` from the repository root for the
+views of release 1.2, the ECO's layout (``make release-checks`` does so too).
+Without ``LAYOUT_DIR`` it hands off release 1.1's layout. It brings the
+routed layout up to date first, writes every view into ``build/handoff/``, rebuilds a view only
 when its inputs change, and prints the size and run time of each view at the
 end. To build the views from a copy of a routed layout as it is, set
 ``HANDOFF_LAYOUT`` to the copy's folder, which must hold ``12_finish.odb``,
@@ -611,15 +614,16 @@ end. To build the views from a copy of a routed layout as it is, set
 Each view leaves something out or rests on an assumption:
 
 Layout
-   The GDS holds the layouts of every cell, the seal ring and the fill. The
-   sign-off DRC does not count the markers inside the black boxes where a bond
-   pad meets its pad cell (1,071 in runs R01 to R05). The stricter antenna
-   deck for the SRAM pins finds no marker on it (runs R03 and R05).
+   The GDS holds the layouts of every cell, the seal ring and the fill. It
+   passes the kit's DRC with its extra rules (run R08). The sign-off DRC does
+   not count the markers inside the black boxes where a bond pad meets its
+   pad cell (1,071 in runs R01 to R08). The stricter antenna deck for the
+   SRAM pins finds no marker on it (runs R03, R05 and R08).
 
 Logical netlist
    It holds the pads and SRAMs as kit cells, the scan chains and the clock
    tree, but no fill, pad filler, corner or bond pad cells and no supply
-   pins. Run R05 proves it equal to the RTL with ``test_scan_en`` and
+   pins. Run R08 proves it equal to the RTL with ``test_scan_en`` and
    ``test_mode`` held low.
 
 Power netlist
@@ -665,15 +669,18 @@ Virus activity
    SRAMs are the kit's behavioural models. The 256 ``A_DOUT`` bits of the
    echo SRAMs stay unknown, because their port A only writes. The chip sits
    at scope ``activity_tb/bench/dut``. The window runs from 111,572.7 ns to
-   152,443.9 ns (4,700 core cycles). In run R05, 63.3% of the net bits
+   152,443.9 ns (4,700 core cycles), and run R08 simulates it on the ECO's
+   netlist. In run R05, on release 1.1's netlist, 63.3% of the net bits
    toggle in the window, at 0.091 toggles a net and core cycle on average.
 
 Open items
 ----------
 
-The chip is signed off by run R05 (SIGNOFF PASS from a clean rebuild, every
-own check passing). These items stay open:
+The chip is signed off by run R08 (SIGNOFF PASS of release 1.1 and of its ECO
+from a clean rebuild, every own check passing on the ECO's layout) and run
+R09 (the release bars). These items stay open:
 
 * parasitics and timing models at the maximum and minimum RC corners, which
   the layout flow's single set of extraction rules cannot give,
-* the kit's extra DRC rules, which the sign-off leaves out at this size.
+* hold buffers and delay cells on 305 of the 344 echo SRAM self-test write
+  pins, whose fix lies in the clock tree.

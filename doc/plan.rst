@@ -506,7 +506,8 @@ the trees, ``core_clk`` has 13 levels instead of 17. In self-test the write
 pins run only about 0.1 ns ahead of the BIST registers at the fast corner,
 because the wires from the clock pad to the die's centre and out to the
 SRAMs take most of the time, so 314 of the 344 self-test write pins keep a
-hold buffer or delay cell on their worst hold path (run R05).
+hold buffer or delay cell on their worst hold path (run R05), and 305 after
+the hold recovery ECO (run R08).
 
 A clock gate moves only after the SRAM taps, because a tap hung on a leaf
 that is driven by a small buffer slows that leaf. In a trial layout of run

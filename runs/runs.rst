@@ -119,3 +119,27 @@ says otherwise. A dash means the stage did not reach that figure.
      - 0
      - 718,455
      - `R06 release 1.1 <r06_release.rst>`_
+   * - R07
+     - 5aab150 (release 1.1 of 63b6a95)
+     - clean rebuild of release 1.1 and its whole sign-off (PASS), extra DRC
+       rules on its GDS (PASS), first ECO and the ECO's whole sign-off (FAIL:
+       slew, hold goal, record)
+     - 0.37 (all clocks)
+     - 0
+     - 0.098 (fails)
+     - as R05 for release 1.1; the ECO routes 809 nets again
+     - 0
+     - 698,742
+     - `R07 first hold recovery ECO <r07_first_eco.rst>`_
+   * - R08
+     - 0c4ee47 (release 1.1), 3806a22 (ECO)
+     - clean rebuild, whole sign-off of release 1.1 and of the ECO with the
+       extra DRC rules, both with ``--record`` (PASS)
+     - 0.36 (all clocks)
+     - 0
+     - 0.111
+     - as R05 for release 1.1; the ECO routes 1,227 nets again with no
+       violation
+     - 0
+     - 699,941
+     - `R08 hold recovery ECO from a clean rebuild <r08_eco_rebuild.rst>`_

@@ -16,3 +16,20 @@ whitebeam,setup_slack_ns,0.361376
 whitebeam,synth_cells,29935
 whitebeam,timed_endpoints,53916
 whitebeam,wire_length_um,2.93493e+06
+whitebeam-eco,bench_cycles,18001
+whitebeam-eco,bench_cycles_per_set,3.997
+whitebeam-eco,bench_virus_end_ns,152444
+whitebeam-eco,bench_virus_start_ns,111573
+whitebeam-eco,cell_area_um2,699941
+whitebeam-eco,core_area_um2,4.00904e+06
+whitebeam-eco,die_area_um2,7.46929e+06
+whitebeam-eco,excepted_endpoints,24260
+whitebeam-eco,exceptions,33
+whitebeam-eco,hold_slack_ns,0.110764
+whitebeam-eco,max_delays_ns,48.695
+whitebeam-eco,period_ns,8.695
+whitebeam-eco,power_mw,110.232
+whitebeam-eco,setup_slack_ns,0.361057
+whitebeam-eco,synth_cells,29935
+whitebeam-eco,timed_endpoints,53916
+whitebeam-eco,wire_length_um,2.91585e+06
