@@ -143,3 +143,14 @@ says otherwise. A dash means the stage did not reach that figure.
      - 0
      - 699,941
      - `R08 hold recovery ECO from a clean rebuild <r08_eco_rebuild.rst>`_
+   * - R09
+     - 3806a22
+     - release 1.2, ECO level with ``--release`` on the build of R08 (PASS),
+       and ``make release-checks`` on the ECO's layout (13 of 13)
+     - 0.36 (all clocks)
+     - 0
+     - 0.111
+     - as R08
+     - 0
+     - 699,941
+     - `R09 release 1.2 <r09_release.rst>`_
