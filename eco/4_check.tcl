@@ -24,7 +24,11 @@ foreach scene $scenes {
 # Stop where an endpoint falls below the bound, or where one that the ECO
 # slowed keeps less than the bound and the margin of this extraction
 set before [dict create]
-set file [open $reports/hold_before.tsv]
+set before_file $reports/hold_before.tsv
+if {[info exists ::env(ECO_CHECK_BEFORE)]} {
+    set before_file $::env(ECO_CHECK_BEFORE)
+}
+set file [open $before_file]
 gets $file
 while {[gets $file line] >= 0} {
     lassign [split $line \t] scene endpoint slack
@@ -47,4 +51,4 @@ close $file
 if {$misses > 0} {
     error "$misses endpoints keep too little hold"
 }
-puts "eco check: every endpoint keeps the hold bound, and every one that the ECO slowed keeps $target ns"
+puts [format "eco check: every endpoint keeps the hold bound, and every one that the ECO slowed keeps %.2f ns" $target]

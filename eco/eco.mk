@@ -75,6 +75,22 @@ $(ECO_DIR)/4_check.done: $(ECO_DIR)/4_check.sum
 	@$(call eco_stage,4_check,$@)
 	@touch $@
 
+# See the check fail on a table that gives every endpoint 1 ns more hold
+# before the ECO, so that each looks slowed by it
+.PHONY: eco-check-fails
+eco-check-fails: $(ECO_DIR)/4_check.done
+	@mkdir -p $(ECO_DIR)/broken
+	@awk -F'\t' -v OFS='\t' 'NR > 1 {$$3 += 1} {print}' $(ECO_DIR)/reports/hold_before.tsv \
+	    > $(ECO_DIR)/broken/hold_before.tsv
+	@if ECO_CHECK_BEFORE=$(ECO_DIR)/broken/hold_before.tsv $(call layout_run,eco/4_check.tcl,$(ECO_DIR)/broken/4_check.log) \
+	        > /dev/null 2>&1; then \
+	    echo "eco-check-fails: the check passed a layout that slowed every endpoint"; exit 1; \
+	fi
+	@grep -m 3 "keeps .* ns of hold" $(ECO_DIR)/broken/4_check.log
+	@grep -q "endpoints keep too little hold" $(ECO_DIR)/broken/4_check.log \
+	    || { echo "eco-check-fails: the check failed for another reason"; exit 1; }
+	@echo "eco-check-fails: the check failed on the slowed endpoints, as it must"
+
 # Sign off the ECO's layout
 eco-signoff: eco
 	signoff run signoff/whitebeam_eco.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)

@@ -27,13 +27,13 @@ set rc_factors [dict create slow 1.12 typical 1 fast 0.88]
 # session had foretold.
 set hold_bound 0.10
 set correlation_margin 0.08
+set hold_cell_patterns {hold* adc_delay*}
+set delay_cell_masters {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # The finished ECO is timed on its own extraction, made as the sign-off
 # makes its own, and an endpoint that the ECO slowed must keep this much
 # beyond the bound there
 set routed_hold_margin 0.02
-set hold_cell_patterns {hold* adc_delay*}
-set delay_cell_masters {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # Smaller cells with the same pins, shortest delay first, tried on each hold
 # cell that stays

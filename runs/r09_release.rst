@@ -58,6 +58,14 @@ R08's whole sign-off of the same GDS ran them and passed.
      - every view written; port timing models within 0.015 ns of flat timing
        at each corner (tolerance 0.02 ns)
 
+After the release run, ``make eco-check-fails`` on the same build, at the
+commit that adds it, fed the ECO's check a table that gives every endpoint
+1 ns more hold before the ECO. The check failed, as it must, naming the
+self-test register scan input ``u_bist.g_check[7].captured[31]`` at
+0.111 ns. The settings file of that commit only moves two lines, but the
+ECO's stages sum it, so they ran again and wrote a database byte-identical
+to the one that R08 signed off.
+
 ``make eco-report`` on the same build gave the correlation and the cell
 counts of the R08 record. CI (``bash .ci/run`` on a fresh clone of commit
 56c04ca with an empty ``HOME``) passed 12 of 12 of its checks.

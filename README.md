@@ -118,7 +118,8 @@ on its extracted parasitics and the ECO's own whole sign-off),
 (a release run of the ECO),
 `make release-checks` (every own check of the ECO's layout, counted, with the
 hand-off views in `build/handoff/`), `make eco-report` (the ECO's timing
-against the sign-off's and its cells by endpoint class),
+against the sign-off's and its cells by endpoint class), `make eco-check-fails`
+(the ECO's hold check seen to fail on a bad table),
 `make handoff LAYOUT_DIR=build/eco` (GDS, netlist, LEF, Liberty and SPEF per
 corner, SDC per mode and the pin list of release 1.2), `make equivalence`,
 `make early`, `make function-checks` and `make bist-stuck`.
