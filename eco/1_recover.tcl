@@ -150,14 +150,7 @@ proc put_back {record} {
 # delay cell
 set candidates {}
 foreach inst [$block getInsts] {
-    set master_name [[$inst getMaster] getName]
-    set hold_name 0
-    foreach pattern $hold_cell_patterns {
-        if {[string match $pattern [$inst getName]]} {
-            set hold_name 1
-        }
-    }
-    if {$master_name in $delay_cell_masters || ($hold_name && [string match sg13g2_buf_* $master_name])} {
+    if {[hold_cell $inst]} {
         lappend candidates $inst
     }
 }
@@ -257,8 +250,8 @@ puts "recover: $removed hold cells removed"
 # Downsize the cells that stay, in rounds. Each round gives every cell left
 # its next smaller master, shortest delay first, times them together and
 # puts back each whose hold paths lose the bound, or whose output breaks the
-# share of its slew or load limit or the setup floor. Putting a cell back only adds delay, so
-# the cells that pass keep the bound.
+# share of its slew or load limit or the setup floor. Putting a cell back
+# only adds delay, so the cells that pass keep the bound.
 set resized 0
 set resized_to [dict create]
 set trials [dict create]
@@ -321,13 +314,7 @@ set diodes_removed 0
 set diodes_kept 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set diode 0
-    foreach pattern $diode_patterns {
-        if {[string match $pattern $name]} {
-            set diode 1
-        }
-    }
-    if {!$diode} {
+    if {![matches_any $name $diode_patterns]} {
         continue
     }
     set net [[$inst findITerm A] getNet]

@@ -1,5 +1,23 @@
 # ECO procedures
 
+# Whether a name matches one of the glob patterns
+proc matches_any {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Whether an instance is a hold cell: a buffer that hold repair inserted,
+# or any delay cell
+proc hold_cell {inst} {
+    set master_name [[$inst getMaster] getName]
+    return [expr {$master_name in $::delay_cell_masters
+        || ([matches_any [$inst getName] $::hold_cell_patterns] && [string match sg13g2_buf_* $master_name])}]
+}
+
 # Read the libraries of every sign-off corner
 proc read_corner_libraries {} {
     foreach corner $::eco_corners {

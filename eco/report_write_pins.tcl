@@ -4,6 +4,7 @@ source flow/settings.tcl
 source flow/common.tcl
 source flow/route_settings.tcl
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
 foreach lib $fast_libs {
     read_liberty $lib
 }
@@ -26,14 +27,7 @@ proc on_hold_cell {path} {
         if {[get_property $pin is_port]} {
             continue
         }
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        set hold_name 0
-        foreach pattern $::hold_cell_patterns {
-            if {[string match $pattern [$inst getName]]} {
-                set hold_name 1
-            }
-        }
-        if {$hold_name || [[$inst getMaster] getName] in $::delay_cell_masters} {
+        if {[hold_cell [sta::sta_to_db_inst [get_cells -of_objects $pin]]]} {
             return 1
         }
     }
