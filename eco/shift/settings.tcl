@@ -1,0 +1,44 @@
+# Output shift ECO settings
+
+# Names of what the ECO adds
+set new_cell_prefix eco_shift_
+set new_net_prefix eco_shift_net_
+set spare_prefix spare_
+
+# Clock and reset connections of the new flip-flops
+# Liberty's fanout limit of 8 binds the tree's leaves too.
+set leaf_fanout_limit 8
+
+# The scan chains of core_clk, which take the new flip-flops
+set shift_chains {0 1 2 3 4 5}
+
+# Spare cells
+# Clusters stand on points of a fine grid, chosen until every standard cell
+# lies within reach of one.
+set spare_pitch_um 50
+set spare_reach_um 175
+set spare_masters {sg13g2_inv_1 sg13g2_buf_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_xor2_1
+    sg13g2_mux2_1 sg13g2_sdfrbpq_1}
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+
+# Goals of the finished layout on its own extraction, as the level's
+set shift_setup_goal 0.35
+set shift_hold_goal 0.10
+
+# A new flip-flop that follows one of the same edge in its chain takes its
+# scan input through this delay cell
+set scan_delay_cell sg13g2_dlygate4sd3_1
+
+# Setup margin of the repair on global routes, above the level's goal of
+# 0.35 ns for the difference to the extracted wires
+set shift_repair_setup_margin 0.2
+
+# The check compares every endpoint within this window above the goals with
+# the released layout on the same extraction. Its own extraction reads the
+# released layout's worst setup and hold up to 0.1 ns below the sign-off's,
+# so an endpoint passes that meets the goals, or that the ECO left no worse
+# than the tolerance.
+set slack_window 0.5
+set slack_tolerance 0.005
+set shift_repair_hold_margin 0.15
