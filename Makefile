@@ -14,6 +14,8 @@ include tools/synthesis.mk
 -include tools/layout.mk
 -include flow/route.mk
 -include eco/eco.mk
+-include eco/shift/source.mk
+-include eco/shift/layout.mk
 -include flow/handoff.mk
 -include flow/handoff_checks.mk
 -include flow/antenna.mk
@@ -62,7 +64,7 @@ scan-test: $(EQ_LAYOUT_NETLIST)
 
 # Checks of every landing, counted by scripts/run_checks.sh
 CI_CHECKS = model-tests case-check function-checks synth layout check-floorplan-fails \
-    equivalence equivalence-scan early bist-stuck xcheck scan-test
+    equivalence equivalence-scan early bist-stuck xcheck scan-test eco2-bench
 
 .PHONY: equivalence-scan
 equivalence-scan:

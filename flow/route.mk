@@ -98,12 +98,14 @@ $(LAYOUT_DIR)/route.png: $(LAYOUT_DIR)/gds_picture.sum
 	$(PYTHON_EXE) scripts/gds_picture.py $(LAYOUT_DIR)/whitebeam.gds $@
 	@echo "route: picture in $@"
 
-# Run the whole sign-off on the routed layout of release 1.1, then the ECO
-# on its extracted parasitics and the ECO's own sign-off
+# Run the whole sign-off on the routed layout of release 1.1, then the hold
+# recovery ECO on its extracted parasitics and its sign-off, then the output
+# shift ECO and its sign-off
 SIGNOFF_FLAGS ?=
 signoff: route
 	signoff run signoff/whitebeam.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory eco2-signoff
 
 # Own checks of the routed layout, each also seen to fail on a bad input
 own-checks: check-utilization check-clocks ir-maps check-utilization-fails check-clocks-fails
