@@ -223,9 +223,10 @@ proc load_count {net} {
 }
 
 # The net of a buffer tree below the root, nearest the instance, that drives
-# the named pin of other cells with the root's polarity and has room for one
-# more load. The tree may hold pairs of inverters.
-proc nearest_tree_net {inst root pin_name limit} {
+# the named pin of other cells with the root's polarity, has room for one
+# more load and drives none of the pins to avoid. The tree may hold pairs of
+# inverters.
+proc nearest_tree_net {inst root pin_name limit {avoid {}}} {
     lassign [$inst getLocation] x y
     set best ""
     set best_distance 0
@@ -261,6 +262,15 @@ proc nearest_tree_net {inst root pin_name limit} {
             }
         }
         if {!$serves || $inverted || [load_count $net] >= $limit} {
+            continue
+        }
+        set tight 0
+        foreach iterm [$net getITerms] {
+            if {[dict exists $avoid "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]} {
+                set tight 1
+            }
+        }
+        if {$tight} {
             continue
         }
         set driver_location ""
@@ -379,12 +389,13 @@ proc stitch_new {registers chains allowed} {
         set next_pin [next_scan_pin $chains $chain $index]
 
         # Take the scan path at the output of the place before, so that any
-        # hold cells in front of the next flip-flop stay there
+        # hold cells in front of the next flip-flop stay there. Only a buffer
+        # or delay cell that serves the scan path alone is passed.
         set load $next_pin
         set source_net [$next_pin getNet]
         while 1 {
             set driver [net_driver $source_net]
-            if {$driver eq "" || ![hold_cell_master [$driver getMaster]]} {
+            if {$driver eq "" || ![hold_cell_master [$driver getMaster]] || [load_count $source_net] != 1} {
                 break
             }
             set load [lindex [input_iterms $driver] 0]

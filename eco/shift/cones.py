@@ -2,6 +2,7 @@
 # Changed cones between two netlists
 
 import argparse
+import fnmatch
 import json
 import random
 import re
@@ -535,7 +536,9 @@ def main():
     parser.add_argument("--lib", action="append", required=True, help="Liberty files")
     parser.add_argument("--zero", action="append", default=[], help="input port held at 0")
     parser.add_argument("--scan-pin", action="append", default=["SCD", "SCE"], help="pins left out")
-    parser.add_argument("--out", required=True, help="patch description (JSON)")
+    parser.add_argument("--out", help="patch description (JSON)")
+    parser.add_argument("--expect-same", metavar="PATTERN",
+                        help="fail unless no endpoint differs and every added register matches the glob")
     args = parser.parse_args()
 
     try:
@@ -549,6 +552,22 @@ def main():
         changed, added = compare(old, new, set(args.scan_pin))
     except ConeError as error:
         print(f"cones: FAIL, {error}")
+        return 1
+
+    if args.expect_same is not None:
+        strays = [name for name in added if not fnmatch.fnmatchcase(name, args.expect_same)]
+        for point in changed:
+            print(f"cones: differs at {point[0]}/{point[1]}")
+        for name in strays:
+            print(f"cones: register {name} is not in the first netlist")
+        if changed or strays:
+            print(f"cones: FAIL, {len(changed)} endpoints differ and {len(strays)} registers are new")
+            return 1
+        print(f"cones: every endpoint has the same function in both netlists, and the {len(added)} added "
+              f"registers match {args.expect_same}")
+        return 0
+    if args.out is None:
+        print("cones: FAIL, no --out given for the patch description")
         return 1
 
     new_points = new.endpoints()

@@ -17,7 +17,8 @@ ECO2_COMMON = flow/settings.tcl flow/common.tcl flow/route_settings.tcl eco/sett
     eco/shift/settings.tcl eco/shift/common.tcl tools/layout.mk tools/route.mk
 ECO2_INPUTS_cones = eco/shift/cones.py $(ECO2_OLD_NETLIST) $(ECO2_NETLIST)
 ECO2_INPUTS_0_baseline = eco/shift/0_baseline.tcl $(ECO2_START) $(LAYOUT_CONSTRAINTS)
-ECO2_INPUTS_1_patch = eco/shift/1_patch.tcl $(ECO2_DIR)/cones.tcl $(ECO2_START) $(ECO2_CHAINS)
+ECO2_INPUTS_1_patch = eco/shift/1_patch.tcl $(ECO2_DIR)/cones.tcl $(ECO2_START) $(ECO2_CHAINS) \
+    $(ECO2_DIR)/reports/baseline_slacks.tsv
 ECO2_INPUTS_2_spares = eco/shift/2_spares.tcl $(ECO2_DIR)/1_patch.odb
 ECO2_INPUTS_3_route = eco/shift/3_route.tcl $(ECO2_DIR)/2_spares.odb $(ECO2_DIR)/touched_nets.txt
 ECO2_INPUTS_4_finish = eco/shift/4_finish.tcl $(ECO2_DIR)/3_route.odb
@@ -45,15 +46,15 @@ eco2_stage = echo "eco2: running $(1)"; \
 .PHONY: eco2 eco2-cones-fails eco2-signoff
 
 # Run the ECO through the GDS, the routed report and the picture
-eco2: $(ECO2_DIR)/5_check.done
+eco2: $(ECO2_DIR)/5_check.done $(ECO2_DIR)/final_cones.done
 	$(MAKE) --no-print-directory LAYOUT_DIR=$(ECO2_DIR) $(ECO2_DIR)/report_route.done $(ECO2_DIR)/whitebeam.gds \
 	    $(ECO2_DIR)/route.png
 
 # Compare the new netlist with the released one, register by register
 $(ECO2_DIR)/cones.json $(ECO2_DIR)/cones.tcl &: $(ECO2_DIR)/cones.sum
 	@mkdir -p $(ECO2_DIR)/logs
-	python3 eco/shift/cones.py --old $(ECO2_OLD_NETLIST) --new $(ECO2_NETLIST) $(CONE_FLAGS) --out $@ \
-	    > $(ECO2_DIR)/logs/cones.log 2>&1 || { tail -3 $(ECO2_DIR)/logs/cones.log; rm -f $@; exit 1; }
+	python3 eco/shift/cones.py --old $(ECO2_OLD_NETLIST) --new $(ECO2_NETLIST) $(CONE_FLAGS) --out $(ECO2_DIR)/cones.json \
+	    > $(ECO2_DIR)/logs/cones.log 2>&1 || { tail -3 $(ECO2_DIR)/logs/cones.log; rm -f $(ECO2_DIR)/cones.json $(ECO2_DIR)/cones.tcl; exit 1; }
 	@grep "^cones: [0-9]" $(ECO2_DIR)/logs/cones.log
 
 # Time the released layout on the check's own extraction
@@ -79,6 +80,15 @@ $(ECO2_DIR)/12_finish.odb: $(ECO2_DIR)/4_finish.sum
 # Time the finished layout on its own extraction
 $(ECO2_DIR)/5_check.done: $(ECO2_DIR)/5_check.sum
 	@$(call eco2_stage,5_check,$@)
+	@touch $@
+
+# Compare the finished layout's netlist with the new synthesized one: every
+# endpoint must have the same function, and only the spare flip-flops may be
+# registers that synthesis does not have
+$(ECO2_DIR)/final_cones.done: $(ECO2_DIR)/12_finish.odb $(ECO2_NETLIST) eco/shift/cones.py
+	python3 eco/shift/cones.py --old $(ECO2_NETLIST) --new $(ECO2_DIR)/final.v $(CONE_FLAGS) --expect-same 'spare_*' \
+	    > $(ECO2_DIR)/logs/final_cones.log 2>&1 || { grep "differs\|FAIL\|register" $(ECO2_DIR)/logs/final_cones.log | head -20; exit 1; }
+	@tail -1 $(ECO2_DIR)/logs/final_cones.log
 	@touch $@
 
 # See the comparison stop on a new netlist in which one register of the

@@ -30,15 +30,19 @@ set shift_hold_goal 0.10
 # scan input through this delay cell
 set scan_delay_cell sg13g2_dlygate4sd3_1
 
-# Setup margin of the repair on global routes, above the level's goal of
-# 0.35 ns for the difference to the extracted wires
+# Setup margin of the repair on global routes. The estimate there reads the
+# rounding path below its extracted slack, and a margin of 0.45 ns (a first
+# trial) added more than twice the cells for slack far beyond the goal.
 set shift_repair_setup_margin 0.2
 
 # The check compares every endpoint within this window above the goals with
 # the released layout on the same extraction. Its own extraction reads the
 # released layout's worst setup and hold up to 0.1 ns below the sign-off's,
-# so an endpoint passes that meets the goals, or that the ECO left no worse
-# than the tolerance.
+# so an endpoint passes that meets the goals, or that loses no more than the
+# tolerance. The tolerance is the margin by which release 1.2 met the goals
+# at sign-off (setup 0.361 ns, hold 0.111 ns, against 0.35 and 0.10), so an
+# endpoint at the limit there stays at the goal. New wires couple onto
+# neighbours that the ECO does not touch, the core_clk trunk among them.
 set slack_window 0.5
-set slack_tolerance 0.005
+set slack_tolerance 0.010
 set shift_repair_hold_margin 0.15
