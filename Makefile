@@ -94,3 +94,6 @@ release-checks-run:
 	scripts/run_checks.sh final-checks own-checks bist-stuck latency-check latency-check-fails \
 	    activity activity-items activity-items-fails antenna-strict antenna-strict-fails \
 	    handoff handoff-checks handoff-checks-fails
+
+# Own checks of release 1.3, the output shift ECO's layout
+-include eco/shift/release.mk

@@ -23,8 +23,10 @@ HANDOFF_SPEF = $(HANDOFF_DIR)/spef/whitebeam_nominal.spef
 HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/whitebeam_$(mode).sdc)
 HANDOFF_PINS = $(HANDOFF_DIR)/pins.csv
 HANDOFF_ACTIVITY = $(if $(VIRUS_ACTIVITY),$(HANDOFF_DIR)/activity/$(notdir $(VIRUS_ACTIVITY)))
+HANDOFF_SPARE_LIST ?=
+HANDOFF_SPARES = $(if $(HANDOFF_SPARE_LIST),$(HANDOFF_DIR)/spares.tsv)
 HANDOFF_VIEWS = $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_SUPPLY_NETLIST) $(HANDOFF_LEF) $(HANDOFF_LIBERTY) \
-    $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_PINS)
+    $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_PINS) $(HANDOFF_SPARES)
 
 # Run a command for a view and keep its run time beside the view's log
 # $(call handoff_timed,COMMAND,TARGET)
@@ -108,6 +110,13 @@ $(HANDOFF_PINS): scripts/pin_list.py $(HANDOFF_DEF) doc/interface.rst
 	    || { rm -f $@; exit 1; },$@)
 
 pin-list: $(HANDOFF_PINS)
+
+# Spare cell list of a layout that has one, as it is. Compare it on every run,
+# since another layout's list can be older than the copy.
+ifneq ($(HANDOFF_SPARE_LIST),)
+$(HANDOFF_SPARES): $(HANDOFF_SPARE_LIST) FORCE
+	@cmp -s $< $@ || { echo "handoff: copying the spare cell list $<"; $(call handoff_timed,cp $< $@,$@); }
+endif
 
 # See the pin list fail on a copy of the final DEF that lost one input pad
 pin-list-fails: $(HANDOFF_DEF)

@@ -19,6 +19,8 @@ CELL_MODELS = ["sg13g2_stdcell/verilog/sg13g2_stdcell.v", "sg13g2_stdcell/verilo
                "sg13g2_io/verilog/sg13g2_io.v"]
 SRAM_MODELS = "sg13g2_sram/verilog"
 CHAIN_HEADER = ["chain", "position", "instance", "clock", "edge"]
+SPARE_HEADER = ["instance", "master", "x_um", "y_um", "cluster"]
+SCAN_FLOP_PREFIX = "sg13g2_sdf"
 EXTRA_CYCLES = 64
 SEED = 20261
 
@@ -56,10 +58,26 @@ def read_chains(path):
     return chains
 
 
-def read_netlist(path):
-    """Masters of the scan flip-flops and every other master that the netlist uses."""
-    flops = {}
-    masters = set()
+def read_spares(path):
+    """Master of each cell in the spare cell list."""
+    lines = path.read_text().splitlines()
+    if not lines or lines[0].split("\t") != SPARE_HEADER:
+        raise ChainError(f"{path}: the first line must be {' '.join(SPARE_HEADER)}")
+    spares = {}
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != len(SPARE_HEADER) or not fields[0] or not fields[1]:
+            raise ChainError(f"{path}:{number}: unparsed line: {line!r}")
+        name = plain(fields[0])
+        if name in spares:
+            raise ChainError(f"{path}:{number}: {name} is listed twice")
+        spares[name] = fields[1]
+    return spares
+
+
+def read_cells(path):
+    """Master of every instance in the netlist."""
+    cells = {}
     instance = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
     with open(path) as netlist:
         for line in netlist:
@@ -67,10 +85,18 @@ def read_netlist(path):
             if not match or match.group(1) in ("module", "input", "output", "inout", "wire", "assign"):
                 continue
             master, name = match.groups()
-            masters.add(master)
-            if master.startswith("sg13g2_sdf"):
-                flops[plain(name)] = master
-    return flops, masters
+            cells[plain(name)] = master
+    return cells
+
+
+def scan_flops(cells):
+    return {name: master for name, master in cells.items() if master.startswith(SCAN_FLOP_PREFIX)}
+
+
+def read_netlist(path):
+    """Masters of the scan flip-flops and every other master that the netlist uses."""
+    cells = read_cells(path)
+    return scan_flops(cells), set(cells.values())
 
 
 def static_checks(chains, flops):
@@ -100,6 +126,24 @@ def static_checks(chains, flops):
             faults[k].append("missing from the chain file")
     unlisted = sorted(set(flops) - set(listed))
     return faults, unlisted
+
+
+def spare_faults(spares, cells, chains):
+    """Spare cells that the netlist lacks, holds as another master, or has in a chain."""
+    chained = {name: k for k, rows in chains.items() for _, name, _, _ in rows}
+    missing = sorted(name for name in spares if name not in cells)
+    other = sorted(name for name in spares if name in cells and cells[name] != spares[name])
+    in_chain = sorted(name for name in spares if name in chained)
+    faults = []
+    if missing:
+        faults.append(f"{len(missing)} spare cells are not in the netlist, first {missing[0]}")
+    if other:
+        faults.append(f"{len(other)} spare cells have another master in the netlist, first {other[0]} "
+                      f"is {cells[other[0]]}, the spare list gives {spares[other[0]]}")
+    if in_chain:
+        faults.append(f"{len(in_chain)} spare cells are in a chain, first {in_chain[0]} "
+                      f"in chain {chained[in_chain[0]]}")
+    return faults
 
 
 def expected_output(edges, inputs, resets):
@@ -177,6 +221,7 @@ def main():
     parser.add_argument("--netlist", type=Path, required=True, help="stitched gate-level netlist")
     parser.add_argument("--chains", type=Path, default=ROOT / "build" / "layout" / "scan_chains.tsv",
                         help="chain order file of the layout flow")
+    parser.add_argument("--spares", type=Path, help="spare cell list, whose scan flip-flops belong to no chain")
     parser.add_argument("--simulator", default=os.environ.get("SCAN_SIMULATOR"),
                         help="command template with {files}, {top} and {plusargs} (default: $SCAN_SIMULATOR)")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "tb" / "scan")
@@ -188,13 +233,19 @@ def main():
 
     # Read the chain order and the netlist
     try:
-        for path in (arguments.netlist, arguments.chains):
-            if not path.is_file():
+        for path in (arguments.netlist, arguments.chains, arguments.spares):
+            if path and not path.is_file():
                 raise ChainError(f"{path} not found")
         print(f"scan: reading {arguments.chains}", flush=True)
         chains = read_chains(arguments.chains)
+        spares = {}
+        if arguments.spares:
+            print(f"scan: reading {arguments.spares}", flush=True)
+            spares = read_spares(arguments.spares)
         print(f"scan: reading {arguments.netlist}", flush=True)
-        flops, masters = read_netlist(arguments.netlist)
+        cells = read_cells(arguments.netlist)
+        flops = scan_flops(cells)
+        masters = set(cells.values())
         kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
         models = model_files(masters, kit)
     except ChainError as error:
@@ -205,6 +256,15 @@ def main():
 
     # Check the chain file against the netlist and the interface
     faults, unlisted = static_checks(chains, flops)
+    spare_problems = []
+    if arguments.spares:
+        spare_flops = [name for name in spares if name in flops]
+        print(f"scan: {len(spares)} spare cells in {arguments.spares}, {len(spare_flops)} of them "
+              f"scan flip-flops that need no chain", flush=True)
+        unlisted = [name for name in unlisted if name not in spares]
+        spare_problems = spare_faults(spares, cells, chains)
+        for problem in spare_problems:
+            print(f"scan: FAIL, {problem}")
     if unlisted:
         print(f"scan: FAIL, {len(unlisted)} scan flip-flops are in no chain, first {unlisted[0]}")
 
@@ -279,7 +339,7 @@ def main():
         print(f"scan: chain {k} on {CHAIN_CLOCKS[k]}, {len(rows)} flip-flops: {state}"
               + (f", {'; '.join(faults[k][:4])}" if faults[k] else ""), flush=True)
         failed += bool(faults[k])
-    failed += bool(unlisted)
+    failed += bool(unlisted) + bool(spare_problems)
     passed = len(CHAIN_CLOCKS) - sum(bool(faults[k]) for k in range(len(CHAIN_CLOCKS)))
     print(f"scan: {passed} passed, {failed} failed")
     return 1 if failed else 0
