@@ -36,7 +36,8 @@ foreach register [dict get $patch registers] {
     if {$twin eq ""} {
         error "[dict get $register master] has no scan twin"
     }
-    set inst [odb::dbInst_create $block $twin [dict get $register name]]
+    # Escape the bit index as the database holds the names read from the netlist
+    set inst [odb::dbInst_create $block $twin [string map {[ \\[ ] \\]} [dict get $register name]]]
     lappend created $inst
     dict set cell_names [dict get $register name] [dict get $register name]
 }

@@ -6,11 +6,15 @@ import fnmatch
 import json
 import random
 import re
+import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 WIDTH = 512
 ROUNDS = 4
+ABC = "yosys-abc"
+PROOF_SECONDS = 600
 TREE_PINS = ("CLK", "RESET_B")
 PHYSICAL_PREFIXES = ("sg13g2_fill_", "sg13g2_decap_", "sg13g2_Filler", "sg13g2_Corner", "bondpad_")
 
@@ -358,6 +362,38 @@ class Model:
 
         return net_value
 
+    def support(self, net, memo):
+        """Registers, macros and ports that a net's value depends on."""
+        if net is None or net.startswith("const:") or net in self.constants:
+            return frozenset()
+        if net in memo:
+            return memo[net]
+        stack = [(net, False)]
+        while stack:
+            top, expanded = stack.pop()
+            if top in memo:
+                continue
+            if top.startswith("const:") or top in self.constants:
+                memo[top] = frozenset()
+                continue
+            if top not in self.driver:
+                memo[top] = frozenset([("port", top)])
+                continue
+            name, pin = self.driver[top]
+            if self.boundary(name):
+                memo[top] = frozenset([(name, pin)])
+                continue
+            inst = self.netlist.instances[name]
+            inputs = [n for p, n in inst["pins"].items() if n is not None and self.direction(inst, p) == "input"]
+            if expanded:
+                memo[top] = frozenset().union(*[memo[n] for n in inputs]) if inputs else frozenset()
+                continue
+            stack.append((top, True))
+            for n in inputs:
+                if n not in memo:
+                    stack.append((n, False))
+        return memo[net]
+
     def direction(self, inst, pin):
         return self.cells[inst["master"]]["pins"][base_pin(pin)]["direction"]
 
@@ -408,6 +444,102 @@ def register_base(name):
     return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
 
 
+# Proof
+
+def truth_rows(model, master, out_pin):
+    """Input names and the rows of a cell output's on-set, as BLIF cubes."""
+    cell = model.cells[master]
+    inputs = [p for p, info in cell["pins"].items() if info["direction"] == "input"]
+    count = 1 << len(inputs)
+    mask = (1 << count) - 1
+    values = {}
+    for index, pin in enumerate(inputs):
+        values[pin] = sum(1 << row for row in range(count) if (row >> index) & 1)
+    inst = {"master": master, "pins": {pin: pin for pin in inputs}}
+    result = model.output_value(inst, out_pin, values, mask)
+    rows = ["".join(str((row >> index) & 1) for index in range(len(inputs))) + " 1"
+            for row in range(count) if (result >> row) & 1]
+    return inputs, rows
+
+
+def write_blif(model, points, names, path):
+    """The logic in front of the given endpoints as a BLIF model, cut at
+    registers, macros and ports, with sources and endpoints named by the
+    shared table."""
+    cells = cone(model, list(points.values()), set())
+    net_names = {}
+
+    def net_name(net):
+        if net is None:
+            return "zero"
+        if net.startswith("const:"):
+            return "one" if net.endswith("1") else "zero"
+        if net in model.constants:
+            return "one" if model.constants[net] else "zero"
+        if net not in model.driver:
+            key = ("port", net)
+        else:
+            name, pin = model.driver[net]
+            key = (name, pin) if model.boundary(name) else None
+        if key is not None:
+            return names.setdefault(key, f"s{len(names)}")
+        return net_names.setdefault(net, f"n{len(net_names)}")
+
+    lines = []
+    rows_of = {}
+    for name in cells:
+        inst = model.netlist.instances[name]
+        for pin, net in inst["pins"].items():
+            if net is None or model.direction(inst, pin) != "output":
+                continue
+            key = (inst["master"], pin)
+            if key not in rows_of:
+                rows_of[key] = truth_rows(model, inst["master"], pin)
+            inputs, rows = rows_of[key]
+            lines.append(".names " + " ".join(net_name(inst["pins"].get(p)) for p in inputs) + " " + net_name(net))
+            lines += rows
+    outputs = []
+    for index, (point, net) in enumerate(sorted(points.items())):
+        label = names.setdefault(("endpoint",) + point, f"e{len(names)}")
+        outputs.append(label)
+        lines.append(f".names {net_name(net)} {label}")
+        lines.append("1 1")
+    lines.append(".names zero")
+    lines.append(".names one")
+    lines.append("1")
+    return outputs, lines
+
+
+def prove(old, new, old_points, new_points):
+    """Endpoints whose logic differs between the netlists, by a proof."""
+    names = {}
+    old_outputs, old_lines = write_blif(old, old_points, names, None)
+    new_outputs, new_lines = write_blif(new, new_points, names, None)
+    sources = sorted(label for key, label in names.items() if key[0] != "endpoint")
+    endpoints = {label: key[1:] for key, label in names.items() if key[0] == "endpoint"}
+    differing = set()
+    with tempfile.TemporaryDirectory() as folder:
+        outputs = sorted(set(old_outputs) & set(new_outputs))
+        while outputs:
+            for label, lines in (("old", old_lines), ("new", new_lines)):
+                Path(folder, f"{label}.blif").write_text(
+                    ".model cut\n.inputs " + " ".join(sources) + "\n.outputs " + " ".join(outputs) + "\n"
+                    + "\n".join(lines) + "\n.end\n")
+            result = subprocess.run([ABC, "-c", f"cec -T {PROOF_SECONDS} {folder}/old.blif {folder}/new.blif"],
+                                    capture_output=True, text=True)
+            text = result.stdout + result.stderr
+            if "Networks are equivalent" in text:
+                break
+            failing = re.search(r"^Output (\S+): Value in Network1", text, re.M)
+            label = failing.group(1) if failing else None
+            if label not in endpoints or label not in outputs:
+                raise ConeError("the proof of the unchanged endpoints ended without an answer: "
+                                + " ".join(text.split()[-40:]))
+            differing.add(endpoints[label])
+            outputs.remove(label)
+    return differing
+
+
 # Comparison
 
 def registers(model):
@@ -452,6 +584,12 @@ def compare(old, new, scan_pins):
                      and key[0] not in added]
         if unmatched:
             raise ConeError(f"source {unmatched[0]} of the new netlist has no counterpart")
+
+    # Prove the endpoints that the random values could not tell apart
+    same = [point for point in new_points if point[0] not in added and point[1] not in scan_pins
+            and point not in changed]
+    changed |= prove(old, new, {point: old_points[point] for point in same},
+                     {point: new_points[point] for point in same})
     return sorted(changed), added
 
 

@@ -102,7 +102,7 @@ eco2-cones-fails: $(ECO2_NETLIST)
 	    echo "eco2-cones-fails: the comparison passed a netlist with a renamed register"; exit 1; \
 	fi
 	@grep "FAIL" $(ECO2_DIR)/broken/cones.log
-	@grep -q "kind_late\[1\].* missing" $(ECO2_DIR)/broken/cones.log \
+	@grep -q "missing from the new one, first u_core.u_output_formatter.kind_late\[1\]" $(ECO2_DIR)/broken/cones.log \
 	    || { echo "eco2-cones-fails: the comparison failed for another reason"; exit 1; }
 	@echo "eco2-cones-fails: the comparison stopped on the renamed register, as it must"
 
