@@ -19,7 +19,7 @@ gds = "$layout/whitebeam.gds"
 start = "build/eco/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-    "eco_shift_*", "spare_*",
+    "spare_*",
     "u_core.u_command_dispatch.output_shift*", "u_core.u_line_control.pending_shift*",
     "u_core.u_line_control.running_shift*", "u_core.u_output_formatter.shift_early*",
     "u_core.u_output_formatter.shift_late*",
@@ -65,7 +65,7 @@ except = [
     "remap10285", "remap10289", "remap10290", "remap10970", "remap10986", "remap10987",
     "remap10989",
 ]
-reason = "the output shift changes the logic of the rounding stage, so the cells of its old cone are removed (the names listed), the new cones' cells (eco_shift_*) and the ten new scan flip-flops of the output shift (output_shift, pending_shift, running_shift, shift_early and shift_late, on the core_clk tree) are added, and the spare cells (spare_*) are placed in free sites; every other cell keeps its place and clock"
+reason = "the output shift changes the logic of the rounding stage, so the cells of its old cone are removed (the names listed), the new cones' cells and the ten new scan flip-flops of the output shift (output_shift, pending_shift, running_shift, shift_early and shift_late, on the core_clk tree) are added, and the spare cells (spare_*) are placed in free sites; every other cell keeps its place and clock"
 
 # Check the GDS with the kit's extra rules too
 [decks]

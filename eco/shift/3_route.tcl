@@ -47,7 +47,8 @@ global_route -end_incremental
 puts "eco route: [llength $names] nets routed globally"
 
 # Repair slew, load and setup on the new logic, with every other cell held
-# where it is and as it is
+# where it is and as it is. Setup repair moves cells that are only
+# dont_touch, so they are locked too.
 set created [dict create]
 set created_file [open $reports/created_cells.tsv]
 gets $created_file
@@ -56,12 +57,17 @@ while {[gets $created_file line] >= 0} {
 }
 close $created_file
 set held {}
+set held_places {}
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
     if {![dict exists $created [$inst getName]] && ![$inst isDoNotTouch]} {
         $inst setDoNotTouch 1
         lappend held $inst
+    }
+    if {![dict exists $created [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held_places $inst
     }
 }
 set touched_names [dict create]
@@ -99,6 +105,9 @@ global_route -end_incremental
 foreach inst $held {
     $inst setDoNotTouch 0
 }
+foreach inst $held_places {
+    $inst setPlacementStatus PLACED
+}
 foreach net $held_nets {
     $net setDoNotTouch 0
 }
@@ -113,8 +122,20 @@ foreach inst $added {
 close $added_file
 puts "eco route: repair added [llength $added] cells"
 
-# Repair antennas on the new wires
+# Repair antennas on the new wires, with every placed cell locked, since
+# the repair otherwise slides a neighbour aside for a diode
+set placed {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend placed $inst
+    }
+}
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
+foreach inst $placed {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 
 # Route in detail
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations \

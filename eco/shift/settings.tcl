@@ -30,10 +30,11 @@ set shift_hold_goal 0.10
 # scan input through this delay cell
 set scan_delay_cell sg13g2_dlygate4sd3_1
 
-# Setup margin of the repair on global routes. The estimate there reads the
-# rounding path below its extracted slack, and a margin of 0.45 ns (a first
-# trial) added more than twice the cells for slack far beyond the goal.
-set shift_repair_setup_margin 0.2
+# Setup margin of the repair on global routes, the level's setup goal. The
+# estimate there does not follow the extraction closely on the rounding
+# path: margins of 0.2, 0.35 and 0.45 ns left it at +0.10, +0.57 and +0.49
+# ns on the check's extraction, with about 100 repair cells each.
+set shift_repair_setup_margin 0.35
 
 # The check compares every endpoint within this window above the goals with
 # the released layout on the same extraction. Its own extraction reads the
