@@ -7,6 +7,8 @@ that fails the plan as first written, the fix now in the specification, and
 the test or run that shows the fix. Bench runs are named by their ``+test``
 argument. Rows R12 to R17 come from the second review, R18 from working the
 window rules into the specification, and R19 from the first workload run.
+Rows E1 to E5 belong to the output shift ECO of release 1.3, whose runs use
+the patched copy of the sources and the ECO's layout.
 
 .. list-table::
    :header-rows: 1
@@ -176,3 +178,56 @@ window rules into the specification, and R19 from the first workload run.
      - Each channel's FIFO holds five entries, so the refill runs a frame
        ahead, for about 1,550 cells.
      - ``test=workload``: ``FIGURE cycles_per_set`` 3.997
+   * - E1
+     - blocker
+     - ``OUTPUT_SHIFT`` at ``0x02``, the first free address, takes the write
+       of ``0x0003`` that ``test=order`` sends to every address one bit away
+       from the registers, so the lines after it come out shifted by three
+       bits and the locked order case fails.
+     - ``OUTPUT_SHIFT`` sits at ``0x06``.
+     - Every locked run passing unchanged on the ECO's RTL, synthesized
+       netlist and final netlist in the sign-off of the ECO's level
+   * - E2
+     - major
+     - The shift and the saturation lengthen the rounding path, which has
+       one core cycle. ``result_data`` may change only at the end of frame
+       slot 3, because the formatter takes its halves on the falling edges in
+       slots 0 and 2, and ``beam_sum`` and ``beam_carry`` load at the end of
+       slot 2. A routed trial without timing repair misses that cycle.
+     - The ECO keeps the path in one cycle and repairs setup on the new logic,
+       with every other cell held. Neither shifting the carry-save words
+       ahead of the beam registers nor a whole-frame stage with 13 cycles of
+       read latency was needed, and the read latency stays 9 core cycles.
+     - Routed timing of the rounding path at the slow corner,
+       ``test=output_shift``: back-to-back lines of different shifts and
+       values that cross the limit between adjacent samples, and
+       ``make eco2-latency-check`` on the patched copy
+   * - E3
+     - major
+     - The scan shift test reads the chain file of release 1.1's layout, so
+       it misses the new flip-flops, and it would take a spare scan
+       flip-flop for a flip-flop left out of its chain.
+     - The ten new flip-flops join the shortest ``core_clk`` chains at their
+       ends, after the last falling-edge flip-flop, with a delay cell behind
+       a flip-flop of the same edge. The ECO writes its own chain file, and
+       the test reads the chain file of the layout it checks and names the
+       spares from the spare list. Spare flip-flops are in no chain.
+     - Scan shift simulation through all eight chains of the ECO's netlist,
+       and the scan test seen to fail on a functional flip-flop left out of
+       its chain
+   * - E4
+     - minor
+     - The slow copy of the output formatter that the latency check's failure
+       test uses lacks the new ports, so that test would fail on the
+       elaboration and not on the latency.
+     - The patch gives the slow copy the same new ports.
+     - ``make eco2-latency-check-fails`` on the patched copy, failing for its
+       stated reason, a latency above 16 core cycles
+   * - E5
+     - minor
+     - The adder tree delivers only ``S[25:2]``, and a shift that needed the
+       low bits of the sum would change the frozen tree.
+     - The shift stays at 3 or less, where the half step is at least 4 and
+       the result depends only on ``S[25:2]``. The tree stays as frozen.
+     - Equivalence of the ECO's netlist to the patched RTL, and the ``k`` = 3
+       cases of ``test=output_shift`` against the model

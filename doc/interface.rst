@@ -291,10 +291,22 @@ Registers
      - 15:0
      - ``0xFFFF``
      - bit ``c`` enables channel ``c``
+   * - ``0x06``
+     - ``OUTPUT_SHIFT``
+     - 1:0
+     - 0
+     - shift ``k`` of the beam sample, in bits (see Line starts)
 
-Writes to other addresses are ignored. A line takes a copy of both registers
-when its line start reaches the core, and uses that copy until it ends. A
-register write therefore affects only the line starts that follow it.
+Writes to other addresses are ignored, and so are the value bits that a
+register does not hold, such as bits 15:2 of a write to ``OUTPUT_SHIFT``. A
+line takes a copy of all three registers when its line start reaches the core,
+and uses that copy until it ends. A register write therefore affects only the
+line starts that follow it, and never a line that is already running or
+pending.
+
+``OUTPUT_SHIFT`` exists from release 1.3 on. Releases 1.1 and 1.2 ignore a
+write to ``0x06`` as they ignore any other free address, and always round with
+``k`` = 0. You can therefore send the same register writes to every release.
 
 Delay tables
 ------------
@@ -353,11 +365,21 @@ The beam sample of depth ``d`` is
    p(c) = x(c) * weight(c)   if CHANNEL_MASK[c] = 1 and d >= threshold(c)
    p(c) = 0                  otherwise
    S    = p(0) + p(1) + ... + p(15)            (26-bit two's complement)
-   y    = floor((S + 32) / 64)                 (20-bit two's complement)
+   r    = floor((S + 2^(5-k)) / 2^(6-k))
+   y    = r limited to -524288 ... 524287      (20-bit two's complement)
 
-The product of a 12-bit signed sample and a 10-bit unsigned weight has 22
-bits, and 16 of them always fit in 26 bits, so ``y`` always fits in 20 bits
-and needs no saturation.
+Here ``k`` is the line's copy of ``OUTPUT_SHIFT``. Each step of ``k`` doubles
+the beam sample, and a sample whose rounded value ``r`` lies beyond the 20-bit
+range is saturated to -524,288 or 524,287.
+
+With ``k`` = 0 the rule is ``y = floor((S + 32) / 64)``, exactly the beam
+sample of releases 1.1 and 1.2, and the limit never acts. The product of a
+12-bit signed sample and a 10-bit unsigned weight has 22 bits, and 16 of them
+always fit in 26 bits, so ``y`` then always fits in 20 bits.
+
+The last samples of one line and the first samples of the next can be inside
+the chip at the same time. Each sample is rounded with the shift of its own
+line. Marker, idle and self-test result frames do not depend on ``k``.
 
 Line order and the buffer window
 --------------------------------

@@ -709,6 +709,320 @@ asks for 0.37 ns of hold. The fix lies in the clock tree, which must bring
 the write clock to these pins earlier or the self-test registers that drive
 them later, and it stays open.
 
+Output shift ECO
+----------------
+
+Release 1.3 adds the output shift ``k`` of the interface specification
+(register ``OUTPUT_SHIFT``) as a functional ECO on the routed layout of
+release 1.2. The RTL, testbench, model and cases of release 1.1 stay as they
+are in the repository. The change is one patch,
+``eco/shift/output_shift.patch``, which make applies to a copy of the sources
+in ``build/eco2/src``. The patch
+carries the RTL, the model, the new ``test=output_shift`` case and the slow
+output formatter of the latency check, which gets the same new ports as the
+real one (E4). The ECO works in ``build/eco2`` with the scripts in
+``eco/shift/``.
+
+Shift registers
+~~~~~~~~~~~~~~~
+
+The shift takes ten new flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Unit
+     - Bits
+     - Loads
+   * - ``output_shift``
+     - command dispatch
+     - 1:0
+     - payload bits 1:0 of a register write to ``0x06``
+   * - ``pending_shift``
+     - line control
+     - 1:0
+     - ``output_shift``, when a line start is accepted
+   * - ``running_shift``
+     - line control
+     - 1:0
+     - ``pending_shift``, when the pending line begins
+   * - ``shift_early``
+     - output formatter
+     - 1:0
+     - ``running_shift``, in frame slot 0
+   * - ``shift_late``
+     - output formatter
+     - 1:0
+     - ``shift_early``, in frame slot 0
+
+``pending_shift`` loads with the pending line length and channel mask. A line
+that the window drops never reaches ``running_shift``. The output formatter
+carries the running line's shift beside the frame kind, and ``shift_early``
+and ``shift_late`` load exactly where ``kind_early`` and ``kind_late`` load.
+The rounding stage (``wb_round``) takes ``shift_late``. The last samples of
+one line and the first of the next are in the multipliers and the adder tree
+at the same time, and each is rounded with its own line's shift.
+
+The register sits at ``0x06`` and not at the first free address, ``0x02``.
+The order case writes ``0x0003`` to every address one bit away from the two
+registers and expects those writes to be ignored, so a register at ``0x02``
+would shift the rest of that case by three bits (E1).
+
+Rounding stage
+~~~~~~~~~~~~~~
+
+``wb_round`` forms ``y = floor((S + 2^(5-k)) / 2^(6-k))`` limited to
+-524,288 to 524,287. It adds ``beam_sum`` and ``beam_carry`` to the 24-bit
+sum ``S[25:2]``, widens it by its sign, adds ``8 >> k`` and selects the shift
+of 4 - ``k`` bits. It saturates when bits 23:19 of the shifted word disagree.
+The sum is widened only after the add, because either carry-save word alone
+can overflow where their sum does not.
+
+With ``k`` = 0 the result is release 1.2's for every sum that the adder tree
+can make. ``|S|`` is at most 33,521,664, so the 24-bit sum stays within
+-8,380,416 to 8,376,324. Only the eight 24-bit codes above 8,388,599 round
+differently, and the tree cannot produce them. For ``k`` up to 3 the half
+step is at least 4, so the result depends only on ``S[25:2]``, and the adder
+tree stays as it was frozen (E5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame slot
+     - Event
+   * - 0, falling edge
+     - the formatter takes the low half from ``result_data``
+   * - 2, falling edge
+     - the formatter takes the high half from ``result_data``
+   * - end of 2
+     - ``beam_sum`` and ``beam_carry`` load
+   * - end of 3
+     - ``result_data`` loads the rounded sample
+
+``result_data`` may change only at the end of slot 3, between the two halves
+of one frame and the first half of the next. The rounding path from the beam
+registers therefore has one core cycle (8.695 ns), and it now holds the half
+step, the shift select and the saturation behind the 24-bit add. Release
+1.2's path reads +2.57 ns at the slow corner on the ECO check's extraction. A
+first routed trial of the patch without timing repair, in a scratch folder,
+read -1.25 ns there, with 8.6 ns of logic from ``beam_carry[2]`` to
+``result_data[2]``. The ECO therefore repairs setup on the new logic, with
+every other cell held, and the build's routed path reads +0.57 ns on the same
+extraction (E2). A 3-input add of the half step into the carry-save pair was
+tried in synthesis and estimated 0.97 ns slower than the add followed by the
+half step, so the RTL keeps the latter. Two other fixes were not needed: shifting the carry-save words ahead of the beam registers,
+or a rounding stage of a whole frame, which would raise the read latency to
+13 core cycles. The read latency stays at 9 core cycles, inside the limit
+of 16.
+
+Scan chains
+~~~~~~~~~~~
+
+The ten new flip-flops are scan flip-flops on the ``core_clk`` chains 0 to 5.
+Each joins the shortest of them, at its end, which lies after the chain's
+last falling-edge flip-flop. The place right behind the last falling-edge
+flip-flop is avoided, because a ``core_clk`` flip-flop there would stand in
+front of the formatter's ``out_phase`` flip-flops, which capture it with too
+little hold in the functional modes. A new flip-flop that follows a
+flip-flop of the same edge takes its scan input through a delay cell
+(``sg13g2_dlygate4sd3_1``). The chains stay within one flip-flop of each
+other in length.
+
+The ECO writes its own chain file, ``build/eco2/scan_chains.tsv``. The scan
+shift test reads the chain file of the layout that it checks, and takes the
+names of the spare cells from the spare list, since a spare flip-flop is in
+no chain (E3).
+
+Spare cells
+~~~~~~~~~~~
+
+The ECO also places clusters of spare cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per cluster
+   * - ``sg13g2_inv_1``, ``sg13g2_buf_1``, ``sg13g2_nand2_1``,
+       ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_xor2_1``,
+       ``sg13g2_mux2_1``
+     - 1 each
+   * - ``sg13g2_sdfrbpq_1`` (scan flip-flop with reset)
+     - 1
+   * - ``sg13g2_tielo``
+     - 3
+   * - Total
+     - 11
+
+Every input of a cluster is tied low, six pins to a tie cell, inside the
+fanout limit of 8. The outputs are left open. Spare cells are dont_touch and
+LOCKED. Cluster sites are taken greedily from a 50 um grid, the point that
+reaches the most cells still unreached first, until every standard cell lies
+within reach of a cluster. After legalization the stage measures the reach
+again and stops if a cell lies more than 1.2 times the reach from its
+nearest cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reach
+     - Clusters
+     - Spare cells
+   * - 150 um
+     - 76
+     - 836
+   * - 175 um
+     - 60
+     - 660
+   * - 200 um
+     - 50
+     - 550
+
+About 50 clusters and a reach of about 150 um, as first planned, cannot both
+hold on this floorplan, because the logic lies in three bands and in the
+channels between the SRAMs. The ECO uses a reach of 175 um, which takes 60
+clusters and 660 cells (1.5% of the placed cells) on release 1.2's cells with
+the patch. The table counts those cells. The spare list gives each
+spare cell's instance, master, position and cluster, and goes with the
+hand-off views.
+
+Stages
+~~~~~~
+
+The patched copy is synthesized with the release's script, constraints and
+multipliers. The ECO then compares that netlist with release 1.2's final
+netlist and edits release 1.2's routed database in these stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - ``cones``
+     - compares the two netlists and lists the changed cones with their
+       cells
+   * - ``0_baseline``
+     - times release 1.2's layout on the ECO's own extraction
+   * - ``1_patch``
+     - creates the new cones' cells, removes the old cones' cells that then
+       drive nothing, places the new cells and hangs the new flip-flops on
+       their trees and chains
+   * - ``2_spares``
+     - places the spare clusters and writes the spare list
+   * - ``3_route``
+     - routes the touched nets again and repairs the new logic
+   * - ``4_finish``
+     - fills the free sites with every other cell locked and writes the
+       finished layout and its netlist
+   * - ``5_check``
+     - extracts the finished layout as ``0_baseline`` does and judges every
+       endpoint and pin
+
+The comparison pairs registers by name and stops if a register of the
+released netlist is missing or renamed. It simulates both netlists with the
+same random values at registers, macros and ports, with ``test_scan_en`` and
+``test_mode`` held at 0. Every register, macro, pad input and output port
+whose input function differs is changed, and the rest are proved equal by a
+combinational equivalence check, which also finds differences that random
+values seldom reach. A proof that ends without an answer stops the stage. The
+changed cones are the 20 ``result_data`` inputs and the ten new flip-flops.
+Random values alone missed bit 19, the sign, which the shift changes only for
+sums from -8 to -1, where the half step carries it across zero.
+``make eco2-cones-fails`` shows the comparison stop on a new netlist in which
+one released register has another name.
+
+The patch creates the new cones' cells (416 from synthesis) and removes the
+old cones' cells that drive nothing once the endpoints have moved, with the
+diodes on their nets (229 cells, the whole old rounding cone). Each new cell is placed at the
+centre of what it connects and legalized with every other cell LOCKED. A new
+flip-flop hangs on the nearest leaf buffer of the ``core_clk`` tree with room
+within the fanout limit of 8, on the nearest buffer of the core reset tree,
+and on the nearest ``test_scan_en`` buffer with room.
+
+A new flip-flop's reset is taken from a buffer that drives no reset pin whose
+recovery check the released layout passes by less than 0.85 ns on the check's
+extraction, and its scan input from the end of its chain. The splice passes
+back only through buffers and delay cells that serve the scan path alone, so
+that no functional load moves.
+
+The route stage routes the touched nets and the spares' tie nets globally
+with the flow's layer adjustments. It then repairs slew, load, setup (0.35 ns
+margin, the level's goal) and hold (0.15 ns margin) on the new logic, with
+every old cell and every untouched net held (dont_touch and LOCKED, since
+setup repair moves a cell that is only dont_touch), repairs antennas with
+every placed cell locked and routes in detail. The estimate on global routes
+follows the extraction loosely on the rounding path: margins of 0.2, 0.35
+and 0.45 ns left it at +0.10, +0.57 and +0.49 ns on the check's extraction,
+with about 100 repair cells each.
+
+The check compares the finished layout with the released one, both timed on
+the ECO's own extraction, because that extraction reads the released
+layout's worst setup and hold up to 0.1 ns below the sign-off's. An endpoint
+passes when it meets 0.35 ns of setup and 0.10 ns of hold, or when it loses
+no more than 10 ps of its released slack, the margin by which release 1.2 met
+those goals at sign-off (0.361 and 0.111 ns). New wires couple onto nets that
+the ECO does not touch: in the first run the core_clk trunk above the reset
+synchronizer gained 3 to 6 fF, and the recovery check of ``half_data[0]``
+lost 9 ps. No pin may be over a slew, capacitance or fanout limit that the
+released layout met. The finished netlist is then compared with the new
+synthesis as the first stage compares the two releases. Every endpoint must
+prove equal, and only the spare flip-flops may be registers that synthesis
+lacks. This comparison named echo SRAM 0's read address bit 4 on a layout
+whose scan splice had passed back through a functional buffer. The baseline and check stages
+also report the worst rounding path into ``result_data`` at the slow corner.
+
+Sign-off level and goals
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level ``whitebeam-eco2`` signs off ``build/eco2`` with the design
+description and synthesized netlist of the patched copy and the same locked
+limits as release 1.2. Its frozen start is release 1.2's final DEF, and it
+keeps the ports, pins, pin order, outline, clock tree and placement, except
+for the removed cone cells, the new flip-flops and the spares. The kit's
+extra DRC rules are on. The goals are set before the ECO runs in the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+   * - Setup slack
+     - at least +0.35 ns
+   * - Hold slack
+     - at least +0.10 ns
+   * - Power of the virus window
+     - at most 111.0 mW
+   * - Placed cells
+     - at most 42,790
+
+Release 1.2 reads 110.23 mW in the virus window. The spares are tied and
+quiet, and the new logic toggles once per frame, so 111.0 mW leaves room for
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed cells
+     - Count
+   * - Release 1.2
+     - 41,496
+   * - Cones from synthesis, 414 logic cells and 10 flip-flops
+     - 424
+   * - Spare cells, 61 clusters of 11, from the spare plan
+     - 671
+   * - Timing repair of the cones, 0.47 per synthesized cell
+     - 199
+   * - Goal
+     - 42,790
+
+The repair allowance takes the release flow's own ratio of 1.47 placed cells
+per synthesized cell (29,965 synthesized instances and 43,946 placed cells in
+release 1.1). The removed cells are not subtracted. The spare plan was drawn
+on a scratch trial of the stages, whose cells gave 61 clusters. The build
+gives 60 clusters of 660 cells, 416 cone cells, 10 scan delay cells and 101
+repair cells, and removes 229 cells.
+
 Size
 ----
 
