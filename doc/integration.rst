@@ -14,7 +14,13 @@ time and simulate it inside a larger system. The behaviour at the pins is
 specified in the Whitebeam-RBF interface document, and the clocks, floorplan
 and budgets in the Whitebeam-RBF plan. The measured figures come from the
 routed layout of release 1.2 in run R08, the hold recovery ECO on release
-1.1's layout, unless a row names another run.
+1.1's layout, unless a row names another run. Release 1.3, the output shift
+ECO on release 1.2's layout (run R11), adds ``OUTPUT_SHIFT`` at ``0x06`` and
+60 clusters of spare cells. Its views come from ``make release-checks-eco2``
+in ``build/handoff_eco2``, with the spare list ``spares.tsv`` (instance,
+master, position, cluster) and the chain file of ``build/eco2``, whose
+``core_clk`` chains hold 846, 846, 847, 847, 847 and 846 flip-flops. Its own
+clock spread check still fails, so it is not released.
 
 Pad ring
 --------

@@ -154,3 +154,26 @@ says otherwise. A dash means the stage did not reach that figure.
      - 0
      - 699,941
      - `R09 release 1.2 <r09_release.rst>`_
+   * - R10
+     - eaabaca to c700d61
+     - output shift ECO bring-up in a working build, sign-off runs with
+       ``--only`` (no DRC)
+     - 0.36 (all clocks)
+     - 0
+     - 0.111
+     - 1,356 nets routed again with no violation
+     - 0
+     - 712,727
+     - `R10 output shift ECO trials <r10_output_shift_trials.rst>`_
+   * - R11
+     - c700d61
+     - clean rebuild, whole sign-off of release 1.1, the hold recovery ECO and
+       the output shift ECO with ``--record`` (PASS), release run of the
+       output shift ECO (PASS), release checks 17 of 18 (clock spread fails)
+     - 0.355 (all clocks)
+     - 0
+     - 0.111
+     - 1,356 nets routed again with no violation
+     - 0
+     - 712,727
+     - `R11 output shift ECO from a clean rebuild <r11_clean_rebuild.rst>`_

@@ -8,88 +8,109 @@ the samples and sums them into one 20-bit beam sample every four cycles of its
 115 MHz core clock. The chip has about 30,000 standard cells, twelve SRAMs and
 a ring of 96 pads, and a 64-element system uses four of them.
 
-![Routed layout](runs/r08_routed.png)
+![Routed layout](runs/r11_routed.png)
 
-The picture shows run R08, release 1.2: the pad ring with its bond pads, the
+The picture shows run R11, release 1.3: the pad ring with its bond pads, the
 four rows of echo and table SRAMs and the routed standard cells between them.
+[runs/r11_spares.png](runs/r11_spares.png) marks the 60 spare cell clusters
+on the same layout.
+
+## Release 1.3: output shift
+
+Release 1.3 adds a programmable output shift. A register write to address
+`0x06` sets `OUTPUT_SHIFT` (bits 1:0, reset 0), which a line copies with
+`LINE_LENGTH` and `CHANNEL_MASK` when its line start reaches the core. With
+the line's shift `k` the beam sample is
+
+    y = floor((S + 2^(5-k)) / 2^(6-k)), limited to -524,288 ... 524,287
+
+so `k` = 0 gives exactly the sample of releases 1.1 and 1.2, which ignore a
+write to `0x06`. Marker, idle and self-test frames are unchanged. The read
+latency stays 9 core cycles. The interface specification (sections Registers
+and Line starts) gives the rule.
+
+The change is a functional ECO on the routed layout of release 1.2, with
+spare cells placed in the same base-layer change, and the GDS of release 1.3
+is this ECO's. The RTL, constraints and flow of release 1.1 and the hold
+recovery ECO of release 1.2 stay as they are, and `make` rebuilds both before
+this ECO. The RTL, model, case and testbench change is one patch,
+`eco/shift/output_shift.patch`, which make applies to a copy of the sources
+in `build/eco2/src`. The ECO compares the resynthesized copy with release
+1.2's netlist register by register, replaces the changed cones in release
+1.2's routed database, hangs the ten new scan flip-flops on the clock, reset
+and scan enable trees and at the ends of the `core_clk` chains, places the
+spares, reroutes the touched nets, fills and checks (the plan, section
+Output shift ECO). Its level is `whitebeam-eco2`
+(`signoff/whitebeam_eco2.toml`), with the same locked limits, a frozen table
+from release 1.2's layout, the kit's extra DRC rules and goals set from the
+plan before the ECO ran in the build.
 
 ## Targets and results
 
-Release 1.2 is an ECO on the routed layout of release 1.1. It removes the
-hold buffers and delay cells that the routed layout does not need, downsizes
-others, and removes the SRAM antenna diodes that stand on nets no longer
-reaching an SRAM, with the RTL, constraints and flow of release 1.1 left as
-they are (see the plan, section Hold recovery ECO). The GDS of release 1.2 is
-the ECO's. The figures come from run R08, a clean clone built into an empty
-folder with `make signoff SIGNOFF_FLAGS=--record THREADS=8`. Its release 1.1
-stages ran at commit 0c4ee47 and its ECO stages and the ECO's sign-off at
-commit 3806a22, which differs from 0c4ee47 only in `eco/` and the ECO's goal
-(see [runs/r08_eco_rebuild.rst](runs/r08_eco_rebuild.rst)). Both levels give
-SIGNOFF PASS. Release 1.1's figures (run R05, equal in R08) stand beside
-them for comparison. Runs are recorded in [runs/runs.rst](runs/runs.rst).
+The figures come from run R11, a clean clone of commit c700d61 built into an
+empty folder with `make signoff SIGNOFF_FLAGS=--record THREADS=8`, which
+rebuilt and signed off release 1.1, ran the hold recovery ECO and signed it
+off, then ran the output shift ECO and signed it off
+([runs/r11_clean_rebuild.rst](runs/r11_clean_rebuild.rst)). Release 1.2's
+figures are run R08's. Runs are recorded in [runs/runs.rst](runs/runs.rst).
 
-| Target | Specification | Release 1.2 (R08) | Release 1.1 (R05) |
+| Target | Specification | Release 1.3 (R11) | Release 1.2 (R08) |
 |---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) | setup +0.361 ns, worst of `func`, `shift` and `mbist` at the slow, typical and fast corners | +0.361 ns |
-| Hold | clean at both corners | +0.111 ns, worst mode and corner | +0.110 ns |
-| SRAM read-port setup, slow corner (own routed report) | at least 3.0 ns (ECO target) | 5.73 ns in `func`, 4.06 ns in `mbist` | 1.68 ns in both |
+| Core clock | 115 MHz (8.695 ns) | setup +0.355 ns (goal +0.35 ns), worst of `func`, `shift` and `mbist` at the slow, typical and fast corners | +0.361 ns |
+| Hold | clean at both corners | +0.111 ns (goal +0.10 ns) | +0.111 ns |
+| Rounding path into `result_data`, slow corner (ECO check's extraction) | within one core cycle | +0.57 ns (release 1.2: +2.57 ns) | - |
 | Throughput | at most 4.0 core cycles per set | 3.997 | 3.997 |
-| Read address to output pins | at most 16 core cycles | 9 core cycles (`make latency-check`, RTL) | 9 |
-| Standard cells | about 32,000 (64,000 allowed) | 29,935 synthesized with 16 multipliers; 41,496 placed | 43,946 placed |
-| Hold buffers, delay cells, diodes | as few as hold and antennas need (ECO target) | 1,043, 328, 1,889 | 1,112, 783, 3,815 |
-| Utilization (cells and macros over the core) | 56% | 55.5% | 55.9% |
-| Core and die outline | square, fixed at RTL freeze | core 2,001.12 x 2,003.40 um, die 2,733 x 2,733 um | the same |
-| Static IR drop at the virus load | 1.6% per rail (2% at 1.25 times the power) | VDD 4.72 mV (0.39%), VSS 3.90 mV (0.32%), typical corner, 82.9 mW of core power | VDD 4.74 mV, VSS 3.91 mV |
-| Power of the virus window | no more than release 1.1 (ECO target) | 110.23 mW at the typical corner | 110.51 mW |
-| Register clock spread from the mean (own check) | at most 0.30 ns | 0.216 ns on `core_clk`, 0.162 ns on `adc_clk` (slow) | 0.216 ns, 0.170 ns |
-| DRC, LVS, antennas | none | 0 markers with the kit's extra rules, LVS clean, 0 antenna faults, 0 markers in the strict SRAM antenna deck | 0 markers without the extra rules |
-| Memory self-test | passes on all twelve SRAMs in the final netlist | passes in the gate-level run of the final netlist; stuck cells found in the right SRAMs | the same |
+| Read address to output pins | at most 16 core cycles | 9 core cycles (`make eco2-latency-check`, patched RTL) | 9 |
+| Standard cells | about 32,000 (64,000 allowed) | 30,126 synthesized; 42,462 placed (goal 42,790, planned before the run) | 41,496 placed |
+| Cone cells | as few as the change needs | 229 removed, 426 from synthesis added (416 logic, 10 flip-flops), 10 scan delay cells, 101 repair cells; 1,356 nets routed again | - |
+| Spare cells | about 500 in about 50 clusters, one within about 150 um of every cell | 660 in 60 clusters, every cell within 179 um (see below) | - |
+| Utilization (cells and macros over the core) | 56% | 55.8% | 55.5% |
+| Static IR drop at the virus load | 1.6% per rail (2% at 1.25 times the power) | VDD 4.74 mV (0.39%), VSS 3.91 mV (0.33%), maps `runs/r11_ir_vdd.png`, `runs/r11_ir_vss.png` | VDD 4.72 mV, VSS 3.90 mV |
+| Power of the virus window | at most 111.0 mW (ECO goal) | 110.42 mW at the typical corner | 110.23 mW |
+| DRC, LVS, antennas | none | 0 markers with the kit's extra rules, LVS clean, 0 antenna faults, 0 markers in the strict SRAM antenna deck | the same |
+| Memory self-test | passes on all twelve SRAMs in the final netlist | passes in the sign-off's gate-level runs of the final netlist | the same |
+| Register clock spread from the mean (own check) | at most 0.30 ns | **missed**: 0.496 ns on `core_clk` at `running_shift[0]` | 0.216 ns |
 
-### Exit criteria
+## Status
 
-| Criterion | State | Run |
-|---|---|---|
-| IR target met on the final routed database, drop maps before and after each hot-spot fix | met: 0.39% against 1.6%, no hot spot needed a fix (maps `runs/r08_ir_vdd.png`, `runs/r08_ir_vss.png`) | R08 |
-| Setup and hold clean in all three modes at the slow and fast corners after the last grid or clock-tree change | met: setup +0.361 ns, hold +0.111 ns | R08 |
-| Self-test passing on all twelve SRAMs in simulation of the final netlist | met | R08 |
-| GDS with seal ring and fill signing off | met: SIGNOFF PASS with the kit's extra DRC rules, and with the release bars | R08, R09 |
+Run R11 gives SIGNOFF PASS at all three levels, and the release run of the
+output shift ECO gives SIGNOFF PASS (31 passed). `signoff/pending` holds no
+row. Release 1.3 is not finished, and no release tag is placed: `make
+release-checks-eco2` passes 17 of its 18 checks on R11's build, and the
+own clock spread check (in `own-checks`) fails, because the new flip-flop
+`running_shift[0]` hangs on a clock leaf whose arrival lies 0.496 ns from the
+`core_clk` mean, against the project's bound of 0.30 ns. The fix is to choose
+the leaf by its arrival as well as its distance. Release 1.2 (tag
+`release-1.2`) stays the released layout until then.
 
-This is release 1.2, tagged `release-1.2` on the commit that records runs R08
-and R09. The release run R09, with the sign-off's release bars on the ECO
-level of R08's build, gives SIGNOFF PASS with nothing pending, and
-`make release-checks`, which now reads the ECO's database, netlist, GDS and
-sign-off, passed all 13 of its checks on that build, including `make handoff`,
-which wrote every hand-off view from the ECO's layout. Release 1.1 (commit
-4d1db1c, runs R05 and R06) is superseded, and make still rebuilds its
-layout, which `make signoff` signs off before the ECO.
+* Closed in release 1.3: the register and rule in the interface
+  specification, the patch with the RTL, model, case and twelfth bench run,
+  the ECO stages with the cone comparison (seen to stop on a renamed
+  register), spare cells and spare list, the level `whitebeam-eco2` with its
+  goals all met, CI benching the patched copy, the review rows E1 to E5 and
+  runs R10 and R11.
+* Spare cells: the plan asked for about 50 clusters with one within about
+  150 um of any cell. On this floorplan 150 um takes 76 clusters. The ECO uses
+  a reach of 175 um, 60 clusters of 11 cells (660 cells); every cell lies
+  within 179 um of one.
+* Mutants: 26 of 30 and 18 of 20, the six survivors of release 1.2.
+  Survivor 3 lies in line control, which the patch changes. It is argued in
+  `tb/README.rst`, and a probe run showed every output equal with and
+  without it.
+* RC corners: the sign-off extracts once with the kit's nominal rules and
+  times the slow corner at 1.12 times and the fast corner at 0.88 times that
+  capacitance, with nominal resistance ("IHP_rcx_patterns.rules is nominal
+  only"). That covers a capacitance spread of 12% either way. Resistance
+  corners and true maximum and minimum RC extraction stay open, and the
+  flow's own repair works at nominal RC.
+* Still open from release 1.2: hold cells on 305 of the 344 echo SRAM
+  self-test write pins, the self-test data broadcast into the table SRAMs at
+  2.22 ns of setup in `mbist`, and quad fences.
 
-The design is signed off: both levels give SIGNOFF PASS in run R08,
-`signoff/pending` holds no row, and every own check passes.
+Release 1.2's placed-cell goal (41,496) was set equal to its result after the
+run; release 1.3's goals were committed from the plan before the ECO ran in
+the build (the plan, section Output shift ECO).
 
-* Closed: specification, reference model, RTL of every unit at full size,
-  self-checking testbench (eleven runs, bit-exact against the model, 99.7% of
-  lines covered, 26 of 30 mutants caught, the survivors argued in
-  `tb/README.rst`), constraints for the `func`, `shift` and `mbist` modes,
-  synthesis, the layout flow with the frozen outline, a clock tree whose
-  falling-edge, gated, SRAM read and SRAM write branches are tapped at the
-  level their sinks need, echo SRAM writes on the falling edge of `adc_clk`
-  with no hold buffer on their functional write pins, global routing with
-  the gaps between the SRAMs opened, fill, seal ring and GDS, the hold
-  recovery ECO with its own sign-off (frozen start, extra DRC rules, its own
-  goals), the whole sign-off of both levels, and the own checks
-  (equivalence, scan shift through all eight chains, no unknown control
-  output after reset, utilization, clock spread, read latency, virus items,
-  strict antenna deck, hand-off read-back), run on the ECO's layout.
-* Open: hold buffers and delay cells on 305 of the 344 echo SRAM self-test
-  write pins (314 in release 1.1), whose cause is the self-test write clock
-  reaching those SRAMs only about 0.1 ns ahead of the self-test registers and
-  whose fix lies in the clock tree; parasitics and timing models at the
-  maximum and minimum RC corners (the flow has one set of extraction rules;
-  the ECO's own check scales the nominal extraction as the sign-off does);
-  the self-test data broadcast into the table SRAMs at 2.22 ns of setup in
-  `mbist` (a 17-stage repeater chain that no hold cell change can shorten);
-  quad fences (left out because the line control's broadcasts then miss
-  timing); and the mutant check at its bar (26 of 30).
 
 ## Using the repository
 
@@ -102,7 +123,7 @@ The design is signed off: both levels give SIGNOFF PASS in run R08,
 | `tests/` | generated test cases, the case generator, model unit tests, the stuck-cell self-test run |
 | `constraints/` | one SDC file per mode |
 | `flow/` | the layout flow: staged Tcl scripts and their settings |
-| `eco/` | the hold recovery ECO: its stages, settings and reports |
+| `eco/` | the hold recovery ECO; `eco/shift/` the output shift ECO: its patch, stages, settings and checks |
 | `scripts/` | the floorplan check, the layout picture and the check runner |
 | `signoff/` | the sign-off configurations of release 1.1 and of the ECO, their shared settings and the specification's locked limits |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -122,7 +143,7 @@ against the sign-off's and its cells by endpoint class), `make eco-check-fails`
 (the ECO's hold check seen to fail on a bad table),
 `make handoff LAYOUT_DIR=build/eco` (GDS, netlist, LEF, Liberty and SPEF per
 corner, SDC per mode and the pin list of release 1.2), `make equivalence`,
-`make early`, `make function-checks` and `make bist-stuck`.
+`make early`, `make function-checks`, `make bist-stuck`, `make eco2 THREADS=8` (the output shift ECO, after the hold recovery ECO), `make eco2-signoff`, `make eco2-bench`, `make eco2-cones-fails` and `make release-checks-eco2` (every own check of release 1.3).
 Every result is rebuilt under `build/`, which is never committed.
 
 The project needs the installed `signoff` command, which is its sign-off,
