@@ -158,7 +158,7 @@ says otherwise. A dash means the stage did not reach that figure.
      - eaabaca to c700d61
      - output shift ECO bring-up in a working build, sign-off runs with
        ``--only`` (no DRC)
-     - 0.36 (all clocks)
+     - 0.355 (all clocks, at c700d61)
      - 0
      - 0.111
      - 1,356 nets routed again with no violation
