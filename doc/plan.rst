@@ -936,9 +936,16 @@ The patch creates the new cones' cells (416 from synthesis) and removes the
 old cones' cells that drive nothing once the endpoints have moved, with the
 diodes on their nets (229 cells, the whole old rounding cone). Each new cell is placed at the
 centre of what it connects and legalized with every other cell LOCKED. A new
-flip-flop hangs on the nearest leaf buffer of the ``core_clk`` tree with room
-within the fanout limit of 8, on the nearest buffer of the core reset tree,
-and on the nearest ``test_scan_en`` buffer with room.
+flip-flop hangs on the nearest leaf of the ``core_clk`` tree with room within
+the fanout limit of 8, on the nearest buffer of the core reset tree, and on
+the nearest ``test_scan_en`` buffer with room. A leaf qualifies only if every
+load on it is a listed register clock pin and the mean arrival of those
+registers in the released layout lies within 0.10 ns of the mean of all
+``core_clk`` registers (the baseline stage lists the arrivals). Distance is
+taken to the nearest pin of the leaf, where the new wire joins it. Chosen by
+distance alone, as in runs R10 and R11, ``running_shift[0]`` hung on a net
+ahead of the slot clock gates that arrives 0.50 ns before the mean, and the
+own clock check failed it.
 
 A new flip-flop's reset is taken from a buffer that drives no reset pin whose
 recovery check the released layout passes by less than 0.85 ns on the check's
@@ -954,7 +961,15 @@ setup repair moves a cell that is only dont_touch), repairs antennas with
 every placed cell locked and routes in detail. The estimate on global routes
 follows the extraction loosely on the rounding path: margins of 0.2, 0.35
 and 0.45 ns left it at +0.10, +0.57 and +0.49 ns on the check's extraction,
-with about 100 repair cells each.
+with about 100 repair cells each. Setup repair swaps no pins and rebuilds no
+logic cones (``-skip_pin_swap``): with the leaves chosen by arrival, the new
+flip-flops launch about 0.45 ns later into the rounding logic, and a repair
+free to rebuild cones chased the old reset endpoint
+``half_data[0]/RESET_B``, which it may not change, with 69 rebuilt cones and
+118 buffers (281 repair cells). Their wires coupled onto the ``core_clk``
+trunk, and that endpoint lost 10.6 ps, over the check's tolerance of 10 ps.
+Without pin swaps the repair adds 101 cells, the endpoint loses 9.9 ps and
+the rounding path keeps +0.42 ns.
 
 The check compares the finished layout with the released one, both timed on
 the ECO's own extraction, because that extraction reads the released

@@ -34,3 +34,22 @@ report_checks -path_delay max -scenes func_slow -to [get_pins \
     {u_core.u_output_formatter.result_data[*]$_DFFE_PN0P_/D}] -format full_clock_expanded \
     > $reports/baseline_rounding_path.txt
 puts "eco baseline: [llength $pins] pins over an electrical limit"
+
+# List the latest arrival of every core_clk register clock pin, over the
+# scenes, for the choice of the new flip-flops' leaves
+set file [open $reports/baseline_clock_arrivals.tsv w]
+puts $file "pin\tlate_ns"
+set count 0
+foreach pin [all_registers -rise_clock [get_clocks core_clk] -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    puts $file [format "%s\t%.4f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    incr count
+}
+close $file
+if {$count == 0} {
+    error "no core_clk register clock pin to list"
+}
+puts "eco baseline: $count core_clk register clock pins listed with their arrivals"

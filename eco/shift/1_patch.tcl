@@ -127,12 +127,35 @@ while {[gets $baseline_file line] >= 0} {
 }
 close $baseline_file
 puts "eco patch: [dict size $tight_resets] reset pins with little recovery slack are left alone"
+# Read the released layout's core_clk register arrivals, for leaves that
+# take a new flip-flop at the registers' mean clock
+set arrivals [dict create]
+set total 0.0
+set arrival_file [open $reports/baseline_clock_arrivals.tsv]
+gets $arrival_file
+while {[gets $arrival_file line] >= 0} {
+    lassign [split $line \t] pin late
+    if {![string is double -strict $late]} {
+        error "unreadable arrival line: $line"
+    }
+    dict set arrivals $pin $late
+    set total [expr {$total + $late}]
+}
+close $arrival_file
+if {[dict size $arrivals] == 0} {
+    error "no arrival in $reports/baseline_clock_arrivals.tsv"
+}
+set leaves [dict create pins $arrivals mean [expr {$total / [dict size $arrivals]}] window $leaf_arrival_window]
+puts [format "eco patch: leaves within %.3f ns of the registers' mean arrival, %.3f ns, take new flip-flops" \
+    $leaf_arrival_window [dict get $leaves mean]]
 set scan_enable [pad_core_net $scan_enable_port]
 foreach register [dict get $patch registers] {
     set inst [$block findInst [dict get $register name]]
     set clock_root [reference_net [dict get $register pins CLK]]
     set reset_root [reference_net [dict get $register pins RESET_B]]
-    set leaf [nearest_tree_net $inst $clock_root CLK $leaf_fanout_limit]
+    set leaf [nearest_tree_net $inst $clock_root CLK $leaf_fanout_limit {} $leaves]
+    puts [format "eco patch: [$inst getName] takes a leaf of mean arrival %.3f ns" \
+        [leaf_arrival $leaf $arrivals $inst]]
     [$inst findITerm CLK] connect $leaf
     set reset [nearest_tree_net $inst $reset_root RESET_B $leaf_fanout_limit $tight_resets]
     [$inst findITerm RESET_B] connect $reset

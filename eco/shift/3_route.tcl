@@ -85,7 +85,7 @@ estimate_parasitics -global_routing
 report_scene_slacks "eco route before repair"
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $shift_repair_setup_margin
+repair_timing -setup -setup_margin $shift_repair_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $shift_repair_hold_margin
 set added {}
 foreach inst [$block getInsts] {

@@ -222,11 +222,40 @@ proc load_count {net} {
     return $count
 }
 
+# The mean arrival of a net's loads when every load is a register clock pin
+# in the arrival table (pin to late arrival), or "" when one is not: a net
+# that also drives a clock gate, a buffer or an unlisted pin is no leaf.
+proc leaf_arrival {net arrivals skip} {
+    set total 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getInst] eq $skip} {
+            continue
+        }
+        if {[[[$iterm getInst] getMaster] getName] eq $::antenna_cell} {
+            continue
+        }
+        set pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {![dict exists $arrivals $pin]} {
+            return ""
+        }
+        set total [expr {$total + [dict get $arrivals $pin]}]
+        incr count
+    }
+    if {$count == 0} {
+        return ""
+    }
+    return [expr {$total / $count}]
+}
+
 # The net of a buffer tree below the root, nearest the instance, that drives
 # the named pin of other cells with the root's polarity, has room for one
 # more load and drives none of the pins to avoid. The tree may hold pairs of
-# inverters.
-proc nearest_tree_net {inst root pin_name limit {avoid {}}} {
+# inverters. With a leaf table (keys pins, mean and window), the net must
+# also be a leaf whose loads arrive on average within the window of the
+# mean, so that a new flip-flop takes the clock with the others and not
+# ahead of a clock gate's branch.
+proc nearest_tree_net {inst root pin_name limit {avoid {}} {leaves {}}} {
     lassign [$inst getLocation] x y
     set best ""
     set best_distance 0
@@ -273,6 +302,12 @@ proc nearest_tree_net {inst root pin_name limit {avoid {}}} {
         if {$tight} {
             continue
         }
+        if {[dict size $leaves] > 0} {
+            set arrival [leaf_arrival $net [dict get $leaves pins] $inst]
+            if {$arrival eq "" || abs($arrival - [dict get $leaves mean]) > [dict get $leaves window]} {
+                continue
+            }
+        }
         set driver_location ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -283,6 +318,16 @@ proc nearest_tree_net {inst root pin_name limit {avoid {}}} {
             continue
         }
         set distance [expr {abs([lindex $driver_location 0] - $x) + abs([lindex $driver_location 1] - $y)}]
+        # A leaf's new wire joins its route at the nearest pin, so measure
+        # to the nearest of its cells and keep the new wire short
+        if {[dict size $leaves] > 0} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm getInst] ne $inst} {
+                    lassign [[$iterm getInst] getLocation] pin_x pin_y
+                    set distance [expr {min($distance, abs($pin_x - $x) + abs($pin_y - $y))}]
+                }
+            }
+        }
         if {$best eq "" || $distance < $best_distance} {
             set best $net
             set best_distance $distance

@@ -18,7 +18,7 @@ ECO2_COMMON = flow/settings.tcl flow/common.tcl flow/route_settings.tcl eco/sett
 ECO2_INPUTS_cones = eco/shift/cones.py $(ECO2_OLD_NETLIST) $(ECO2_NETLIST)
 ECO2_INPUTS_0_baseline = eco/shift/0_baseline.tcl $(ECO2_START) $(LAYOUT_CONSTRAINTS)
 ECO2_INPUTS_1_patch = eco/shift/1_patch.tcl $(ECO2_DIR)/cones.tcl $(ECO2_START) $(ECO2_CHAINS) \
-    $(ECO2_DIR)/reports/baseline_slacks.tsv
+    $(ECO2_DIR)/reports/baseline_slacks.tsv $(ECO2_DIR)/reports/baseline_clock_arrivals.tsv
 ECO2_INPUTS_2_spares = eco/shift/2_spares.tcl $(ECO2_DIR)/1_patch.odb
 ECO2_INPUTS_3_route = eco/shift/3_route.tcl $(ECO2_DIR)/2_spares.odb $(ECO2_DIR)/touched_nets.txt
 ECO2_INPUTS_4_finish = eco/shift/4_finish.tcl $(ECO2_DIR)/3_route.odb
@@ -63,8 +63,8 @@ $(ECO2_DIR)/cones.json $(ECO2_DIR)/cones.tcl &: $(ECO2_DIR)/cones.sum
 	@grep "^cones: [0-9]" $(ECO2_DIR)/logs/cones.log
 
 # Time the released layout on the check's own extraction
-$(ECO2_DIR)/reports/baseline_slacks.tsv: $(ECO2_DIR)/0_baseline.sum
-	@$(call eco2_stage,0_baseline,$@)
+$(ECO2_DIR)/reports/baseline_slacks.tsv $(ECO2_DIR)/reports/baseline_clock_arrivals.tsv &: $(ECO2_DIR)/0_baseline.sum
+	@$(call eco2_stage,0_baseline,$(ECO2_DIR)/reports/baseline_slacks.tsv $(ECO2_DIR)/reports/baseline_clock_arrivals.tsv)
 
 # Replace the cones, hang the new flip-flops on their trees and chains
 $(ECO2_DIR)/1_patch.odb $(ECO2_DIR)/touched_nets.txt $(ECO2_DIR)/scan_chains.tsv &: $(ECO2_DIR)/1_patch.sum

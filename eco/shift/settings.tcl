@@ -8,6 +8,11 @@ set spare_prefix spare_
 # Clock and reset connections of the new flip-flops
 # Liberty's fanout limit of 8 binds the tree's leaves too.
 set leaf_fanout_limit 8
+# A new flip-flop takes a leaf whose registers arrive on average within this
+# much of the mean of all core_clk registers at the released layout, a third
+# of the clock check's spread bound of 0.30 ns. Nearness alone chose a net
+# ahead of the slot clock gates, 0.50 ns early.
+set leaf_arrival_window 0.10
 
 # The scan chains of core_clk, which take the new flip-flops
 set shift_chains {0 1 2 3 4 5}
@@ -35,6 +40,9 @@ set scan_delay_cell sg13g2_dlygate4sd3_1
 # path: margins of 0.2, 0.35 and 0.45 ns left it at +0.10, +0.57 and +0.49
 # ns on the check's extraction, with about 100 repair cells each.
 set shift_repair_setup_margin 0.35
+# Setup repair swaps no pins and rebuilds no cones (3_route.tcl): rebuilding
+# chased an old endpoint that the repair may not change and added 180 cells
+# whose wires coupled onto the core_clk trunk.
 
 # The check compares every endpoint within this window above the goals with
 # the released layout on the same extraction. Its own extraction reads the
