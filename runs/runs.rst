@@ -177,3 +177,15 @@ says otherwise. A dash means the stage did not reach that figure.
      - 0
      - 712,727
      - `R11 output shift ECO from a clean rebuild <r11_clean_rebuild.rst>`_
+   * - R12
+     - 72a7efe
+     - output shift ECO rerun in the working build with clock leaves chosen
+       by arrival; its sign-off with ``--record`` (PASS), release checks 18
+       of 18; release run (PASS)
+     - 0.350 (all clocks)
+     - 0
+     - 0.110
+     - 1,366 nets routed again with no violation
+     - 0
+     - 712,773
+     - `R12 output shift ECO with clock leaves chosen by arrival <r12_leaf_by_arrival.rst>`_

@@ -37,16 +37,16 @@ whitebeam-eco2,bench_cycles,18001
 whitebeam-eco2,bench_cycles_per_set,3.997
 whitebeam-eco2,bench_virus_end_ns,152444
 whitebeam-eco2,bench_virus_start_ns,111573
-whitebeam-eco2,cell_area_um2,712727
+whitebeam-eco2,cell_area_um2,712773
 whitebeam-eco2,core_area_um2,4.00904e+06
 whitebeam-eco2,die_area_um2,7.46929e+06
 whitebeam-eco2,excepted_endpoints,24300
 whitebeam-eco2,exceptions,33
-whitebeam-eco2,hold_slack_ns,0.110526
+whitebeam-eco2,hold_slack_ns,0.110365
 whitebeam-eco2,max_delays_ns,48.695
 whitebeam-eco2,period_ns,8.695
-whitebeam-eco2,power_mw,110.415
-whitebeam-eco2,setup_slack_ns,0.35502
+whitebeam-eco2,power_mw,110.432
+whitebeam-eco2,setup_slack_ns,0.350425
 whitebeam-eco2,synth_cells,30126
 whitebeam-eco2,timed_endpoints,54005
-whitebeam-eco2,wire_length_um,2.96138e+06
+whitebeam-eco2,wire_length_um,2.96268e+06

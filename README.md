@@ -8,11 +8,11 @@ the samples and sums them into one 20-bit beam sample every four cycles of its
 115 MHz core clock. The chip has about 30,000 standard cells, twelve SRAMs and
 a ring of 96 pads, and a 64-element system uses four of them.
 
-![Routed layout](runs/r11_routed.png)
+![Routed layout](runs/r12_routed.png)
 
-The picture shows run R11, release 1.3: the pad ring with its bond pads, the
+The picture shows run R12, release 1.3: the pad ring with its bond pads, the
 four rows of echo and table SRAMs and the routed standard cells between them.
-[runs/r11_spares.png](runs/r11_spares.png) marks the 60 spare cell clusters
+[runs/r12_spares.png](runs/r12_spares.png) marks the 60 spare cell clusters
 on the same layout.
 
 ## Release 1.3: output shift
@@ -47,48 +47,63 @@ plan before the ECO ran in the build.
 
 ## Targets and results
 
-The figures come from run R11, a clean clone of commit c700d61 built into an
-empty folder with `make signoff SIGNOFF_FLAGS=--record THREADS=8`, which
-rebuilt and signed off release 1.1, ran the hold recovery ECO and signed it
-off, then ran the output shift ECO and signed it off
-([runs/r11_clean_rebuild.rst](runs/r11_clean_rebuild.rst)). Release 1.2's
-figures are run R08's. Runs are recorded in [runs/runs.rst](runs/runs.rst).
+Release 1.3's figures come from run R12 at commit 72a7efe
+([runs/r12_leaf_by_arrival.rst](runs/r12_leaf_by_arrival.rst)): the output
+shift ECO rerun in the working build, whose clock leaves are chosen by
+arrival, and its sign-off with `make eco2-signoff SIGNOFF_FLAGS=--record
+THREADS=8`. Release 1.1 and the hold recovery ECO are those of run R11, a
+clean clone of commit c700d61 built into an empty folder with `make signoff
+SIGNOFF_FLAGS=--record THREADS=8`, which signed off all three levels of that
+commit ([runs/r11_clean_rebuild.rst](runs/r11_clean_rebuild.rst)); their
+sources have not changed since. Release 1.2's figures are run R08's. Runs are
+recorded in [runs/runs.rst](runs/runs.rst).
 
-| Target | Specification | Release 1.3 (R11) | Release 1.2 (R08) |
+| Target | Specification | Release 1.3 (R12) | Release 1.2 (R08) |
 |---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) | setup +0.355 ns (goal +0.35 ns), worst of `func`, `shift` and `mbist` at the slow, typical and fast corners | +0.361 ns |
-| Hold | clean at both corners | +0.111 ns (goal +0.10 ns) | +0.111 ns |
-| Rounding path into `result_data`, slow corner (ECO check's extraction) | within one core cycle | +0.57 ns (release 1.2: +2.57 ns) | - |
+| Core clock | 115 MHz (8.695 ns) | setup +0.350 ns (goal +0.35 ns; `half_data[0]/RESET_B`, no margin left), worst of `func`, `shift` and `mbist` at the slow, typical and fast corners | +0.361 ns |
+| Hold | clean at both corners | +0.110 ns (goal +0.10 ns) | +0.111 ns |
+| Rounding path into `result_data`, slow corner (ECO check's extraction) | within one core cycle | +0.42 ns (release 1.2: +2.57 ns) | - |
 | Throughput | at most 4.0 core cycles per set | 3.997 | 3.997 |
 | Read address to output pins | at most 16 core cycles | 9 core cycles (`make eco2-latency-check`, patched RTL) | 9 |
 | Standard cells | about 32,000 (64,000 allowed) | 30,126 synthesized; 42,462 placed (goal 42,790, planned before the run) | 41,496 placed |
-| Cone cells | as few as the change needs | 229 removed, 426 from synthesis added (416 logic, 10 flip-flops), 10 scan delay cells, 101 repair cells; 1,356 nets routed again | - |
+| Cone cells | as few as the change needs | 229 removed, 426 from synthesis added (416 logic, 10 flip-flops), 10 scan delay cells, 101 repair cells; 1,366 nets routed again | - |
 | Spare cells | about 500 in about 50 clusters, one within about 150 um of every cell | 660 in 60 clusters, every cell within 179 um (see below) | - |
 | Utilization (cells and macros over the core) | 56% | 55.8% | 55.5% |
-| Static IR drop at the virus load | 1.6% per rail (2% at 1.25 times the power) | VDD 4.74 mV (0.39%), VSS 3.91 mV (0.33%), maps `runs/r11_ir_vdd.png`, `runs/r11_ir_vss.png` | VDD 4.72 mV, VSS 3.90 mV |
-| Power of the virus window | at most 111.0 mW (ECO goal) | 110.42 mW at the typical corner | 110.23 mW |
+| Static IR drop at the virus load | 1.6% per rail (2% at 1.25 times the power) | VDD 4.74 mV (0.39%), VSS 3.91 mV (0.33%), maps `runs/r12_ir_vdd.png`, `runs/r12_ir_vss.png` | VDD 4.72 mV, VSS 3.90 mV |
+| Power of the virus window | at most 111.0 mW (ECO goal) | 110.43 mW at the typical corner | 110.23 mW |
 | DRC, LVS, antennas | none | 0 markers with the kit's extra rules, LVS clean, 0 antenna faults, 0 markers in the strict SRAM antenna deck | the same |
 | Memory self-test | passes on all twelve SRAMs in the final netlist | passes in the sign-off's gate-level runs of the final netlist | the same |
-| Register clock spread from the mean (own check) | at most 0.30 ns | **missed**: 0.496 ns on `core_clk` at `running_shift[0]` | 0.216 ns |
+| Register clock spread from the mean (own check) | at most 0.30 ns | 0.219 ns on `core_clk` at the slow corner (R11: 0.496 ns, missed) | 0.216 ns |
 
 ## Status
 
-Run R11 gives SIGNOFF PASS at all three levels, and the release run of the
-output shift ECO gives SIGNOFF PASS (31 passed). `signoff/pending` holds no
-row. Release 1.3 is not finished, and no release tag is placed: `make
-release-checks-eco2` passes 17 of its 18 checks on R11's build, and the
-own clock spread check (in `own-checks`) fails, because the new flip-flop
-`running_shift[0]` hangs on a clock leaf whose arrival lies 0.496 ns from the
-`core_clk` mean, against the project's bound of 0.30 ns. The fix is to choose
-the leaf by its arrival as well as its distance. Release 1.2 (tag
-`release-1.2`) stays the released layout until then.
+Run R12 gives SIGNOFF PASS on the output shift ECO's level with the kit's
+extra DRC rules, and run R11 gave SIGNOFF PASS at all three levels from a
+clean clone. `signoff/pending` holds no row. `make release-checks-eco2`
+passes all 18 checks on R12's build: the new flip-flops now hang on clock
+leaves whose registers arrive within 0.10 ns of the `core_clk` mean, and the
+clock spread is 0.219 ns (R11: 0.496 ns at `running_shift[0]`, missed).
 
+The release run of `whitebeam-eco2` on R12's build gives SIGNOFF PASS (31
+passed). Release 1.3 is not tagged yet. Open before the tag:
+
+* the clean rebuild of the current commit with `make signoff
+  SIGNOFF_FLAGS=--record THREADS=8` from an empty build folder, which R12 did
+  not run (R12 reran only the output shift ECO in the working build).
+
+Release 1.2 (tag `release-1.2`) stays the released layout until then.
+
+* Weakness: the level's worst endpoint, `half_data[0]/RESET_B` (recovery from
+  the core reset synchronizer), is at +0.350 ns against the goal of +0.35 ns.
+  Its logic is old and kept; it loses 9.9 ps to new and rerouted wires that
+  couple onto the `core_clk` trunk ahead of the synchronizer, and a later
+  metal change near that trunk can break the goal.
 * Closed in release 1.3: the register and rule in the interface
   specification, the patch with the RTL, model, case and twelfth bench run,
   the ECO stages with the cone comparison (seen to stop on a renamed
   register), spare cells and spare list, the level `whitebeam-eco2` with its
-  goals all met, CI benching the patched copy, the review rows E1 to E5 and
-  runs R10 and R11.
+  goals all met, CI benching the patched copy, the review rows E1 to E5, the
+  clock leaves chosen by arrival and runs R10 to R12.
 * Spare cells: the plan asked for about 50 clusters with one within about
   150 um of any cell. On this floorplan 150 um takes 76 clusters. The ECO uses
   a reach of 175 um, 60 clusters of 11 cells (660 cells); every cell lies
