@@ -117,31 +117,25 @@ puts [format "eco patch: new cells legalized, largest move %.1f um" $moved]
 # whose recovery check the released layout passes by less than the goal and
 # the check's window
 set tight_resets [dict create]
-set baseline_file [open $reports/baseline_slacks.tsv]
-gets $baseline_file
-while {[gets $baseline_file line] >= 0} {
-    lassign [split $line \t] scene check endpoint slack
+foreach row [read_table $reports/baseline_slacks.tsv {scene check endpoint slack_ns}] {
+    lassign $row scene check endpoint slack
     if {$check eq "setup" && [string match */RESET_B $endpoint]} {
         dict set tight_resets $endpoint 1
     }
 }
-close $baseline_file
 puts "eco patch: [dict size $tight_resets] reset pins with little recovery slack are left alone"
 # Read the released layout's core_clk register arrivals, for leaves that
 # take a new flip-flop at the registers' mean clock
 set arrivals [dict create]
 set total 0.0
-set arrival_file [open $reports/baseline_clock_arrivals.tsv]
-gets $arrival_file
-while {[gets $arrival_file line] >= 0} {
-    lassign [split $line \t] pin late
+foreach row [read_table $reports/baseline_clock_arrivals.tsv {pin late_ns}] {
+    lassign $row pin late
     if {![string is double -strict $late]} {
-        error "unreadable arrival line: $line"
+        error "unreadable arrival line: $row"
     }
     dict set arrivals $pin $late
     set total [expr {$total + $late}]
 }
-close $arrival_file
 if {[dict size $arrivals] == 0} {
     error "no arrival in $reports/baseline_clock_arrivals.tsv"
 }

@@ -50,12 +50,9 @@ puts "eco route: [llength $names] nets routed globally"
 # where it is and as it is. Setup repair moves cells that are only
 # dont_touch, so they are locked too.
 set created [dict create]
-set created_file [open $reports/created_cells.tsv]
-gets $created_file
-while {[gets $created_file line] >= 0} {
-    dict set created [lindex [split $line \t] 0] 1
+foreach row [read_table $reports/created_cells.tsv {instance master source}] {
+    dict set created [lindex $row 0] 1
 }
-close $created_file
 set held {}
 set held_places {}
 set before [dict create]

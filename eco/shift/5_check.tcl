@@ -25,18 +25,13 @@ foreach scene $scenes {
 
 # Stop where an endpoint misses a goal and the released layout did better
 set baseline [dict create]
-set file [open $reports/baseline_slacks.tsv]
-gets $file
-while {[gets $file line] >= 0} {
-    lassign [split $line \t] scene check endpoint slack
+foreach row [read_table $reports/baseline_slacks.tsv {scene check endpoint slack_ns}] {
+    lassign $row scene check endpoint slack
     dict set baseline $scene/$check/$endpoint $slack
 }
-close $file
 set misses 0
-set file [open $reports/slacks.tsv]
-gets $file
-while {[gets $file line] >= 0} {
-    lassign [split $line \t] scene check endpoint slack
+foreach row [read_table $reports/slacks.tsv {scene check endpoint slack_ns}] {
+    lassign $row scene check endpoint slack
     set goal [expr {$check eq "setup" ? $shift_setup_goal : $shift_hold_goal}]
     if {$slack >= $goal} {
         continue
@@ -48,7 +43,6 @@ while {[gets $file line] >= 0} {
         incr misses
     }
 }
-close $file
 
 # Report the rounding path and the new flip-flops at the slow corner
 set rounding [find_timing_paths -path_delay max -scenes func_slow -to [get_pins \

@@ -339,6 +339,28 @@ proc nearest_tree_net {inst root pin_name limit {avoid {}} {leaves {}}} {
     return $best
 }
 
+# Rows of a tab-separated table whose first line is the given header, each
+# row a list of its fields; a different header or a short row is an error
+proc read_table {file_name header} {
+    set file [open $file_name]
+    gets $file first
+    if {$first ne [join $header \t]} {
+        close $file
+        error "unexpected header in $file_name: $first"
+    }
+    set rows {}
+    while {[gets $file line] >= 0} {
+        set row [split $line \t]
+        if {[llength $row] != [llength $header]} {
+            close $file
+            error "unreadable line in $file_name: $line"
+        }
+        lappend rows $row
+    }
+    close $file
+    return $rows
+}
+
 # Chains of a chain file: chain number to a list of {instance clock edge}
 proc read_chains {file_name} {
     set file [open $file_name]

@@ -41,8 +41,8 @@ set scan_delay_cell sg13g2_dlygate4sd3_1
 # ns on the check's extraction, with about 100 repair cells each.
 set shift_repair_setup_margin 0.35
 # Setup repair swaps no pins and rebuilds no cones (3_route.tcl): rebuilding
-# chased an old endpoint that the repair may not change and added 180 cells
-# whose wires coupled onto the core_clk trunk.
+# chased an old endpoint that the repair may not change, left 281 repair
+# cells instead of 101, and the extra wires coupled onto the core_clk trunk.
 
 # The check compares every endpoint within this window above the goals with
 # the released layout on the same extraction. Its own extraction reads the
