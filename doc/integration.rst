@@ -15,12 +15,14 @@ specified in the Whitebeam-RBF interface document, and the clocks, floorplan
 and budgets in the Whitebeam-RBF plan. The measured figures come from the
 routed layout of release 1.2 in run R08, the hold recovery ECO on release
 1.1's layout, unless a row names another run. Release 1.3, the output shift
-ECO on release 1.2's layout (run R11), adds ``OUTPUT_SHIFT`` at ``0x06`` and
-60 clusters of spare cells. Its views come from ``make release-checks-eco2``
-in ``build/handoff_eco2``, with the spare list ``spares.tsv`` (instance,
-master, position, cluster) and the chain file of ``build/eco2``, whose
-``core_clk`` chains hold 846, 846, 847, 847, 847 and 846 flip-flops. Its own
-clock spread check still fails, so it is not released.
+ECO on release 1.2's layout (run R13, a clean rebuild with every own check
+passing), adds ``OUTPUT_SHIFT`` at ``0x06`` and 60 clusters of spare cells.
+Its views come from ``make release-checks-eco2`` in ``build/handoff_eco2``,
+with the spare list ``spares.tsv`` (instance, master, position, cluster) and
+the chain file of ``build/eco2``, whose ``core_clk`` chains hold 846, 846,
+847, 847, 847 and 846 flip-flops. Its ``core_clk`` registers spread 0.219 ns
+from their mean at the slow corner (bound 0.30 ns), and it is tagged
+``release-1.3``.
 
 Pad ring
 --------
@@ -684,7 +686,9 @@ Open items
 
 The chip is signed off by run R08 (SIGNOFF PASS of release 1.1 and of its ECO
 from a clean rebuild, every own check passing on the ECO's layout) and run
-R09 (the release bars). These items stay open:
+R09 (the release bars), and release 1.3 by run R13 (SIGNOFF PASS of all
+three levels from a clean rebuild, the release run of the output shift ECO,
+and its 18 own checks). These items stay open:
 
 * parasitics and timing models at the maximum and minimum RC corners, which
   the layout flow's single set of extraction rules cannot give,

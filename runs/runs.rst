@@ -189,3 +189,15 @@ says otherwise. A dash means the stage did not reach that figure.
      - 0
      - 712,773
      - `R12 output shift ECO with clock leaves chosen by arrival <r12_leaf_by_arrival.rst>`_
+   * - R13
+     - 9ae1bcd
+     - clean rebuild: release 1.1, the hold recovery ECO and the output
+       shift ECO each with ``--record`` (PASS, PASS, PASS); release run of
+       the output shift ECO (PASS); release checks 18 of 18
+     - 0.350 (all clocks)
+     - 0
+     - 0.110
+     - 1,366 nets routed again with no violation
+     - 0
+     - 712,773
+     - `R13 release 1.3 from a clean rebuild <r13_clean_rebuild.rst>`_

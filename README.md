@@ -10,7 +10,8 @@ a ring of 96 pads, and a 64-element system uses four of them.
 
 ![Routed layout](runs/r12_routed.png)
 
-The picture shows run R12, release 1.3: the pad ring with its bond pads, the
+The picture shows release 1.3 (run R13, whose layout equals run R12's byte
+for byte, so the picture is R12's file): the pad ring with its bond pads, the
 four rows of echo and table SRAMs and the routed standard cells between them.
 [runs/r12_spares.png](runs/r12_spares.png) marks the 60 spare cell clusters
 on the same layout.
@@ -47,18 +48,17 @@ plan before the ECO ran in the build.
 
 ## Targets and results
 
-Release 1.3's figures come from run R12 at commit 72a7efe
-([runs/r12_leaf_by_arrival.rst](runs/r12_leaf_by_arrival.rst)): the output
-shift ECO rerun in the working build, whose clock leaves are chosen by
-arrival, and its sign-off with `make eco2-signoff SIGNOFF_FLAGS=--record
-THREADS=8`. Release 1.1 and the hold recovery ECO are those of run R11, a
-clean clone of commit c700d61 built into an empty folder with `make signoff
-SIGNOFF_FLAGS=--record THREADS=8`, which signed off all three levels of that
-commit ([runs/r11_clean_rebuild.rst](runs/r11_clean_rebuild.rst)); their
-sources have not changed since. Release 1.2's figures are run R08's. Runs are
-recorded in [runs/runs.rst](runs/runs.rst).
+Release 1.3's figures come from run R13 at commit 9ae1bcd
+([runs/r13_clean_rebuild.rst](runs/r13_clean_rebuild.rst)): a clean clone
+built into an empty folder with `make signoff SIGNOFF_FLAGS=--record
+THREADS=8`, which rebuilt and signed off release 1.1, the hold recovery ECO
+and the output shift ECO, followed by the output shift ECO's release run and
+`make release-checks-eco2 THREADS=8`. Its layouts equal those of run R12
+([runs/r12_leaf_by_arrival.rst](runs/r12_leaf_by_arrival.rst)) byte for
+byte, so R12's pictures stand for it. Release 1.2's figures are run R08's.
+Runs are recorded in [runs/runs.rst](runs/runs.rst).
 
-| Target | Specification | Release 1.3 (R12) | Release 1.2 (R08) |
+| Target | Specification | Release 1.3 (R13) | Release 1.2 (R08) |
 |---|---|---|---|
 | Core clock | 115 MHz (8.695 ns) | setup +0.350 ns (goal +0.35 ns; `half_data[0]/RESET_B`, no margin left), worst of `func`, `shift` and `mbist` at the slow, typical and fast corners | +0.361 ns |
 | Hold | clean at both corners | +0.110 ns (goal +0.10 ns) | +0.111 ns |
@@ -77,33 +77,35 @@ recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Status
 
-Run R12 gives SIGNOFF PASS on the output shift ECO's level with the kit's
-extra DRC rules, and run R11 gave SIGNOFF PASS at all three levels from a
-clean clone. `signoff/pending` holds no row. `make release-checks-eco2`
-passes all 18 checks on R12's build: the new flip-flops now hang on clock
-leaves whose registers arrive within 0.10 ns of the `core_clk` mean, and the
-clock spread is 0.219 ns (R11: 0.496 ns at `running_shift[0]`, missed).
-
-The release run of `whitebeam-eco2` on R12's build gives SIGNOFF PASS (31
-passed). Release 1.3 is not tagged yet. Open before the tag:
-
-* the clean rebuild of the current commit with `make signoff
-  SIGNOFF_FLAGS=--record THREADS=8` from an empty build folder, which R12 did
-  not run (R12 reran only the output shift ECO in the working build).
-
-Release 1.2 (tag `release-1.2`) stays the released layout until then.
+Release 1.3 is tagged `release-1.3` on the commit that records run R13, and
+release 1.2 `release-1.2` on the one that records runs R08 and R09 (cafd366).
+Run R13 built commit 9ae1bcd from a clean clone into an empty build folder and
+gives SIGNOFF PASS at all three levels (`whitebeam`, `whitebeam-eco`,
+`whitebeam-eco2`, each with `--record`); the release run of `whitebeam-eco2`
+gives SIGNOFF PASS (31 passed, the record check included), and `make
+release-checks-eco2` passes all 18 checks. `signoff/pending` holds no row. The
+new flip-flops hang on clock leaves whose registers arrive within 0.10 ns of
+the `core_clk` mean, and the clock spread is 0.219 ns (R11: 0.496 ns at
+`running_shift[0]`, missed).
 
 * Weakness: the level's worst endpoint, `half_data[0]/RESET_B` (recovery from
   the core reset synchronizer), is at +0.350 ns against the goal of +0.35 ns.
   Its logic is old and kept; it loses 9.9 ps to new and rerouted wires that
   couple onto the `core_clk` trunk ahead of the synchronizer, and a later
   metal change near that trunk can break the goal.
+* Weakness: the output shift ECO's baseline stage lists the register
+  arrivals itself, with the worst arrival over all scenes loaded together
+  (mean 2.432 ns), while the flow's clock report already writes one table per
+  corner (2.293 ns at the slow corner). Reading that table would move the
+  centre of the 0.10 ns leaf window and can change the chosen leaves, so the
+  listing stays in release 1.3.
 * Closed in release 1.3: the register and rule in the interface
   specification, the patch with the RTL, model, case and twelfth bench run,
   the ECO stages with the cone comparison (seen to stop on a renamed
   register), spare cells and spare list, the level `whitebeam-eco2` with its
   goals all met, CI benching the patched copy, the review rows E1 to E5, the
-  clock leaves chosen by arrival and runs R10 to R12.
+  clock leaves chosen by arrival, the clean rebuild and release run of
+  release 1.3, and runs R10 to R13.
 * Spare cells: the plan asked for about 50 clusters with one within about
   150 um of any cell. On this floorplan 150 um takes 76 clusters. The ECO uses
   a reach of 175 um, 60 clusters of 11 cells (660 cells); every cell lies
