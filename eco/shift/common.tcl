@@ -363,20 +363,14 @@ proc read_table {file_name header} {
 
 # Chains of a chain file: chain number to a list of {instance clock edge}
 proc read_chains {file_name} {
-    set file [open $file_name]
-    gets $file header
-    if {$header ne "chain\tposition\tinstance\tclock\tedge"} {
-        error "unexpected chain file header in $file_name"
-    }
     set chains [dict create]
-    while {[gets $file line] >= 0} {
-        lassign [split $line \t] chain position instance clock edge
+    foreach row [read_table $file_name {chain position instance clock edge}] {
+        lassign $row chain position instance clock edge
         if {[llength [dict get [dict merge [dict create $chain {}] $chains] $chain]] != $position} {
             error "chain $chain of $file_name is out of order at $instance"
         }
         dict lappend chains $chain [list $instance $clock $edge]
     }
-    close $file
     return $chains
 }
 
