@@ -157,3 +157,13 @@ Not run
 No DRC was run on the hand-off copy of the GDS beyond the sign-off's. The
 self-test on the ECO's netlist runs only in the sign-off's gate-level runs.
 RC resistance corners are not extracted (see the README's Status).
+
+After the run
+-------------
+
+Commit 9b50582, after the ``release-1.3`` tag, makes the chain file reader of
+the output shift ECO use the same table reader (header and row width
+checked). ``make eco2 THREADS=8`` in the working build at that commit reran
+the ECO's stages from ``0_baseline``; its own check passed, and the chain
+file, ``final.def``, ``final.v`` and ``12_finish.def`` equal R13's byte for
+byte. No whole sign-off and no clean rebuild were run at that commit.

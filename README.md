@@ -55,7 +55,11 @@ THREADS=8`, which rebuilt and signed off release 1.1, the hold recovery ECO
 and the output shift ECO, followed by the output shift ECO's release run and
 `make release-checks-eco2 THREADS=8`. Its layouts equal those of run R12
 ([runs/r12_leaf_by_arrival.rst](runs/r12_leaf_by_arrival.rst)) byte for
-byte, so R12's pictures stand for it. Release 1.2's figures are run R08's.
+byte, so R12's pictures stand for it. After the tag, commit 9b50582
+reads the chain file through the ECO's table reader; the ECO's stages rerun on
+it in the working build give the same chain file, `final.def`, `final.v` and
+`12_finish.def` as R13, and no whole sign-off was run on it. Release 1.2's
+figures are run R08's.
 Runs are recorded in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Release 1.3 (R13) | Release 1.2 (R08) |
