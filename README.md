@@ -87,10 +87,10 @@ Run R13 built commit 9ae1bcd from a clean clone into an empty build folder and
 gives SIGNOFF PASS at all three levels (`whitebeam`, `whitebeam-eco`,
 `whitebeam-eco2`, each with `--record`); the release run of `whitebeam-eco2`
 gives SIGNOFF PASS (31 passed, the record check included), and `make
-release-checks-eco2` passes all 18 checks. `signoff/pending` holds no row. The
-new flip-flops hang on clock leaves whose registers arrive within 0.10 ns of
-the `core_clk` mean, and the clock spread is 0.219 ns (R11: 0.496 ns at
-`running_shift[0]`, missed).
+release-checks-eco2` passes all 18 checks. No item is pending (there is no
+`signoff/pending` file). The new flip-flops hang on clock leaves whose
+registers arrive within 0.10 ns of the `core_clk` mean, and the clock spread
+is 0.219 ns (R11: 0.496 ns at `running_shift[0]`, missed).
 
 * Weakness: the level's worst endpoint, `half_data[0]/RESET_B` (recovery from
   the core reset synchronizer), is at +0.350 ns against the goal of +0.35 ns.
