@@ -16,6 +16,8 @@ include tools/synthesis.mk
 -include eco/eco.mk
 -include eco/shift/source.mk
 -include eco/shift/layout.mk
+-include eco/marker/source.mk
+-include eco/marker/layout.mk
 -include flow/handoff.mk
 -include flow/handoff_checks.mk
 -include flow/antenna.mk
@@ -64,7 +66,8 @@ scan-test: $(EQ_LAYOUT_NETLIST)
 
 # Checks of every landing, counted by scripts/run_checks.sh
 CI_CHECKS = model-tests case-check function-checks synth layout check-floorplan-fails \
-    equivalence equivalence-scan early bist-stuck xcheck scan-test eco2-bench
+    equivalence equivalence-scan early bist-stuck xcheck scan-test eco2-bench \
+    eco3-bench
 
 .PHONY: equivalence-scan
 equivalence-scan:

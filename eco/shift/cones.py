@@ -17,6 +17,8 @@ ABC = "yosys-abc"
 PROOF_SECONDS = 600
 TREE_PINS = ("CLK", "RESET_B")
 PHYSICAL_PREFIXES = ("sg13g2_fill_", "sg13g2_decap_", "sg13g2_Filler", "sg13g2_Corner", "bondpad_")
+SPARE_HEADER = ["instance", "master", "x_um", "y_um", "cluster"]
+TABLE_HEADER = ["instance", "master", "pin", "net", "register"]
 
 
 class ConeError(Exception):
@@ -35,6 +37,7 @@ def liberty_cells(paths):
             body = group_body(text, match.end() - 1)
             sequential = bool(re.search(r"\b(ff|latch|statetable|ff_bank|latch_bank)\s*\(", body)) \
                 or "clock_gating_integrated_cell" in body
+            flip_flop = bool(re.search(r"\b(ff|ff_bank)\s*\(", body))
             pins = {}
             for pin in re.finditer(r"\b(pin|bus)\s*\(\s*\"?([\w$\[\]]+)\"?\s*\)\s*\{", body):
                 pin_body = group_body(body, pin.end() - 1)
@@ -46,7 +49,7 @@ def liberty_cells(paths):
                         "direction": direction.group(1) if direction else "internal",
                         "function": function.group(1) if function else None,
                     }
-            cells.setdefault(name, {"pins": pins, "sequential": sequential})
+            cells.setdefault(name, {"pins": pins, "sequential": sequential, "flip_flop": flip_flop})
     return cells
 
 
@@ -540,12 +543,125 @@ def prove(old, new, old_points, new_points):
     return differing
 
 
+# Spare flip-flops
+
+def read_rows(path, header):
+    """Rows of a tab-separated table under the given header, without comments."""
+    rows = []
+    header_seen = False
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if not header_seen:
+            if fields != header:
+                raise ConeError(f"{path}: header {' '.join(fields)}, expected {' '.join(header)}")
+            header_seen = True
+        elif len(fields) != len(header):
+            raise ConeError(f"{path}, line {number}: {len(fields)} fields, expected {len(header)}")
+        else:
+            rows.append(dict(zip(header, fields)))
+    if not header_seen:
+        raise ConeError(f"{path} is empty")
+    return rows
+
+
+def read_spares(path, cells):
+    """Master of every listed spare cell."""
+    spares = {}
+    for row in read_rows(path, SPARE_HEADER):
+        if row["master"] not in cells:
+            raise ConeError(f"{path}: no Liberty view of {row['master']} ({row['instance']})")
+        spares[row["instance"]] = row["master"]
+    if not any(cells[master]["flip_flop"] for master in spares.values()):
+        raise ConeError(f"{path} lists no spare flip-flop")
+    return spares
+
+
+def read_map(path, spares, cells):
+    """Spare flip-flop of each new register in the patch table."""
+    spare_of = {}
+    register_of = {}
+    for row in read_rows(path, TABLE_HEADER):
+        register, spare = row["register"], row["instance"]
+        if register == "-":
+            continue
+        if register_of.setdefault(spare, register) != register:
+            raise ConeError(f"spare {spare} is mapped to both {register_of[spare]} and {register}")
+        if spare_of.setdefault(register, spare) != spare:
+            raise ConeError(f"register {register} is mapped to both {spare_of[register]} and {spare}")
+        master = spares.get(spare)
+        if master is None:
+            raise ConeError(f"register {register} is mapped to {spare}, which is not in the spare list")
+        if not cells[master]["flip_flop"]:
+            raise ConeError(f"register {register} is mapped to {spare}, which is {master} and no flip-flop")
+        if row["master"] != master:
+            raise ConeError(f"register {register} is mapped to {spare}, which the table gives as {row['master']} "
+                            f"and the spare list as {master}")
+    if not spare_of:
+        raise ConeError(f"{path} maps no register to a spare")
+    return spare_of
+
+
+def take_spare_flops(netlist, spares, spare_of, cells):
+    """Remove the listed spare flip-flops from a netlist, which must hold each
+    of them with its listed master."""
+    for register, spare in sorted(spare_of.items()):
+        if spare not in netlist.instances:
+            raise ConeError(f"register {register} is mapped to {spare}, which is not in {netlist.path}")
+    flops = {name: master for name, master in spares.items() if cells[master]["flip_flop"]}
+    for name, master in sorted(flops.items()):
+        inst = netlist.instances.get(name)
+        if inst is None:
+            raise ConeError(f"spare flip-flop {name} of the spare list is not in {netlist.path}")
+        if inst["master"] != master:
+            raise ConeError(f"spare flip-flop {name} is {inst['master']} in {netlist.path}, "
+                            f"the spare list gives {master}")
+    return {name: netlist.instances.pop(name) for name in flops}
+
+
+def leave_out_spares(old, new, spares, spare_of, cells):
+    """First comparison: the released netlist holds the spares, and each new
+    register of the synthesized netlist must have one of them."""
+    taken = take_spare_flops(old, spares, spare_of, cells)
+    print(f"cones: {len(taken)} spare flip-flops left out of {old.path}")
+    added = sorted(netlist_registers(new, cells) - netlist_registers(old, cells))
+    bases = {register_base(name): name for name in added}
+    for name in added:
+        spare = spare_of.get(register_base(name))
+        if spare is None:
+            raise ConeError(f"new register {name} has no spare flip-flop in the table")
+        print(f"cones: new register {name} on spare {spare}")
+    for register, spare in sorted(spare_of.items()):
+        if register not in bases:
+            raise ConeError(f"the table maps {register} to {spare}, but synthesis has no new register {register}")
+
+
+def rename_spares(old, new, spares, spare_of, cells):
+    """Final comparison: the ECO's netlist holds the spares, each mapped one
+    under the synthesized name of its register, and the rest left out."""
+    taken = take_spare_flops(new, spares, spare_of, cells)
+    names = {register_base(name): name for name in netlist_registers(old, cells)}
+    for register, spare in sorted(spare_of.items()):
+        name = names.get(register)
+        if name is None:
+            raise ConeError(f"the table maps {register} to {spare}, but synthesis has no register {register}")
+        if name in new.instances:
+            raise ConeError(f"{new.path} holds {name} besides its spare flip-flop {spare}")
+        new.instances[name] = taken.pop(spare)
+        print(f"cones: spare {spare} taken as {name}")
+    print(f"cones: {len(taken)} unused spare flip-flops left out of {new.path}")
+
+
 # Comparison
 
 def registers(model):
-    return {name for name, inst in model.netlist.instances.items()
-            if model.cells[inst["master"]]["sequential"] and inst["master"].startswith("sg13g2_")
-}
+    return netlist_registers(model.netlist, model.cells)
+
+
+def netlist_registers(netlist, cells):
+    return {name for name, inst in netlist.instances.items()
+            if cells[inst["master"]]["sequential"] and inst["master"].startswith("sg13g2_")}
 
 
 def compare(old, new, scan_pins):
@@ -676,24 +792,61 @@ def main():
     parser.add_argument("--scan-pin", action="append", default=["SCD", "SCE"], help="pins left out")
     parser.add_argument("--out", help="patch description (JSON)")
     parser.add_argument("--expect-same", metavar="PATTERN",
-                        help="fail unless no endpoint differs and every added register matches the glob")
+                        help="fail unless no endpoint differs and every added register matches the glob; "
+                             "with --spares no register may be added")
+    parser.add_argument("--spares", metavar="LIST",
+                        help="spare list of the released layout; its flip-flops are left out of the netlist that "
+                             "holds them, --old in the first comparison and --new with --expect-same")
+    parser.add_argument("--map", metavar="TABLE",
+                        help="patch table whose register column puts each new register on a spare flip-flop")
+    parser.add_argument("--expect-changed", type=int, metavar="N", help="fail unless exactly N endpoints differ")
+    parser.add_argument("--expect-registers", type=int, metavar="M", help="fail unless exactly M registers are new")
     args = parser.parse_args()
+    if (args.spares is None) != (args.map is None):
+        parser.error("--spares and --map go together")
 
     try:
         print("cones: reading Liberty")
         cells = liberty_cells(args.lib)
         print(f"cones: reading {args.old}")
-        old = Model(Netlist(args.old, cells), cells, {port: 0 for port in args.zero})
+        old_netlist = Netlist(args.old, cells)
         print(f"cones: reading {args.new}")
-        new = Model(Netlist(args.new, cells), cells, {port: 0 for port in args.zero})
+        new_netlist = Netlist(args.new, cells)
+        if args.spares is not None:
+            print(f"cones: reading {args.spares} and {args.map}")
+            spares = read_spares(args.spares, cells)
+            spare_of = read_map(args.map, spares, cells)
+            if args.expect_same is None:
+                leave_out_spares(old_netlist, new_netlist, spares, spare_of, cells)
+            else:
+                rename_spares(old_netlist, new_netlist, spares, spare_of, cells)
+        old = Model(old_netlist, cells, {port: 0 for port in args.zero})
+        new = Model(new_netlist, cells, {port: 0 for port in args.zero})
         print(f"cones: {len(old.netlist.instances)} and {len(new.netlist.instances)} instances with logic")
         changed, added = compare(old, new, set(args.scan_pin))
     except ConeError as error:
         print(f"cones: FAIL, {error}")
         return 1
 
+    # Hold the counts to the expected ones before anything is written
+    faults = []
+    if args.expect_changed is not None and len(changed) != args.expect_changed:
+        faults.append(f"{len(changed)} endpoints differ ({args.expect_changed} expected)")
+    if args.expect_registers is not None and len(added) != args.expect_registers:
+        faults.append(f"{len(added)} registers are new ({args.expect_registers} expected)")
+    if faults:
+        for point in changed:
+            print(f"cones: differs at {point[0]}/{point[1]}")
+        for name in added:
+            print(f"cones: new register {name}")
+        print(f"cones: FAIL, {' and '.join(faults)}")
+        return 1
+
     if args.expect_same is not None:
-        strays = [name for name in added if not fnmatch.fnmatchcase(name, args.expect_same)]
+        if args.spares is None:
+            strays = [name for name in added if not fnmatch.fnmatchcase(name, args.expect_same)]
+        else:
+            strays = added
         for point in changed:
             print(f"cones: differs at {point[0]}/{point[1]}")
         for name in strays:
@@ -701,8 +854,11 @@ def main():
         if changed or strays:
             print(f"cones: FAIL, {len(changed)} endpoints differ and {len(strays)} registers are new")
             return 1
-        print(f"cones: every endpoint has the same function in both netlists, and the {len(added)} added "
-              f"registers match {args.expect_same}")
+        if args.spares is not None:
+            print("cones: every endpoint has the same function in both netlists, and no register is added")
+        else:
+            print(f"cones: every endpoint has the same function in both netlists, and the {len(added)} added "
+                  f"registers match {args.expect_same}")
         return 0
     if args.out is None:
         print("cones: FAIL, no --out given for the patch description")
