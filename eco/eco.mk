@@ -26,7 +26,7 @@ eco_sum = mkdir -p $(ECO_DIR)/logs; \
     if cmp -s $(ECO_DIR)/$(1).sum $(ECO_DIR)/$(1).sum.new; then rm $(ECO_DIR)/$(1).sum.new; \
     else mv $(ECO_DIR)/$(1).sum.new $(ECO_DIR)/$(1).sum; echo "eco: inputs of $(1) changed"; fi
 
-.PHONY: eco eco-signoff eco-report
+.PHONY: eco eco-signoff eco-signoff-run eco-report
 
 # Run the ECO through the GDS, the routed report and the picture, with the
 # flow's own rules for the steps after routing
@@ -93,7 +93,10 @@ eco-check-fails: $(ECO_DIR)/4_check.done
 
 # Sign off the ECO's layout
 eco-signoff: eco
-	signoff run signoff/whitebeam_eco.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco-signoff-run
+
+eco-signoff-run:
+	signoff run signoff/whitebeam_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_SHARE) $(SIGNOFF_FLAGS)
 
 # Compare the ECO's own hold timing with the sign-off's, on release 1.1, on
 # the endpoints that the ECO changed and on the finished layout, and count the cells by endpoint

@@ -102,10 +102,17 @@ $(LAYOUT_DIR)/route.png: $(LAYOUT_DIR)/gds_picture.sum
 # recovery ECO on its extracted parasitics and its sign-off, then the output
 # shift ECO and its sign-off
 SIGNOFF_FLAGS ?=
+# The hold recovery ECO reads the parasitics of release 1.1's sign-off, so that
+# one runs first. The three ECO layouts are then built in turn and signed off
+# side by side, each sign-off with its share of the cores.
+SIGNOFF_SIDE_BY_SIDE ?= 3
+SIGNOFF_SHARE = $$(( $$(nproc) / $(SIGNOFF_SIDE_BY_SIDE) ))
 signoff: route
 	signoff run signoff/whitebeam.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory eco-signoff
-	$(MAKE) --no-print-directory eco2-signoff
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory eco2
+	$(MAKE) --no-print-directory eco3
+	$(MAKE) --no-print-directory -j $(SIGNOFF_SIDE_BY_SIDE) eco-signoff-run eco2-signoff-run eco3-signoff-run
 
 # Own checks of the routed layout, each also seen to fail on a bad input
 own-checks: check-utilization check-clocks ir-maps check-utilization-fails check-clocks-fails

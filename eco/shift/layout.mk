@@ -43,7 +43,7 @@ eco2_stage = echo "eco2: running $(1)"; \
     $(call layout_step,eco/shift/$(1).tcl,$(ECO2_DIR)/logs/$(1).log,$(2)); \
     echo "$(1) $$(( $$(date +%s) - start )) s" > $(ECO2_DIR)/logs/$(1).seconds
 
-.PHONY: eco2 eco2-cones-fails eco2-signoff
+.PHONY: eco2 eco2-cones-fails eco2-signoff eco2-signoff-run
 
 # Run the ECO through the GDS, the routed report and the picture
 eco2: $(ECO2_DIR)/5_check.done $(ECO2_DIR)/final_cones.done
@@ -114,4 +114,7 @@ eco2-cones-fails: $(ECO2_NETLIST)
 # Sign off the ECO's layout
 ECO2_SIGNOFF_OUT ?= build/signoff/eco2
 eco2-signoff: eco2
-	signoff run signoff/whitebeam_eco2.toml --out $(ECO2_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco2-signoff-run
+
+eco2-signoff-run:
+	signoff run signoff/whitebeam_eco2.toml --out $(ECO2_SIGNOFF_OUT) -j $(SIGNOFF_SHARE) $(SIGNOFF_FLAGS)
