@@ -231,3 +231,76 @@ the patched copy of the sources and the ECO's layout.
        the result depends only on ``S[25:2]``. The tree stays as frozen.
      - Equivalence of the ECO's netlist to the patched RTL, and the ``k`` = 3
        cases of ``test=output_shift`` against the model
+
+Release 1.4 change review
+-------------------------
+
+Release 1.4 adds ``EMPTY_MARKER`` as an ECO that wires the change in metal
+alone to spare cells of release 1.3's layout. Rows M1 to M4 belong to it, and
+their runs use the copy of the sources with both patches and the ECO's layout.
+Sign-off checks are named by their keys (``equiv``, ``gatesim``, ``frozen``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - major
+     - Written inside the line-begin decision, the empty marked line changes
+       the next state of 65 registers, and the cone comparison lists 65
+       changed endpoints that no set of spares can rebuild. An OR of the
+       empty marked line after ``window_drop`` gives the same frames only
+       over time, so the register-by-register equivalence check fails.
+     - The empty marked line is one more term of the registered window
+       check. It is already exact in the cycle before the decision, because
+       the pending copy changes only when a line start is accepted, and the D
+       input of ``window_drop`` is the only changed endpoint.
+     - The cone comparison listing exactly two new registers and one changed
+       endpoint, ``equiv`` of the ECO's netlist with the resynthesized copy,
+       and ``test=output_shift`` on the patched RTL and on the ECO's netlist
+       (``gatesim``)
+   * - M2
+     - major
+     - Release 1.3's cone comparison counts every sequential cell, so it
+       stops at once on the 60 spare flip-flops that the new synthesis
+       lacks. After the patch the two new registers exist only under spare
+       names.
+     - The comparison takes the spare list and the patch table. It leaves
+       the spare flip-flops out of the released side, maps each new
+       register to exactly one spare flip-flop, and in the final check names
+       each used spare after its register.
+     - The comparison's first run on release 1.3's netlist and its final
+       check on the ECO's netlist with the spare map, and
+       ``make eco3-cones-fails``, which stops on a table that swaps the two
+       registers' spares and on one that maps a register to a spare NAND2
+   * - M3
+     - major
+     - The nearest clock leaf with room may lie behind a clock gate, such as
+       the table write data gate beside the length register, which clocks
+       the ``EMPTY_MARKER`` flip-flop only on table writes.
+     - Both flip-flops hang on ungated ``core_clk`` leaves with room under
+       the fanout limit, whose registers arrive within 0.10 ns of the
+       ``core_clk`` mean in release 1.3's slow-corner clock table. The table
+       check stops on a gated, full, early or late leaf.
+     - ``test=output_shift`` on the ECO's final netlist at gate level,
+       ``equiv`` (clock source and edge of every register), and the table
+       check, which stops on a leaf behind a clock gate
+   * - M4
+     - major
+     - Every tapped net gains a pin. Routed again whole with Metal4 as the
+       top layer, a net with Metal5 or Via4 wiring loses it, the frozen
+       layer check fails and the mask list names Metal5. A whole reroute of
+       a clock leaf moves the arrival of its other registers, whose hold
+       stands at +0.110 ns against the bound of +0.10 ns.
+     - Only the changed nets are routed, between Metal2 and Metal4 with
+       Metal1 for pin access. A net that only gains pins keeps its wiring
+       and gets a branch, every other net's wiring is fixed, and the new
+       wiring is spliced into release 1.3's DEF.
+     - ``signoff run --only frozen`` on each routed trial and in the level's
+       sign-off, the mask list from the two GDS, and hold of the leaves'
+       other registers at the sign-off

@@ -286,6 +286,12 @@ Registers
      - 12:0
      - 0
      - number of depths in a line
+   * - ``0x00``
+     - ``EMPTY_MARKER``
+     - 15
+     - 0
+     - a line of length 0 gives one marker frame (see Line order and the
+       buffer window)
    * - ``0x01``
      - ``CHANNEL_MASK``
      - 15:0
@@ -297,16 +303,21 @@ Registers
      - 0
      - shift ``k`` of the beam sample, in bits (see Line starts)
 
-Writes to other addresses are ignored, and so are the value bits that a
-register does not hold, such as bits 15:2 of a write to ``OUTPUT_SHIFT``. A
-line takes a copy of all three registers when its line start reaches the core,
-and uses that copy until it ends. A register write therefore affects only the
-line starts that follow it, and never a line that is already running or
-pending.
+A write to ``0x00`` sets ``LINE_LENGTH`` and ``EMPTY_MARKER`` together. Writes
+to other addresses are ignored, and so are the value bits that a register does
+not hold, such as bits 14:13 of a write to ``0x00`` and bits 15:2 of a write to
+``OUTPUT_SHIFT``. A line takes a copy of every register when its line start
+reaches the core, and uses that copy until it ends. A register write therefore
+affects only the line starts that follow it, and never a line that is already
+running or pending.
 
 ``OUTPUT_SHIFT`` exists from release 1.3 on. Releases 1.1 and 1.2 ignore a
 write to ``0x06`` as they ignore any other free address, and always round with
 ``k`` = 0. You can therefore send the same register writes to every release.
+
+``EMPTY_MARKER`` exists from release 1.4 on. Releases 1.1 to 1.3 ignore bit 15
+of a write to ``0x00``, and a line of length 0 gives no frame there whatever
+you write.
 
 Delay tables
 ------------
@@ -426,6 +437,17 @@ bus thus shows, in the order in which the line starts arrived, either the
 ``L`` samples of each line or one marker frame. Idle frames may lie between
 them. Up to 255 marker frames can be owed to the line starts that arrive
 while one line is pending. Further ones are not reported.
+
+A line of length 0 shows nothing on the bus unless its copy of
+``EMPTY_MARKER`` is set. Set ``EMPTY_MARKER`` if you count one output item per
+line start and may send empty lines, such as a skipped scan line. A line
+whose copied length is 0 and whose copied ``EMPTY_MARKER`` is 1 is dropped at
+the point at which it would begin, as the window check drops a line. It gives
+one marker frame, followed by the markers owed to the line starts dropped
+while it was pending, and it never becomes the running line. A line that the
+window check drops gives one marker whatever its ``EMPTY_MARKER``, never two.
+With ``EMPTY_MARKER`` clear, a line of length 0 gives no frame, and a line of
+nonzero length is the same whatever the bit.
 
 Table writes and line starts
 ----------------------------

@@ -1038,6 +1038,384 @@ on a scratch trial of the stages, whose cells gave 61 clusters. The build
 gives 60 clusters of 660 cells, 416 cone cells, 10 scan delay cells and 101
 repair cells, and removes 229 cells.
 
+Empty marker ECO
+----------------
+
+Release 1.4 adds the ``EMPTY_MARKER`` bit of the interface specification
+(sections Registers and Line order and the buffer window) as an ECO on the
+routed layout of release 1.3 that changes metal alone. Every cell keeps its
+master and its place, and the new logic is wired to spare cells that release
+1.3 placed. The change is a second patch, ``eco/marker/empty_marker.patch``,
+which make applies after ``eco/shift/output_shift.patch`` to a copy of the
+sources in ``build/eco3/src``. It carries the RTL, the model, the case
+generator, the ``output_shift`` case files and the model test
+``tests/model/test_empty_marker.py``. The ECO works in ``build/eco3`` with the
+scripts in ``eco/marker/``.
+
+Marker registers
+~~~~~~~~~~~~~~~~
+
+The bit takes two new flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Unit
+     - Loads
+   * - ``empty_marker``
+     - command dispatch
+     - payload bit 15 of a register write to ``0x00``, with ``line_length``
+   * - ``pending_empty_marker``
+     - line control
+     - ``empty_marker``, with ``pending_length`` when a line start is
+       accepted
+
+The empty marked line is one more term of the registered window check:
+
+.. code-block:: text
+
+   window_drop <= ... || (pending_length == 13'd0 && pending_empty_marker)
+
+The line-begin decision then drops the line as it drops any other, with a
+marker frame, no running line and the owed markers next. Like the other window
+terms, the new term is already exact in the cycle before the decision, because
+the pending copy changes only when a line start is accepted. The D input of
+``window_drop`` is the only changed endpoint. Written inside the decision, the
+same rule would change the next state of 65 registers (``frame_marker``,
+``frame_begin``, ``frame_sample``, ``line_active``, the running copies,
+``depth_count`` and ``need_set``), which no set of spares can rebuild (M1). No
+other unit changes, and the output formatter is untouched.
+
+Spare mapping
+~~~~~~~~~~~~~
+
+The patch table ``eco/marker/patch.tsv`` lists every pin that the ECO moves,
+with its instance, master, new net and, on the pins of a spare flip-flop, the
+register that the flip-flop holds. The ECO uses eight spares in clusters 21,
+22 and 23.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 8 54
+
+   * - Function
+     - Spare cell
+     - Cluster
+     - Pins
+   * - ``EMPTY_MARKER`` register
+     - ``spare_22_sdfrbpq_1``
+     - 22
+     - ``D=eco_marker_empty_marker_next``,
+       ``CLK=clknet_leaf_101__00642_``, ``RESET_B=net5000``,
+       ``SCE=net1018``, ``SCD`` from the Q of ``slot_entry[11]`` in
+       ``gen_channel[13]`` ``gen_slot[4]``, ``Q=eco_marker_empty_marker``
+   * - Its load mux
+     - ``spare_21_mux2_1``
+     - 21
+     - ``A0=eco_marker_empty_marker``,
+       ``A1=u_command_fifo.read_payload[15]``, ``S=net4319``,
+       ``X=eco_marker_empty_marker_next``
+   * - Pending copy register
+     - ``spare_23_sdfrbpq_1``
+     - 23
+     - ``D=eco_marker_pending_empty_marker_next``,
+       ``CLK=clknet_leaf_102__00642_``, ``RESET_B=net9442``,
+       ``SCE=net923``, ``SCD`` from the Q of ``table_write`` in
+       ``gen_quad[2]`` ``u_table_controller``,
+       ``Q=eco_marker_pending_empty_marker``
+   * - Its load mux
+     - ``spare_23_mux2_1``
+     - 23
+     - ``A0=eco_marker_pending_empty_marker``,
+       ``A1=eco_marker_empty_marker``, ``S=net4294``,
+       ``X=eco_marker_pending_empty_marker_next``
+   * - Zero test when marked
+     - ``spare_22_xor2_1``
+     - 22
+     - ``A=_17816_``, ``B=eco_marker_pending_empty_marker``,
+       ``X=eco_marker_zero_when_marked``
+   * - Empty marked line
+     - ``spare_22_and2_1``
+     - 22
+     - ``A=eco_marker_pending_empty_marker``,
+       ``B=eco_marker_zero_when_marked``, ``X=eco_marker_empty_line``
+   * - OR into the window check
+     - ``spare_22_nor2_1``, ``spare_22_inv_1``
+     - 22
+     - NOR2 ``A=_23422_``, ``B=eco_marker_empty_line``,
+       ``Y=eco_marker_window_drop_next_n``, INV
+       ``Y=eco_marker_window_drop_next``
+
+The D input of ``u_core.u_line_control.window_drop$_DFF_PN0_`` moves from
+``_23422_`` to ``eco_marker_window_drop_next``. The scan inputs of
+``slot_entry[0]`` in ``gen_channel[13]`` ``gen_slot[4]`` and of
+``slot_entry[14]`` in ``gen_channel[12]`` ``gen_slot[4]`` take the outputs of
+the two new flip-flops.
+
+The table was drawn function by function from the resynthesized netlist's
+cone of the two new registers and of the D input of ``window_drop``. Each
+input is a net of release 1.3 that already has the function needed. The nets
+were found by simulating release 1.3's netlist with biased inputs, and each
+was then proved by the equivalence check. ``_17816_`` is the released nonzero
+test of ``pending_length`` (a NAND4) and ``_23422_`` the released next state
+of ``window_drop`` (an OR3). ``net4319`` is a buffered copy of the load enable
+of ``LINE_LENGTH`` and ``net4294`` one of the load enable of
+``pending_length``.
+
+The spares hold no OR2, so the OR into the window check is a NOR2 and an INV.
+The test for an empty marked line needs no inverter. The XOR2 of the nonzero
+test with the pending copy equals "length is zero" whenever the copy is 1,
+and the AND2 with the copy covers the case in which it is 0.
+
+A tapped net must have fewer than 8 loads, because the new pin must stay
+within Liberty's fanout limit of 8. The first table tapped ``_20763_`` and
+``net4288``, which have 8 loads, and the ECO's check stopped on the fanout
+limit at ``_44606_/Y`` and ``rebuffer4288/Y``. Their buffered copies
+``net4319`` (7 loads) and ``net4294`` (5 loads) are tapped instead.
+
+Every spare must lie within 210 um of every cell it drives, which is 1.2
+times the cluster reach of 175 um. The farthest is 193 um, from the pending
+copy in cluster 23 to the XOR2 and AND2 of cluster 22. A spare pin is of use
+only if the router can reach it under the released wiring. A trial of the
+router over clusters 21, 22, 23, 29, 30, 36 and 41, with every other net
+fixed, found no access point on these pins:
+
+* ``spare_21_sdfrbpq_1/Q`` and ``spare_21_inv_1/Y``
+* ``spare_22_mux2_1/X``
+* ``spare_29_mux2_1/X``
+* ``spare_36_and2_1/X`` and ``spare_36_buf_1/X``
+* ``spare_41_buf_1/X``, ``spare_41_inv_1/Y`` and ``spare_41_mux2_1/X``
+
+Cluster 21's MUX2 therefore serves as the load mux of ``EMPTY_MARKER`` in
+place of cluster 22's.
+
+The ECO taps only nets without Metal5 or Via4 wiring, because a net that is
+routed whole between Metal2 and Metal4 loses its upper wires and changes a
+mask that the ECO reuses (M4). ``u_command_fifo.read_payload[15]`` departs
+from this rule. It is the only net that carries bit 15 of the command, and
+its released wiring has Metal5 and Via4. It keeps every released wire and
+gains a branch in Metal1 to Metal4, so the reason for the rule does not
+arise, and the frozen check judges the held layers. The table check accepts
+the tap only because the net is named as a held tap (``--held-tap``). The
+two clock leaves also carry Metal5, and they keep it because they gain a
+branch alone.
+
+Clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Each new flip-flop hangs on a ``core_clk`` leaf with no clock gate between it
+and the ``core_clk`` pad, only buffers. The leaf must have room under the
+fanout limit of 8, and its registers must arrive within 0.10 ns of the mean
+of all ``core_clk`` registers (2.293 ns) in the slow-corner clock table of
+release 1.3's flow. The nearest leaf with room can lie behind a clock gate,
+such as the table write data gate beside the length register, and would then
+clock the flip-flop only on table writes (M3). The leaves of ``line_length``
+and ``pending_length`` would be the natural choice, but each already has 8
+loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Leaf
+     - Loads before
+     - Loads after
+     - Registers against the mean
+   * - ``empty_marker``
+     - ``clknet_leaf_101__00642_``
+     - 7
+     - 8
+     - +0.064 ns
+   * - ``pending_empty_marker``
+     - ``clknet_leaf_102__00642_``
+     - 4
+     - 5
+     - +0.008 ns
+
+The resets come from ``net5000`` and ``net9442``, leaves of the core reset
+tree below ``u_core_reset_sync.u_bypass`` with 6 loads each, and the scan
+enables from ``net1018`` and ``net923``, leaves of the ``test_scan_en`` tree.
+
+``empty_marker`` joins chain 0 behind ``slot_entry[11]`` of
+``gen_channel[13]`` ``gen_slot[4]``, 34 um away. ``pending_empty_marker``
+joins chain 1 behind ``table_write`` of quad 2's table controller, 11 um
+away. Both places lie after the chain's last falling-edge flip-flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Release 1.3
+     - 846
+     - 846
+     - 847
+     - 847
+     - 847
+     - 846
+     - 277
+     - 438
+   * - Release 1.4
+     - 847
+     - 847
+     - 847
+     - 847
+     - 847
+     - 846
+     - 277
+     - 438
+
+The ECO writes its own chain file, ``build/eco3/scan_chains.tsv``. Its spare
+list, ``build/eco3/spares.tsv``, gains a ``use`` column that holds
+``unused``, ``logic`` or the name of the register.
+
+Stages
+~~~~~~
+
+The copy with both patches is synthesized with the release's script,
+constraints and multipliers. Its netlist is the reference for the cone
+comparison and the equivalence check. The ECO then edits release 1.3's routed
+database in these stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - ``table``
+     - checks the patch table on release 1.3's DEF, netlist, spare list,
+       chain file and clock table, prints each used spare with its cluster
+       and distance, and stops on a spare beyond 210 um, on a tap on held
+       wiring, on a gated, full, early or late clock leaf and on a wrong
+       chain position
+   * - ``0_baseline``
+     - times release 1.3 on the check's own extraction (release 1.3's stage)
+   * - ``1_apply``
+     - moves each listed pin to its net, takes the spare inputs off their tie
+       nets, checks that the cell count is unchanged and lists the changed
+       nets in ``net_changes.tsv``
+   * - ``2_branches``
+     - in a scratch copy, joins each new pin of a kept net to the nearest pin
+       of that net with a scratch net
+   * - ``fixed_wiring``
+     - marks the wiring of every other net FIXED in the scratch DEF
+   * - ``3_route``
+     - routes globally for the guides, then routes the changed nets alone in
+       detail between Metal2 and Metal4, with Metal1 for pin access
+   * - ``splice``
+     - splices the router's wiring of the changed nets into the patched DEF
+   * - ``4_finish``
+     - reads the spliced DEF, checks antennas and writes ``final.def``,
+       ``12_finish.odb`` and ``final.v``
+   * - ``5_check``
+     - extracts the finished layout as ``0_baseline`` does and judges every
+       endpoint and the electrical limits
+
+A net that is new or has lost a pin is routed whole. A net that has only
+gained pins keeps its wiring and gets a branch. The router sees each branch as
+a scratch net from the new pin to the nearest pin of the kept net, and sees
+every other net as fixed wiring that it cannot touch. The splice replaces the
+wiring of each net routed whole, appends each branch to its kept net as NEW
+segments and leaves the text of every other net as release 1.3 wrote it. The
+upper masks and every untouched wire therefore stay as released. A clock leaf
+is never routed whole, because that would move the arrival of its other
+registers while hold stands at +0.110 ns against the bound of 0.10 ns (M4).
+Run the frozen check alone on each routed trial with ``make eco3-frozen``.
+
+The check stage passes an endpoint that meets the level's goals or keeps its
+released slack, both on the ECO's own extraction. No pin may be over a slew,
+capacitance or fanout limit that the released layout met.
+
+The cone comparison of release 1.3 takes the spare list and the patch table
+for this ECO (M2). Its first run compares release 1.3's final netlist with
+the resynthesized copy. It leaves every spare flip-flop out of the released
+side, maps each new register of the synthesis to exactly one spare flip-flop
+of the list, and stops unless it finds exactly two new registers and one
+changed endpoint. The final check compares the finished netlist with the
+resynthesized one. Each used spare then takes the name of its register, the
+unused spare flip-flops are left out, and every endpoint must prove equal.
+``make eco3-cones-fails`` shows the final check stop on a table that swaps
+the spares of the two registers and on one that maps a register to a spare
+NAND2.
+
+The first routed trial in the working build gave these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First routed trial
+   * - Nets routed
+     - 28, of which 18 whole (8 new nets, 6 spare tie nets, ``_23422_`` and
+       2 chain links) and 10 branches
+   * - Router violations
+     - 0
+   * - Nets with antenna violations
+     - 0
+   * - Cells added, removed, resized or moved
+     - 0
+   * - Frozen check
+     - 13 of 13 items pass
+   * - Worst setup in ``func_slow``, own extraction
+     - +0.283 ns, equal to release 1.3
+   * - Worst hold in ``func_fast``, own extraction
+     - +0.110 ns, equal to release 1.3
+
+The frozen items found no change on Metal5, TopMetal1, TopMetal2, Via4,
+TopVia1, TopVia2 or the base layers, nor in the clock tree apart from the two
+new flip-flops. Every endpoint met the goals or kept its released slack.
+
+Masks
+~~~~~
+
+The GDS stage draws metal fill again on a fixed grid, so the fill changes only
+where wires have changed. The mask list compares the GDS of release 1.3 and
+release 1.4 layer by layer and names every layer that differs. It must name
+Metal1 to Metal4 and Via1 to Via3 and nothing else. Metal1 is among them
+because the router uses it for pin access.
+
+Sign-off level and goals
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level ``whitebeam-eco3`` signs off ``build/eco3`` with the design
+description and synthesized netlist of the copy with both patches and the
+same locked limits as release 1.3. Its frozen start is release 1.3's final
+DEF. It keeps the ports, pins, pin order, outline, base layers and clock tree
+and the layers Metal5, TopMetal1, TopMetal2, Via4, TopVia1 and TopVia2. Only
+the two spare flip-flops that gain a clock are excepted. The kit's extra DRC
+rules are on. The goals were committed before the ECO ran in the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - Setup slack
+     - at least +0.34 ns
+     - release 1.3's +0.350 ns, less 10 ps for the coupling of the new wires
+   * - Hold slack
+     - at least +0.10 ns
+     - the bound of the specification
+   * - Power of the virus window
+     - at most 111.0 mW
+     - release 1.3's goal
+   * - Placed cells
+     - at most 42,462
+     - release 1.3's count, since no cell is added
+
+The new logic changes state only on a register write to ``0x00`` and on an
+accepted line start, and the unused spares stay tied, so the power goal of
+release 1.3 stays.
+
 Size
 ----
 
