@@ -21,6 +21,37 @@ if {$antennas > 0} {
     error "the spliced layout has $antennas antenna nets"
 }
 
+# Check the design rules around the changed nets as the router does, with
+# fixed shapes paired too
+set box {}
+foreach name [split [string trim [read [open $reports/routed_nets.txt]]] \n] {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set pin [$iterm getBBox]
+        if {$box eq ""} {
+            set box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+        } else {
+            lassign $box x0 y0 x1 y1
+            set box [list [expr {min($x0, [$pin xMin])}] [expr {min($y0, [$pin yMin])}] \
+                [expr {max($x1, [$pin xMax])}] [expr {max($y1, [$pin yMax])}]]
+        }
+    }
+}
+lassign $box x0 y0 x1 y1
+set margin 20000
+drt::check_drc -output_file $reports/eco_drc.rpt -fixed_pairs on -fixed_pairs_spacing on \
+    -box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+set report [open $reports/eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+puts "eco finish: $violations design rule violations around the changed nets"
+if {$violations > 0} {
+    error "the spliced layout has $violations design rule violations, listed in $reports/eco_drc.rpt"
+}
+
 # Save
 write_db $build/12_finish.odb
 write_def $build/12_finish.def

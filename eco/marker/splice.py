@@ -49,6 +49,37 @@ def split_block(lines):
     return connections, routing
 
 
+VIA_LINE = re.compile(r"\s*(?:NEW|\+ ROUTED) (Metal\d) \( (-?\d+) (-?\d+) \) (Via\d)\w*\s*$")
+
+
+def join_at_anchor(kept, extra, reach=1000):
+    """Replace a branch via that lands near a via of the kept wiring on the
+    same pin by a wire to that via, since two cuts on one pin read as a cut
+    short or leave a gap below the spacing rule."""
+    kept_vias = []
+    for line in kept:
+        match = VIA_LINE.match(line)
+        if match:
+            kept_vias.append((match.group(4), int(match.group(2)), int(match.group(3))))
+    result, joins = [], 0
+    for line in extra:
+        match = VIA_LINE.match(line)
+        if match and match.group(4) == "Via1":
+            x, y = int(match.group(2)), int(match.group(3))
+            near = [(abs(kx - x) + abs(ky - y), kx, ky) for cut, kx, ky in kept_vias
+                    if cut == "Via1" and abs(kx - x) + abs(ky - y) <= reach]
+            if near:
+                _, kx, ky = min(near)
+                if ky != y:
+                    result.append(f"      NEW Metal2 ( {x} {y} ) ( * {ky} )\n")
+                if kx != x:
+                    result.append(f"      NEW Metal2 ( {x} {ky} ) ( {kx} * )\n")
+                joins += 1
+                continue
+        result.append(line)
+    return result, joins
+
+
 def join_block(connections, routing):
     lines = connections + routing
     lines[-1] = lines[-1].rstrip("\n").rstrip() + " ;\n"
@@ -71,7 +102,7 @@ if branch_rows[0] != ["branch", "net", "anchor", "distance_um"]:
     sys.exit(f"splice: unexpected header in {args.branches}")
 parents = {row[0]: row[1] for row in branch_rows[1:]}
 
-replaced = appended = 0
+replaced = appended = duplicates = joined = 0
 for name in names:
     if name not in routed:
         sys.exit(f"splice: the router's DEF has no net {name}")
@@ -87,7 +118,14 @@ for name in names:
         if not kept:
             sys.exit(f"splice: {parent} has no released wiring to branch from")
         wiring[0] = wiring[0].replace("+ ROUTED ", "NEW ", 1)
-        patched[parent] = join_block(connections, kept + wiring)
+        # Leave out a via or wire that the kept wiring already has at the
+        # anchor pin, since two equal cuts read as a cut short
+        present = {line.strip() for line in kept}
+        extra = [line for line in wiring if line.strip() not in present]
+        duplicates += len(wiring) - len(extra)
+        extra, joins = join_at_anchor(kept, extra)
+        joined += joins
+        patched[parent] = join_block(connections, kept + extra)
         appended += 1
     else:
         if name not in patched:
@@ -101,4 +139,5 @@ with open(args.out, "w") as target:
     for name in order:
         target.writelines(patched[name])
     target.writelines(tail)
-print(f"splice: {replaced} nets routed whole and {appended} branches added to kept nets in {args.out}")
+print(f"splice: {replaced} nets routed whole and {appended} branches added to kept nets in {args.out}, "
+      f"{duplicates} shapes that the kept wiring already had left out, {joined} branches joined through a kept via")
