@@ -4,9 +4,10 @@ import argparse
 import re
 import sys
 
-# The final layout may hold at most this share of the core in cells and
-# macros, above which routing in Metal2 to Metal5 was seen to fail.
-LIMIT_PCT = 70.0
+# Specified share of the core in cells and macros, fill cells left out, and
+# the allowed distance from it in points
+TARGET_PCT = 56.0
+TOLERANCE_PCT = 1.0
 UNCOUNTED = ("CORE SPACER",)
 
 parser = argparse.ArgumentParser(description="Sum cells and macros over the core of a routed DEF.")
@@ -95,9 +96,14 @@ for name, master, x, y, orientation in components:
     counted += 1
 utilization = 100 * (cell_area + macro_area) / core_area
 print(f"check utilization: {counted} cells and macros, cells {cell_area:.0f} um2, macros {macro_area:.0f} um2")
-print(f"check utilization: {utilization:.1f}% of the core (limit {LIMIT_PCT:.1f}%)")
-if utilization > LIMIT_PCT:
-    faults.append(f"utilization of {utilization:.1f}% is over {LIMIT_PCT:.1f}%")
+low, high = TARGET_PCT - TOLERANCE_PCT, TARGET_PCT + TOLERANCE_PCT
+print(f"check utilization: {utilization:.2f}% of the core (specified {TARGET_PCT:.1f}%, "
+      f"allowed {low:.1f}% to {high:.1f}%)")
+
+# Name the share ahead of any cells outside the core, of which only the
+# first few are printed
+if not low <= utilization <= high:
+    faults.insert(0, f"utilization of {utilization:.2f}% is outside {low:.1f}% to {high:.1f}%")
 
 # Print the verdict last
 for fault in faults[:20]:

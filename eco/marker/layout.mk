@@ -155,3 +155,6 @@ eco3-signoff: eco3
 
 eco3-signoff-run:
 	signoff run signoff/whitebeam_eco3.toml --out $(ECO3_SIGNOFF_OUT) -j $(SIGNOFF_SHARE) $(SIGNOFF_FLAGS)
+
+# Own checks of release 1.4
+-include eco/marker/release.mk
