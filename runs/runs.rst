@@ -201,3 +201,28 @@ says otherwise. A dash means the stage did not reach that figure.
      - 0
      - 712,773
      - `R13 release 1.3 from a clean rebuild <r13_clean_rebuild.rst>`_
+   * - R14
+     - 93da03a, 4264cc2
+     - empty marker ECO trials in the working build; the first trial's
+       sign-off failed routing, DRC (faults at anchor pins) and record, the
+       second trial's frozen and routing checks pass
+     - 0.350 (all clocks)
+     - 0
+     - 0.110
+     - 28 nets routed again, 10 router faults at anchor pins in the first
+       trial, none in the second
+     - 2 (first trial)
+     - 712,773
+     - `R14 empty marker ECO trials <r14_marker_trials.rst>`_
+   * - R15
+     - 31d8526
+     - clean rebuild of four levels with ``--record``: release 1.1, the
+       hold recovery ECO and the output shift ECO PASS; the empty marker
+       ECO's sign-off was killed for lack of memory
+     - 0.350 (all clocks, ``whitebeam-eco2``)
+     - 0
+     - 0.110
+     - -
+     - 0 (three levels)
+     - 712,773
+     - `R15 first clean rebuild of four levels <r15_four_level_rebuild.rst>`_
