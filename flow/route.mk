@@ -104,8 +104,9 @@ $(LAYOUT_DIR)/route.png: $(LAYOUT_DIR)/gds_picture.sum
 SIGNOFF_FLAGS ?=
 # The hold recovery ECO reads the parasitics of release 1.1's sign-off, so that
 # one runs first. The three ECO layouts are then built in turn and signed off
-# side by side, each sign-off with its share of the cores.
-SIGNOFF_SIDE_BY_SIDE ?= 3
+# side by side, each sign-off with its share of the cores. Two at a time fit
+# in 47 GB: with three, the DRC step ran out of memory (runs R15 and R16).
+SIGNOFF_SIDE_BY_SIDE ?= 2
 SIGNOFF_SHARE = $$(( $$(nproc) / $(SIGNOFF_SIDE_BY_SIDE) ))
 signoff: route
 	signoff run signoff/whitebeam.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
