@@ -263,7 +263,7 @@ Sign-off checks are named by their keys (``equiv``, ``gatesim``, ``frozen``).
      - The cone comparison listing exactly two new registers and one changed
        endpoint, ``equiv`` of the ECO's netlist with the resynthesized copy,
        and ``test=output_shift`` on the patched RTL and on the ECO's netlist
-       (``gatesim``)
+       (``gatesim``); closed in run R16
    * - M2
      - major
      - Release 1.3's cone comparison counts every sequential cell, so it
@@ -277,7 +277,8 @@ Sign-off checks are named by their keys (``equiv``, ``gatesim``, ``frozen``).
      - The comparison's first run on release 1.3's netlist and its final
        check on the ECO's netlist with the spare map, and
        ``make eco3-cones-fails``, which stops on a table that swaps the two
-       registers' spares and on one that maps a register to a spare NAND2
+       registers' spares and on one that maps a register to a spare NAND2;
+       closed in run R16
    * - M3
      - major
      - The nearest clock leaf with room may lie behind a clock gate, such as
@@ -290,6 +291,7 @@ Sign-off checks are named by their keys (``equiv``, ``gatesim``, ``frozen``).
      - ``test=output_shift`` on the ECO's final netlist at gate level,
        ``equiv`` (clock source and edge of every register), and the table
        check, which stops on a leaf behind a clock gate
+       (``make eco3-table-fails``); closed in run R16
    * - M4
      - major
      - Every tapped net gains a pin. Routed again whole with Metal4 as the
@@ -303,4 +305,5 @@ Sign-off checks are named by their keys (``equiv``, ``gatesim``, ``frozen``).
        wiring is spliced into release 1.3's DEF.
      - ``signoff run --only frozen`` on each routed trial and in the level's
        sign-off, the mask list from the two GDS, and hold of the leaves'
-       other registers at the sign-off
+       other registers at the sign-off; closed in run R16 (run R14 found and
+       mended the faults at anchor pins)

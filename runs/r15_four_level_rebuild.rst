@@ -48,11 +48,12 @@ and the three sign-offs side by side the last 53.
 The kernel ended the sign-off of ``whitebeam-eco3`` 40 minutes into the
 side-by-side step (``Out of memory: Killed process 11657 (python3)``, 8.0 GB
 resident). At that time the working build also ran a whole sign-off of the
-same level and the GDS stages of its second trial (run R14), so the machine
-held five heavy jobs. The level's layout at this commit also carries the
-anchor pin faults that run R14 found in its first trial, which commit 4264cc2
+same level and the GDS stages of its second trial (run R14). Run R16 ran out
+of memory in the same step with nothing else running, so three sign-offs side
+by side do not fit in 47 GB, and commit 39fa09e runs two at a time.
+
+The level's layout at this commit also carries the anchor pin faults that run R14 found in its first trial, which commit 4264cc2
 mends, so its sign-off would have failed routing and DRC in any case.
 
 The release 1.3 layout (``build/eco2/final.def``) equals run R13's byte for
-byte. Run R16 rebuilds from commit 2869a56 with the machine otherwise left
-to it during the side-by-side step.
+byte. Run R16 rebuilds from commit 2869a56.

@@ -50,3 +50,20 @@ whitebeam-eco2,setup_slack_ns,0.350425
 whitebeam-eco2,synth_cells,30126
 whitebeam-eco2,timed_endpoints,54005
 whitebeam-eco2,wire_length_um,2.96268e+06
+whitebeam-eco3,bench_cycles,18001
+whitebeam-eco3,bench_cycles_per_set,3.997
+whitebeam-eco3,bench_virus_end_ns,152444
+whitebeam-eco3,bench_virus_start_ns,111573
+whitebeam-eco3,cell_area_um2,712773
+whitebeam-eco3,core_area_um2,4.00904e+06
+whitebeam-eco3,die_area_um2,7.46929e+06
+whitebeam-eco3,excepted_endpoints,24308
+whitebeam-eco3,exceptions,33
+whitebeam-eco3,hold_slack_ns,0.110373
+whitebeam-eco3,max_delays_ns,48.695
+whitebeam-eco3,period_ns,8.695
+whitebeam-eco3,power_mw,110.45
+whitebeam-eco3,setup_slack_ns,0.350393
+whitebeam-eco3,synth_cells,30199
+whitebeam-eco3,timed_endpoints,54023
+whitebeam-eco3,wire_length_um,2.96502e+06

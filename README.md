@@ -14,7 +14,36 @@ The picture shows release 1.3 (run R13, whose layout equals run R12's byte
 for byte, so the picture is R12's file): the pad ring with its bond pads, the
 four rows of echo and table SRAMs and the routed standard cells between them.
 [runs/r12_spares.png](runs/r12_spares.png) marks the 60 spare cell clusters
-on the same layout.
+on the same layout, and [runs/r16_marker.png](runs/r16_marker.png) the
+spares and new wires of release 1.4's metal-only ECO.
+
+## Release 1.4: empty-line marker
+
+Release 1.4 lets an empty line ask for a marker. Bit 15 of the register at
+`0x00` is `EMPTY_MARKER` (reset 0), written with `LINE_LENGTH`, and a line
+copies it with the length when its line start reaches the core. A line whose
+copied length is 0 and whose copied bit is 1 gives one marker frame at the
+decision at which it would begin, exactly as a line that the window check
+drops, with the owed markers after it. A dropped line gives one marker
+whatever the bit, and with the bit clear a line of length 0 still gives no
+frame, so every earlier run gives the same output. The interface
+specification (sections Registers and Line order and the buffer window) gives
+the rule.
+
+The change is made in metal alone on release 1.3's routed layout, with the
+spare cells that release 1.3 placed: no cell is added, removed, moved or
+resized, and the Metal5, TopMetal1 and TopMetal2 masks and their vias are
+reused. The RTL, model, case and testbench change is a second patch,
+`eco/marker/empty_marker.patch`, applied after the output shift patch to a
+copy in `build/eco3/src`. The patch table `eco/marker/patch.tsv` maps the two
+new registers and the new logic onto eight spares, and the stages in
+`eco/marker/` check the table, move the listed pins, route only the changed
+nets between Metal2 and Metal4 with every other net's wiring fixed, splice the
+new wiring into release 1.3's layout and check it (the plan, section Empty
+marker ECO). Its level is `whitebeam-eco3` (`signoff/whitebeam_eco3.toml`),
+with the same locked limits, a frozen table from release 1.3's layout that
+holds the base layers, the clock tree and the upper masks, the kit's extra
+DRC rules and goals committed from the plan before the ECO ran.
 
 ## Release 1.3: output shift
 
@@ -48,90 +77,80 @@ plan before the ECO ran in the build.
 
 ## Targets and results
 
-Release 1.3's figures come from run R13 at commit 9ae1bcd
-([runs/r13_clean_rebuild.rst](runs/r13_clean_rebuild.rst)): a clean clone
+Release 1.4's figures come from run R16 at commit 2869a56
+([runs/r16_marker_rebuild.rst](runs/r16_marker_rebuild.rst)): a clean clone
 built into an empty folder with `make signoff SIGNOFF_FLAGS=--record
-THREADS=8`, which rebuilt and signed off release 1.1, the hold recovery ECO
-and the output shift ECO, followed by the output shift ECO's release run and
-`make release-checks-eco2 THREADS=8`. Its layouts equal those of run R12
-([runs/r12_leaf_by_arrival.rst](runs/r12_leaf_by_arrival.rst)) byte for
-byte, so R12's pictures stand for it. After the tag, commit 9b50582
-reads the chain file through the ECO's table reader; the ECO's stages rerun on
-it in the working build give the same chain file, `final.def`, `final.v` and
-`12_finish.def` as R13, and no whole sign-off was run on it. Release 1.2's
-figures are run R08's.
-Runs are recorded in [runs/runs.rst](runs/runs.rst).
+THREADS=8`, which rebuilt release 1.1 and the three ECOs and signed off
+release 1.1, the hold recovery ECO and the empty marker ECO; the output shift
+ECO's sign-off in that run was ended for lack of memory (see Status).
+R16's release 1.3 layout equals R13's byte for byte, and its release 1.4
+layout equals the second trial of run R14 byte for byte. Release 1.3's
+figures come from run R13 at commit 9ae1bcd
+([runs/r13_clean_rebuild.rst](runs/r13_clean_rebuild.rst)), whose pictures
+are R12's. Runs are recorded in [runs/runs.rst](runs/runs.rst).
 
-| Target | Specification | Release 1.3 (R13) | Release 1.2 (R08) |
+| Target | Specification | Release 1.4 (R16) | Release 1.3 (R13) |
 |---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) | setup +0.350 ns (goal +0.35 ns; `half_data[0]/RESET_B`, no margin left), worst of `func`, `shift` and `mbist` at the slow, typical and fast corners | +0.361 ns |
-| Hold | clean at both corners | +0.110 ns (goal +0.10 ns) | +0.111 ns |
-| Rounding path into `result_data`, slow corner (ECO check's extraction) | within one core cycle | +0.42 ns (release 1.2: +2.57 ns) | - |
+| Core clock | 115 MHz (8.695 ns) | setup +0.350 ns (goal +0.34 ns), worst of `func`, `shift` and `mbist` at the slow, typical and fast corners | +0.350 ns (goal +0.35 ns; `half_data[0]/RESET_B`) |
+| Hold | clean at both corners | +0.110 ns (goal +0.10 ns) | +0.110 ns |
 | Throughput | at most 4.0 core cycles per set | 3.997 | 3.997 |
-| Read address to output pins | at most 16 core cycles | 9 core cycles (`make eco2-latency-check`, patched RTL) | 9 |
-| Standard cells | about 32,000 (64,000 allowed) | 30,126 synthesized; 42,462 placed (goal 42,790, planned before the run) | 41,496 placed |
-| Cone cells | as few as the change needs | 229 removed, 426 from synthesis added (416 logic, 10 flip-flops), 10 scan delay cells, 101 repair cells; 1,366 nets routed again | - |
-| Spare cells | about 500 in about 50 clusters, one within about 150 um of every cell | 660 in 60 clusters, every cell within 179 um (see below) | - |
-| Utilization (cells and macros over the core) | 56% | 55.8% | 55.5% |
-| Static IR drop at the virus load | 1.6% per rail (2% at 1.25 times the power) | VDD 4.74 mV (0.39%), VSS 3.91 mV (0.33%), maps `runs/r12_ir_vdd.png`, `runs/r12_ir_vss.png` | VDD 4.72 mV, VSS 3.90 mV |
-| Power of the virus window | at most 111.0 mW (ECO goal) | 110.43 mW at the typical corner | 110.23 mW |
-| DRC, LVS, antennas | none | 0 markers with the kit's extra rules, LVS clean, 0 antenna faults, 0 markers in the strict SRAM antenna deck | the same |
+| Read address to output pins | at most 16 core cycles | 9 core cycles (`make eco3-latency-check`, patched RTL) | 9 |
+| Standard cells | about 32,000 (64,000 allowed) | 30,199 synthesized; 42,462 placed (goal 42,462, none added) | 30,126 synthesized; 42,462 placed |
+| Metal-only change | no cell added, removed, moved or resized; Metal5 and above unchanged | 0 cells added, removed, resized or moved; 28 nets routed again (10 of them keep their wiring and gain a branch); 2.87 mm of new wire on Metal2 to Metal4; frozen check 13 of 13 | 229 cells removed, 426 added; 1,366 nets routed again |
+| Spare cells | about 500 in about 50 clusters, one within about 150 um of every cell | 8 of 660 used (2 flip-flops, 2 MUX2, XOR2, AND2, NOR2, INV) in clusters 21 to 23, each within 193 um of its loads | 660 in 60 clusters, every cell within 179 um |
+| Masks that differ from release 1.3 | Metal1 to Metal4 and Via1 to Via3 at most | Metal2, Metal3, Metal4 (drawing and fill), Via1, Via2, Via3 (mask list) | - |
+| Utilization (cells and macros over the core) | 56% | 55.8% | 55.8% |
+| Static IR drop at the virus load | 1.6% per rail (2% at 1.25 times the power) | VDD 4.74 mV, VSS 3.91 mV, maps `runs/r16_ir_vdd.png`, `runs/r16_ir_vss.png` | VDD 4.74 mV, VSS 3.91 mV |
+| Power of the virus window | at most 111.0 mW (ECO goal) | 110.45 mW at the typical corner | 110.43 mW |
+| DRC, LVS, antennas | none | 0 markers with the kit's extra rules, LVS clean, 0 antenna faults (the strict SRAM antenna deck: 0 markers, working build) | 0 markers with the kit's extra rules, LVS clean, 0 antenna faults |
 | Memory self-test | passes on all twelve SRAMs in the final netlist | passes in the sign-off's gate-level runs of the final netlist | the same |
-| Register clock spread from the mean (own check) | at most 0.30 ns | 0.219 ns on `core_clk` at the slow corner (R11: 0.496 ns, missed) | 0.216 ns |
 
 ## Status
 
-Release 1.3 is tagged `release-1.3` on the commit that records run R13, and
-release 1.2 `release-1.2` on the one that records runs R08 and R09 (cafd366).
-Run R13 built commit 9ae1bcd from a clean clone into an empty build folder and
-gives SIGNOFF PASS at all three levels (`whitebeam`, `whitebeam-eco`,
-`whitebeam-eco2`, each with `--record`); the release run of `whitebeam-eco2`
-gives SIGNOFF PASS (31 passed, the record check included), and `make
-release-checks-eco2` passes all 18 checks. No item is pending (there is no
-`signoff/pending` file). The new flip-flops hang on clock leaves whose
-registers arrive within 0.10 ns of the `core_clk` mean, and the clock spread
-is 0.219 ns (R11: 0.496 ns at `running_shift[0]`, missed).
+Release 1.4 is built and its level `whitebeam-eco3` gives SIGNOFF PASS (30 passed, with `--record`) in run
+R16, from a clean clone. It is not released and not tagged yet: the release
+asks for one clean `make signoff` that signs off all four levels, and in R16
+the output shift ECO's sign-off (level `whitebeam-eco2`) ran out of memory,
+with three sign-offs side by side. Commit 39fa09e signs off two at a time; a
+clean rebuild at that commit, the release run of `whitebeam-eco3` and `make
+release-checks-eco3` on its build are still to run, and then the tag
+`release-1.4`. Release 1.3 is tagged `release-1.3` on the commit that records
+run R13, and release 1.2 `release-1.2` on the one that records runs R08 and
+R09 (cafd366). No item is pending (there is no `signoff/pending` file).
 
-* Weakness: the level's worst endpoint, `half_data[0]/RESET_B` (recovery from
-  the core reset synchronizer), is at +0.350 ns against the goal of +0.35 ns.
-  Its logic is old and kept; it loses 9.9 ps to new and rerouted wires that
-  couple onto the `core_clk` trunk ahead of the synchronizer, and a later
-  metal change near that trunk can break the goal.
-* Weakness: the output shift ECO's baseline stage lists the register
-  arrivals itself, with the worst arrival over all scenes loaded together
-  (mean 2.432 ns), while the flow's clock report already writes one table per
-  corner (2.293 ns at the slow corner). Reading that table would move the
-  centre of the 0.10 ns leaf window and can change the chosen leaves, so the
-  listing stays in release 1.3.
-* Closed in release 1.3: the register and rule in the interface
-  specification, the patch with the RTL, model, case and twelfth bench run,
-  the ECO stages with the cone comparison (seen to stop on a renamed
-  register), spare cells and spare list, the level `whitebeam-eco2` with its
-  goals all met, CI benching the patched copy, the review rows E1 to E5, the
-  clock leaves chosen by arrival, the clean rebuild and release run of
-  release 1.3, and runs R10 to R13.
-* Spare cells: the plan asked for about 50 clusters with one within about
-  150 um of any cell. On this floorplan 150 um takes 76 clusters. The ECO uses
-  a reach of 175 um, 60 clusters of 11 cells (660 cells); every cell lies
-  within 179 um of one.
-* Mutants: 26 of 30 and 18 of 20, the six survivors of release 1.2.
-  Survivor 3 lies in line control, which the patch changes. It is argued in
-  `tb/README.rst`, and a probe run showed every output equal with and
-  without it.
-* RC corners: the sign-off extracts once with the kit's nominal rules and
-  times the slow corner at 1.12 times and the fast corner at 0.88 times that
-  capacitance, with nominal resistance ("IHP_rcx_patterns.rules is nominal
-  only"). That covers a capacitance spread of 12% either way. Resistance
-  corners and true maximum and minimum RC extraction stay open, and the
-  flow's own repair works at nominal RC.
-* Still open from release 1.2: hold cells on 305 of the 344 echo SRAM
-  self-test write pins, the self-test data broadcast into the table SRAMs at
-  2.22 ns of setup in `mbist`, and quad fences.
-
-Release 1.2's placed-cell goal (41,496) was set equal to its result after the
-run; release 1.3's goals were committed from the plan before the ECO ran in
-the build (the plan, section Output shift ECO).
-
+* Closed in release 1.4 so far: the bit and rule in the interface
+  specification, the patch with the RTL, model, cases and model tests, the
+  new cases in the `output_shift` run (they fail on release 1.3's RTL), the
+  cone comparison with the spare map (2 new registers, 1 changed endpoint;
+  seen to stop on a swapped and on a NAND2 mapping), the checked patch table
+  (seen to stop on a far spare and on a gated clock leaf), the metal-only
+  stages with the frozen check on each trial, the level with its goals,
+  CI benching the patched copy, the review rows M1 to M4, and runs R14 to
+  R16.
+* `make release-checks-eco3` ran once in the working build on the second
+  trial's layout (21 passed, 0 failed), with the drop maps of the first
+  trial's sign-off, since that layout was not signed off whole there. It
+  has not run on R16's build.
+* Departure from the plan: `u_command_fifo.read_payload[15]` is the only net
+  that carries bit 15 of the command, and its released wiring has Metal5 and
+  Via4. The table taps it with a branch and keeps every released wire; the
+  frozen check and the mask list show Metal5 unchanged.
+* Weakness: a branch starts at the kept net's nearest pin, not at its
+  nearest wire, so some branches are longer than they need be (the longest,
+  on `net4294`, is 369 um).
+* Weakness: the level's worst setup endpoint is still `half_data[0]/RESET_B`
+  near the goal (see the table); a later metal change near the `core_clk`
+  trunk ahead of the core reset synchronizer can break it. The new wires
+  stay in the middle of the core, away from that trunk.
+* Mutants: 26 of 30 and 18 of 20 at every level, the same six survivors.
+  Survivor 3 lies in line control, which the patch changes; the argument in
+  `tb/README.rst` covers the empty marked line too.
+* Still open from release 1.3: the baseline stage's own arrival listing
+  beside the flow's per-corner clock table, RC resistance corners (the
+  sign-off scales capacitance only, by 1.12 and 0.88), and from release 1.2
+  the hold cells on 305 of the 344 echo SRAM self-test write pins, the
+  self-test data into the table SRAMs at 2.22 ns of setup in `mbist`, and quad
+  fences.
 
 ## Using the repository
 
@@ -144,7 +163,7 @@ the build (the plan, section Output shift ECO).
 | `tests/` | generated test cases, the case generator, model unit tests, the stuck-cell self-test run |
 | `constraints/` | one SDC file per mode |
 | `flow/` | the layout flow: staged Tcl scripts and their settings |
-| `eco/` | the hold recovery ECO; `eco/shift/` the output shift ECO: its patch, stages, settings and checks |
+| `eco/` | the hold recovery ECO; `eco/shift/` the output shift ECO and `eco/marker/` the empty marker ECO: their patches, stages, settings and checks |
 | `scripts/` | the floorplan check, the layout picture and the check runner |
 | `signoff/` | the sign-off configurations of release 1.1 and of the ECO, their shared settings and the specification's locked limits |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -153,8 +172,9 @@ the build (the plan, section Output shift ECO).
 The test command is `bash .ci/run`, which installs what the checks use and
 runs `make ci`. Other targets: `make synth`, `make layout THREADS=8`,
 `make route THREADS=8` (clock tree, routing, fill, seal ring and GDS of
-release 1.1), `make signoff` (the whole sign-off of release 1.1, then the ECO
-on its extracted parasitics and the ECO's own whole sign-off),
+release 1.1), `make signoff` (the whole sign-off of release 1.1, then the
+three ECO layouts in turn and their whole sign-offs side by side, two at a
+time unless `SIGNOFF_SIDE_BY_SIDE` says otherwise),
 `make eco THREADS=8` (the ECO alone, once release 1.1 is signed off),
 `make eco-signoff SIGNOFF_FLAGS=--release ECO_SIGNOFF_OUT=build/signoff/eco_release`
 (a release run of the ECO),
@@ -164,7 +184,7 @@ against the sign-off's and its cells by endpoint class), `make eco-check-fails`
 (the ECO's hold check seen to fail on a bad table),
 `make handoff LAYOUT_DIR=build/eco` (GDS, netlist, LEF, Liberty and SPEF per
 corner, SDC per mode and the pin list of release 1.2), `make equivalence`,
-`make early`, `make function-checks`, `make bist-stuck`, `make eco2 THREADS=8` (the output shift ECO, after the hold recovery ECO), `make eco2-signoff`, `make eco2-bench`, `make eco2-cones-fails` and `make release-checks-eco2` (every own check of release 1.3).
+`make early`, `make function-checks`, `make bist-stuck`, `make eco2 THREADS=8` (the output shift ECO, after the hold recovery ECO), `make eco2-signoff`, `make eco2-bench`, `make eco2-cones-fails` and `make release-checks-eco2` (every own check of release 1.3), `make eco3 THREADS=8` (the empty marker ECO, after the output shift ECO), `make eco3-signoff`, `make eco3-frozen` (the frozen check alone, for a routed trial), `make eco3-bench`, `make eco3-table-fails`, `make eco3-cones-fails` and `make release-checks-eco3` (every own check of release 1.4, with the mask list).
 Every result is rebuilt under `build/`, which is never committed.
 
 The project needs the installed `signoff` command, which is its sign-off,
