@@ -1313,8 +1313,9 @@ database in these stages.
    * - ``splice``
      - splices the router's wiring of the changed nets into the patched DEF
    * - ``4_finish``
-     - reads the spliced DEF, checks antennas and writes ``final.def``,
-       ``12_finish.odb`` and ``final.v``
+     - reads the spliced DEF, checks antennas and the design rules around
+       the changed nets, and writes ``final.def``, ``12_finish.odb`` and
+       ``final.v``
    * - ``5_check``
      - extracts the finished layout as ``0_baseline`` does and judges every
        endpoint and the electrical limits
@@ -1322,9 +1323,15 @@ database in these stages.
 A net that is new or has lost a pin is routed whole. A net that has only
 gained pins keeps its wiring and gets a branch. The router sees each branch as
 a scratch net from the new pin to the nearest pin of the kept net, and sees
-every other net as fixed wiring that it cannot touch. The splice replaces the
-wiring of each net routed whole, appends each branch to its kept net as NEW
-segments and leaves the text of every other net as release 1.3 wrote it. The
+every other net as fixed wiring that it cannot touch. The kept net itself
+stays routed but not fixed in the scratch copy, since its fixed wires would
+shut the router out of the anchor pin. The splice replaces the wiring of each
+net routed whole, appends each branch to its kept net as NEW segments and
+leaves the text of every other net as release 1.3 wrote it. At the anchor
+pin it leaves out a via that the kept wiring already has, and joins a branch
+whose Via1 lands within 1 um of a kept Via1 through a Metal2 wire to that via,
+because two cuts on one pin read as a cut short or leave a Metal2 gap below
+the spacing rule (run R14). The
 upper masks and every untouched wire therefore stay as released. A clock leaf
 is never routed whole, because that would move the arrival of its other
 registers while hold stands at +0.110 ns against the bound of 0.10 ns (M4).

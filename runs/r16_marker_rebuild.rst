@@ -1,11 +1,12 @@
-R16 release 1.4 from a clean rebuild
-====================================
+R16 empty marker ECO from a clean rebuild
+=========================================
 
 Run R16 built commit 2869a56 from a clean clone into an empty folder, with an
 empty home folder, by ``make signoff SIGNOFF_FLAGS=--record THREADS=8``,
 starting at 00:13 UTC. It rebuilt release 1.1, the hold recovery ECO, the
 output shift ECO and the empty marker ECO, signed off release 1.1 and then
-the three ECO levels side by side, three at a time.
+the three ECO levels side by side, three at a time. It took 135 minutes, and
+make ended with status 2 because of the killed sign-off below.
 
 .. list-table::
    :header-rows: 1
@@ -23,10 +24,10 @@ the three ECO levels side by side, three at a time.
      - 110.51
      - 43,946
    * - ``whitebeam-eco``
-     - still running when this record was written
-     - -
-     - -
-     - -
+     - SIGNOFF PASS, 30 passed
+     - +0.361
+     - +0.111
+     - 110.23
      - 41,496
    * - ``whitebeam-eco2``
      - none: the process was killed for lack of memory

@@ -228,8 +228,8 @@ says otherwise. A dash means the stage did not reach that figure.
      - `R15 first clean rebuild of four levels <r15_four_level_rebuild.rst>`_
    * - R16
      - 2869a56
-     - clean rebuild of four levels with ``--record``: release 1.1 PASS,
-       the empty marker ECO PASS (30 passed); the output shift ECO's
+     - clean rebuild of four levels with ``--record``: release 1.1, the
+       hold recovery ECO and the empty marker ECO PASS; the output shift ECO's
        sign-off killed for lack of memory
      - 0.350 (all clocks, ``whitebeam-eco3``)
      - 0
@@ -237,4 +237,4 @@ says otherwise. A dash means the stage did not reach that figure.
      - 28 nets routed again with no violation
      - 0
      - 712,773
-     - `R16 release 1.4 from a clean rebuild <r16_marker_rebuild.rst>`_
+     - `R16 empty marker ECO from a clean rebuild <r16_marker_rebuild.rst>`_
