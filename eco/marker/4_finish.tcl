@@ -14,15 +14,8 @@ foreach lib $slow_libs {
 read_def $build/4_splice.def
 set block [ord::get_db_block]
 
-# Check the antenna rule on the spliced wiring
-set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
-puts "eco finish: $antennas antenna nets"
-if {$antennas > 0} {
-    error "the spliced layout has $antennas antenna nets"
-}
-
-# Check the design rules around the changed nets as the router does, with
-# fixed shapes paired too
+# Check the antenna rule on the spliced wiring, and the design rules around
+# the changed nets as the router does, with fixed shapes paired too
 set box {}
 foreach name [split [string trim [read [open $reports/routed_nets.txt]]] \n] {
     set net [$block findNet [string map {\\ {}} $name]]
@@ -44,13 +37,7 @@ lassign $box x0 y0 x1 y1
 set margin 20000
 drt::check_drc -output_file $reports/eco_drc.rpt -fixed_pairs on -fixed_pairs_spacing on \
     -box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-set report [open $reports/eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
-puts "eco finish: $violations design rule violations around the changed nets"
-if {$violations > 0} {
-    error "the spliced layout has $violations design rule violations, listed in $reports/eco_drc.rpt"
-}
+check_route $reports/eco_drc.rpt "eco finish"
 
 # Save
 write_db $build/12_finish.odb
