@@ -15,9 +15,10 @@ read_def $build/4_splice.def
 set block [ord::get_db_block]
 
 # Check the antenna rule on the spliced wiring, and the design rules around
-# the changed nets as the router does, with fixed shapes paired too
+# the changed nets and the kept nets that gained a branch, as the router does,
+# with fixed shapes paired too
 set box {}
-foreach name [split [string trim [read [open $reports/routed_nets.txt]]] \n] {
+foreach name [split [string trim "[read [open $reports/routed_nets.txt]]\n[read [open $reports/branch_parents.txt]]"] \n] {
     set net [$block findNet [string map {\\ {}} $name]]
     if {$net eq "NULL"} {
         continue
