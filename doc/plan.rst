@@ -1314,7 +1314,7 @@ database in these stages.
      - splices the router's wiring of the changed nets into the patched DEF
    * - ``4_finish``
      - reads the spliced DEF, checks antennas and the design rules around
-       the changed nets, and writes ``final.def``, ``12_finish.odb`` and
+       the changed nets and the kept nets that gained a branch, and writes ``final.def``, ``12_finish.odb`` and
        ``final.v``
    * - ``5_check``
      - extracts the finished layout as ``0_baseline`` does and judges every

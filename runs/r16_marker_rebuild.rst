@@ -78,3 +78,9 @@ Not run on this build: the release run of ``whitebeam-eco3`` and ``make
 release-checks-eco3``. The release checks ran once in the working build on
 the same layout (21 passed, 0 failed), with the drop maps of run R14's first
 trial.
+
+Commits aa2744a and 219bcf7 came after this run. They change only the finish
+stage's own checks (``check_route`` counts the violations, and the design
+rule box also covers the pins of the kept nets that gained a branch). ``make
+eco3`` rerun on them in the working build gives the same ``final.def``
+(sha256 cfd0f157); no sign-off was run on them.

@@ -84,7 +84,11 @@ THREADS=8`, which rebuilt release 1.1 and the three ECOs and signed off
 release 1.1, the hold recovery ECO and the empty marker ECO; the output shift
 ECO's sign-off in that run was ended for lack of memory (see Status).
 R16's release 1.3 layout equals R13's byte for byte, and its release 1.4
-layout equals the second trial of run R14 byte for byte. Release 1.3's
+layout equals the second trial of run R14 byte for byte. Commits aa2744a and 219bcf7,
+after R16, change only how the finish stage counts its checks and how far
+its design rule check reaches; `make eco3` rerun on them in the working build
+gives the same `final.def` (sha256 cfd0f157), and no sign-off was run on
+them. Release 1.3's
 figures come from run R13 at commit 9ae1bcd
 ([runs/r13_clean_rebuild.rst](runs/r13_clean_rebuild.rst)), whose pictures
 are R12's. Runs are recorded in [runs/runs.rst](runs/runs.rst).
