@@ -238,3 +238,15 @@ says otherwise. A dash means the stage did not reach that figure.
      - 0
      - 712,773
      - `R16 empty marker ECO from a clean rebuild <r16_marker_rebuild.rst>`_
+   * - R17
+     - a2caa2c
+     - clean rebuild of four levels with ``--record``, two sign-offs at a
+       time: all four levels PASS; then the empty marker ECO's release run
+       (PASS, record 19 of 19) and ``make release-checks-eco3`` (21 passed)
+     - 0.350 (all clocks, ``whitebeam-eco3``)
+     - 0
+     - 0.110
+     - 28 nets routed again with no violation
+     - 0
+     - 712,773
+     - `R17 release 1.4 from a clean rebuild <r17_release.rst>`_

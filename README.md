@@ -77,23 +77,19 @@ plan before the ECO ran in the build.
 
 ## Targets and results
 
-Release 1.4's figures come from run R16 at commit 2869a56
-([runs/r16_marker_rebuild.rst](runs/r16_marker_rebuild.rst)): a clean clone
-built into an empty folder with `make signoff SIGNOFF_FLAGS=--record
-THREADS=8`, which rebuilt release 1.1 and the three ECOs and signed off
-release 1.1, the hold recovery ECO and the empty marker ECO; the output shift
-ECO's sign-off in that run was ended for lack of memory (see Status).
-R16's release 1.3 layout equals R13's byte for byte, and its release 1.4
-layout equals the second trial of run R14 byte for byte. Commits aa2744a and 219bcf7,
-after R16, change only how the finish stage counts its checks and how far
-its design rule check reaches; `make eco3` rerun on them in the working build
-gives the same `final.def` (sha256 cfd0f157), and no sign-off was run on
-them. Release 1.3's
+Release 1.4's figures come from run R17 at commit a2caa2c
+([runs/r17_release.rst](runs/r17_release.rst)): a clean clone built into an
+empty folder with `make signoff SIGNOFF_FLAGS=--record THREADS=8`, which
+rebuilt release 1.1 and the three ECOs and signed off all four levels (PASS
+each, 159 minutes), then the release run of `whitebeam-eco3` (PASS, record
+19 of 19) and `make release-checks-eco3` (21 passed, 0 failed) on that
+build. R17's layouts equal R16's byte for byte, and its ECO picture and drop
+maps equal R16's files, which the table names. Release 1.3's
 figures come from run R13 at commit 9ae1bcd
 ([runs/r13_clean_rebuild.rst](runs/r13_clean_rebuild.rst)), whose pictures
 are R12's. Runs are recorded in [runs/runs.rst](runs/runs.rst).
 
-| Target | Specification | Release 1.4 (R16) | Release 1.3 (R13) |
+| Target | Specification | Release 1.4 (R17) | Release 1.3 (R13) |
 |---|---|---|---|
 | Core clock | 115 MHz (8.695 ns) | setup +0.350 ns (goal +0.34 ns), worst of `func`, `shift` and `mbist` at the slow, typical and fast corners | +0.350 ns (goal +0.35 ns; `half_data[0]/RESET_B`) |
 | Hold | clean at both corners | +0.110 ns (goal +0.10 ns) | +0.110 ns |
@@ -106,35 +102,33 @@ are R12's. Runs are recorded in [runs/runs.rst](runs/runs.rst).
 | Utilization (cells and macros over the core) | 56% | 55.8% | 55.8% |
 | Static IR drop at the virus load | 1.6% per rail (2% at 1.25 times the power) | VDD 4.74 mV, VSS 3.91 mV, maps `runs/r16_ir_vdd.png`, `runs/r16_ir_vss.png` | VDD 4.74 mV, VSS 3.91 mV |
 | Power of the virus window | at most 111.0 mW (ECO goal) | 110.45 mW at the typical corner | 110.43 mW |
-| DRC, LVS, antennas | none | 0 markers with the kit's extra rules, LVS clean, 0 antenna faults (the strict SRAM antenna deck: 0 markers, working build) | 0 markers with the kit's extra rules, LVS clean, 0 antenna faults |
+| DRC, LVS, antennas | none | 0 markers with the kit's extra rules, LVS clean, 0 antenna faults (the strict SRAM antenna deck: 0 markers) | 0 markers with the kit's extra rules, LVS clean, 0 antenna faults |
 | Memory self-test | passes on all twelve SRAMs in the final netlist | passes in the sign-off's gate-level runs of the final netlist | the same |
 
 ## Status
 
-Release 1.4 is built and its level `whitebeam-eco3` gives SIGNOFF PASS (30 passed, with `--record`) in run
-R16, from a clean clone. It is not released and not tagged yet: the release
-asks for one clean `make signoff` that signs off all four levels, and in R16
-the output shift ECO's sign-off (level `whitebeam-eco2`) ran out of memory,
-with three sign-offs side by side. Commit 39fa09e signs off two at a time; a
-clean rebuild at that commit, the release run of `whitebeam-eco3` and `make
-release-checks-eco3` on its build are still to run, and then the tag
-`release-1.4`. Release 1.3 is tagged `release-1.3` on the commit that records
-run R13, and release 1.2 `release-1.2` on the one that records runs R08 and
-R09 (cafd366). No item is pending (there is no `signoff/pending` file).
+Release 1.4 is released and tagged `release-1.4` on the commit that records
+run R17. In R17 a clean `make signoff` signed off all four levels
+(`whitebeam`, `whitebeam-eco`, `whitebeam-eco2` and `whitebeam-eco3`, SIGNOFF
+PASS each), the release run of `whitebeam-eco3` passed with the record
+check, and `make release-checks-eco3` passed on the same build. Release 1.3
+is tagged `release-1.3` on the commit that records run R13, and release 1.2
+`release-1.2` on the one that records runs R08 and R09 (cafd366). No item is
+pending (there is no `signoff/pending` file).
 
-* Closed in release 1.4 so far: the bit and rule in the interface
-  specification, the patch with the RTL, model, cases and model tests, the
-  new cases in the `output_shift` run (they fail on release 1.3's RTL), the
-  cone comparison with the spare map (2 new registers, 1 changed endpoint;
-  seen to stop on a swapped and on a NAND2 mapping), the checked patch table
-  (seen to stop on a far spare and on a gated clock leaf), the metal-only
-  stages with the frozen check on each trial, the level with its goals,
-  CI benching the patched copy, the review rows M1 to M4, and runs R14 to
-  R16.
-* `make release-checks-eco3` ran once in the working build on the second
-  trial's layout (21 passed, 0 failed), with the drop maps of the first
-  trial's sign-off, since that layout was not signed off whole there. It
-  has not run on R16's build.
+* Closed in release 1.4: the bit and rule in the interface specification,
+  the patch with the RTL, model, cases and model tests, the new cases in the
+  `output_shift` run (they fail on release 1.3's RTL), the cone comparison
+  with the spare map (2 new registers, 1 changed endpoint; seen to stop on a
+  swapped and on a NAND2 mapping), the checked patch table (seen to stop on
+  a far spare and on a gated clock leaf), the metal-only stages with the
+  frozen check, the level with its goals, CI benching the patched copy, the
+  review rows M1 to M4, the release checks with the mask list, and runs R14
+  to R17.
+* Two sign-offs side by side fit in memory; three did not (runs R15 and
+  R16), so `make signoff` runs two at a time (`SIGNOFF_SIDE_BY_SIDE`, 2 by
+  default). Signing off the four levels takes about 2 hours 40 minutes at
+  that setting on 15 cores (R17).
 * Departure from the plan: `u_command_fifo.read_payload[15]` is the only net
   that carries bit 15 of the command, and its released wiring has Metal5 and
   Via4. The table taps it with a branch and keeps every released wire; the
@@ -146,6 +140,9 @@ R09 (cafd366). No item is pending (there is no `signoff/pending` file).
   near the goal (see the table); a later metal change near the `core_clk`
   trunk ahead of the core reset synchronizer can break it. The new wires
   stay in the middle of the core, away from that trunk.
+* Weakness: the release checks of release 1.4 (`eco/marker/release.mk`)
+  repeat the shape of release 1.3's (`eco/shift/release.mk`) instead of sharing one
+  definition, so a fix to one must be carried to the other by hand.
 * Mutants: 26 of 30 and 18 of 20 at every level, the same six survivors.
   Survivor 3 lies in line control, which the patch changes; the argument in
   `tb/README.rst` covers the empty marked line too.
