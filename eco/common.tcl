@@ -123,15 +123,16 @@ proc extract_corners {prefix} {
 }
 
 # Stop on any violation that detailed routing leaves, or any net over the
-# antenna ratio
+# antenna ratio. The router writes its report, empty when clean, on every run,
+# so a missing report means the check did not run and stops the stage.
 proc check_route {drc_report stage} {
-    set antennas [check_antennas -report_file [file rootname $drc_report]_antenna.rpt]
-    set violations 0
-    if {[file exists $drc_report]} {
-        set report [open $drc_report]
-        set violations [regexp -all -line {^\s*violation type:} [read $report]]
-        close $report
+    if {![file exists $drc_report]} {
+        error "$stage: no design rule report $drc_report"
     }
+    set antennas [check_antennas -report_file [file rootname $drc_report]_antenna.rpt]
+    set report [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
     puts "$stage: $violations violations in $drc_report, $antennas antenna nets"
     if {$violations > 0 || $antennas > 0} {
         error "$stage leaves $violations routing violations and $antennas antenna nets"

@@ -17,8 +17,14 @@ set block [ord::get_db_block]
 # Check the antenna rule on the spliced wiring, and the design rules around
 # the changed nets and the kept nets that gained a branch, as the router does,
 # with fixed shapes paired too
+set names {}
+foreach list_file [list $reports/routed_nets.txt $reports/branch_parents.txt] {
+    set file [open $list_file]
+    lappend names {*}[split [string trim [read $file]] \n]
+    close $file
+}
 set box {}
-foreach name [split [string trim "[read [open $reports/routed_nets.txt]]\n[read [open $reports/branch_parents.txt]]"] \n] {
+foreach name $names {
     set net [$block findNet [string map {\\ {}} $name]]
     if {$net eq "NULL"} {
         continue
