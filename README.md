@@ -96,7 +96,7 @@ are R12's. Runs are recorded in [runs/runs.rst](runs/runs.rst).
 | Throughput | at most 4.0 core cycles per set | 3.997 | 3.997 |
 | Read address to output pins | at most 16 core cycles | 9 core cycles (`make eco3-latency-check`, patched RTL) | 9 |
 | Standard cells | about 32,000 (64,000 allowed) | 30,199 synthesized; 42,462 placed (goal 42,462, none added) | 30,126 synthesized; 42,462 placed |
-| Metal-only change | no cell added, removed, moved or resized; Metal5 and above unchanged | 0 cells added, removed, resized or moved; 28 nets routed again (10 of them keep their wiring and gain a branch); 2.87 mm of new wire on Metal2 to Metal4; frozen check 13 of 13 | 229 cells removed, 426 added; 1,366 nets routed again |
+| Metal-only change | no cell added, removed, moved or resized; Metal5 and above unchanged | 0 cells added, removed, resized or moved; 28 nets routed again (10 of them keep their wiring and gain a branch); 2.87 mm of new wire on Metal2 to Metal4 (run R14's trial, whose layout R17's equals); frozen check 13 of 13 | 229 cells removed, 426 added; 1,366 nets routed again |
 | Spare cells | about 500 in about 50 clusters, one within about 150 um of every cell | 8 of 660 used (2 flip-flops, 2 MUX2, XOR2, AND2, NOR2, INV) in clusters 21 to 23, each within 193 um of its loads | 660 in 60 clusters, every cell within 179 um |
 | Masks that differ from release 1.3 | Metal1 to Metal4 and Via1 to Via3 at most | Metal2, Metal3, Metal4 (drawing and fill), Via1, Via2, Via3 (mask list) | - |
 | Utilization (cells and macros over the core) | 56% | 55.8% | 55.8% |
@@ -135,7 +135,8 @@ pending (there is no `signoff/pending` file).
   frozen check and the mask list show Metal5 unchanged.
 * Weakness: a branch starts at the kept net's nearest pin, not at its
   nearest wire, so some branches are longer than they need be (the longest,
-  on `net4294`, is 369 um).
+  on `net4294`, spans 368 um between its two pins, in the branch list
+  `build/eco3/reports/branches.tsv` of run R17).
 * Weakness: the level's worst setup endpoint is still `half_data[0]/RESET_B`
   near the goal (see the table); a later metal change near the `core_clk`
   trunk ahead of the core reset synchronizer can break it. The new wires
@@ -166,7 +167,7 @@ pending (there is no `signoff/pending` file).
 | `flow/` | the layout flow: staged Tcl scripts and their settings |
 | `eco/` | the hold recovery ECO; `eco/shift/` the output shift ECO and `eco/marker/` the empty marker ECO: their patches, stages, settings and checks |
 | `scripts/` | the floorplan check, the layout picture and the check runner |
-| `signoff/` | the sign-off configurations of release 1.1 and of the ECO, their shared settings and the specification's locked limits |
+| `signoff/` | the sign-off configurations of release 1.1 and of the three ECOs, their shared settings and the specification's locked limits |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 
