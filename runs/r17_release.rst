@@ -146,3 +146,16 @@ No DRC was run on the hand-off copy of the GDS beyond the sign-off's. The
 self-test on the ECO's netlist runs only in the sign-off's gate-level runs.
 RC resistance corners are not extracted (see the README's Status). No
 sign-off other than the release run was repeated after the tag.
+
+After the run
+-------------
+
+Commit e21bca3, after the ``release-1.4`` tag, makes the route check that
+the three ECOs share stop on a missing design rule report (it read a missing
+report as zero violations), and lets the finish stage read its two net
+lists with closed files. A probe calling the check on a missing report
+stopped with ``no design rule report``. ``make eco``, ``make eco2`` and
+``make eco3`` with ``THREADS=8`` reran every changed stage in the working
+build in 5 minutes; the three ECOs' ``final.def`` (sha256 46966643,
+4bfc1feb, cfd0f157), ``final.v`` and GDS equal R17's byte for byte. No
+sign-off and no clean rebuild were run at that commit.
