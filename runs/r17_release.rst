@@ -157,5 +157,6 @@ lists with closed files. A probe calling the check on a missing report
 stopped with ``no design rule report``. ``make eco``, ``make eco2`` and
 ``make eco3`` with ``THREADS=8`` reran every changed stage in the working
 build in 5 minutes; the three ECOs' ``final.def`` (sha256 46966643,
-4bfc1feb, cfd0f157), ``final.v`` and GDS equal R17's byte for byte. No
-sign-off and no clean rebuild were run at that commit.
+4bfc1feb, cfd0f157) and ``final.v`` equal R17's byte for byte, so the GDS
+stages were not redone. No sign-off and no clean rebuild were run at that
+commit.

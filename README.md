@@ -87,8 +87,8 @@ build. R17's layouts equal R16's byte for byte, and its ECO picture and drop
 maps equal R16's files, which the table names. Commit e21bca3, after the
 `release-1.4` tag, makes the ECOs' route check stop on a missing design rule
 report; `make eco`, `make eco2` and `make eco3` rerun on it in the working
-build give the same `final.def`, `final.v` and GDS for all three ECOs, and no
-sign-off was run on it. Release 1.3's
+build give the same `final.def` and `final.v` for all three ECOs (so the GDS
+stages were not redone), and no sign-off was run on it. Release 1.3's
 figures come from run R13 at commit 9ae1bcd
 ([runs/r13_clean_rebuild.rst](runs/r13_clean_rebuild.rst)), whose pictures
 are R12's. Runs are recorded in [runs/runs.rst](runs/runs.rst).
