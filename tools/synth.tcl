@@ -1,6 +1,10 @@
 # Whitebeam synthesis
 
-lassign $argv sources_file out_dir multipliers
+lassign $argv sources_file out_dir multipliers sdc
+# The functional constraints of release 1.1, unless a grade names its own
+if {$sdc eq ""} {
+    set sdc constraints/whitebeam_func.sdc
+}
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count 4
 
@@ -40,7 +44,7 @@ set_register_policy keep
 set_keep_registers
 
 # Constrain by the functional mode
-read_sdc constraints/whitebeam_func.sdc
+read_sdc $sdc
 
 # Drop core_clk at the echo write ports
 # Synthesis times through the echo clock mux although case analysis holds it on
