@@ -18,6 +18,9 @@ include tools/synthesis.mk
 -include eco/shift/layout.mk
 -include eco/marker/source.mk
 -include eco/marker/layout.mk
+-include f130/source.mk
+-include f130/layout.mk
+-include f130/bench.mk
 -include flow/handoff.mk
 -include flow/handoff_checks.mk
 -include flow/antenna.mk
@@ -100,3 +103,6 @@ release-checks-run:
 
 # Own checks of release 1.3, the output shift ECO's layout
 -include eco/shift/release.mk
+
+# Checks that the releases share, after each has named itself
+include flow/release_checks.mk

@@ -1,5 +1,5 @@
 # Whitebeam-RBF sign-off configuration
-include = ["signoff/whitebeam.limits.toml", "signoff/whitebeam_design.toml"]
+include = ["signoff/whitebeam.limits.toml", "signoff/whitebeam_design.toml", "signoff/whitebeam_modes.toml"]
 design = "design.json"
 patience = 4
 

@@ -24,24 +24,6 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/whitebeam_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/whitebeam_shift.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/whitebeam_mbist.sdc"]
-
-# Power virus window of the workload run
-[power]
-workload = "test=workload"
-from_ns = "virus_start_ns"
-to_ns = "virus_end_ns"
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

@@ -1,5 +1,5 @@
 # Whitebeam-RBF output shift ECO sign-off configuration
-include = ["signoff/whitebeam.limits.toml", "signoff/whitebeam_design.toml"]
+include = ["signoff/whitebeam.limits.toml", "signoff/whitebeam_design.toml", "signoff/whitebeam_modes.toml"]
 name = "whitebeam-eco2"
 design = "build/eco2/design.json"
 patience = 4

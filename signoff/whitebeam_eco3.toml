@@ -1,5 +1,5 @@
 # Whitebeam-RBF empty marker ECO sign-off configuration
-include = ["signoff/whitebeam.limits.toml", "signoff/whitebeam_design.toml"]
+include = ["signoff/whitebeam.limits.toml", "signoff/whitebeam_design.toml", "signoff/whitebeam_modes.toml"]
 name = "whitebeam-eco3"
 design = "build/eco3/design.json"
 patience = 4
