@@ -130,6 +130,7 @@ report_scene_slacks "global route before repair"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+defer_sram_hold
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt

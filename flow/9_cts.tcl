@@ -21,6 +21,7 @@ report_scene_slacks "clock tree before repair"
 
 # Repair setup, then hold with margin, also into the SRAMs
 repair_timing -setup -setup_margin $setup_margin
+defer_sram_hold
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

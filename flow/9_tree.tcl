@@ -7,7 +7,7 @@ set build $::env(LAYOUT_DIR)
 foreach lib $slow_libs {
     read_liberty $lib
 }
-read_db $build/8_detail_place.odb
+read_db $build/$::env(LAYOUT_PLACED_STAGE).odb
 set block [ord::get_db_block]
 
 # Time the functional mode alone, since a pin's arrival would otherwise be
@@ -438,6 +438,8 @@ foreach inst $sram_insts {
     }
     set name [buffer_name sram_clock_ [$inst getName]]
     lassign [[[dict get $tap driver] getInst] getLocation] driver_x driver_y
+    set driver_x [expr {round($driver_x + $sram_tap_share * ($pin_x - $driver_x))}]
+    set driver_y [expr {round($driver_y + $sram_tap_share * ($pin_y - $driver_y))}]
     insert_buffer -buffer_cell $sram_tap_cell -load_pins $load_pins \
         -location [list [expr {double($driver_x) / $um}] [expr {double($driver_y) / $um}]] \
         -buffer_name $name -net_name $name

@@ -6,14 +6,16 @@ LAYOUT_NETLIST ?= build/synth/whitebeam.v
 LAYOUT_SDC_FUNC ?= constraints/whitebeam_func.sdc
 LAYOUT_SDC_SHIFT ?= constraints/whitebeam_shift.sdc
 LAYOUT_SDC_MBIST ?= constraints/whitebeam_mbist.sdc
-export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC_FUNC LAYOUT_SDC_SHIFT LAYOUT_SDC_MBIST
+# A grade's own settings, which the flow's settings read last
+LAYOUT_GRADE_SETTINGS ?=
+export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC_FUNC LAYOUT_SDC_SHIFT LAYOUT_SDC_MBIST LAYOUT_GRADE_SETTINGS
 
 include tools/layout.mk
 
 # Inputs of each step, its own script first
-LAYOUT_CONSTRAINTS = $(sort $(wildcard $(dir $(LAYOUT_SDC_FUNC))*) \
+LAYOUT_CONSTRAINTS = $(sort $(wildcard $(dir $(LAYOUT_SDC_FUNC))*.sdc) \
     $(LAYOUT_SDC_FUNC) $(LAYOUT_SDC_SHIFT) $(LAYOUT_SDC_MBIST))
-LAYOUT_COMMON = flow/settings.tcl flow/common.tcl tools/layout.mk
+LAYOUT_COMMON = flow/settings.tcl flow/common.tcl tools/layout.mk $(LAYOUT_GRADE_SETTINGS)
 LAYOUT_INPUTS_1_floorplan = flow/1_floorplan.tcl $(LAYOUT_NETLIST)
 LAYOUT_INPUTS_2_pads = flow/2_pads.tcl $(LAYOUT_DIR)/1_floorplan.odb
 LAYOUT_INPUTS_3_macros = flow/3_macros.tcl $(LAYOUT_DIR)/2_pads.odb

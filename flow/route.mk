@@ -3,7 +3,11 @@
 include tools/route.mk
 
 ROUTE_COMMON = flow/route_settings.tcl tools/route.mk
-LAYOUT_INPUTS_9_tree = flow/9_tree.tcl $(ROUTE_COMMON) $(LAYOUT_DIR)/8_detail_place.odb $(LAYOUT_CONSTRAINTS)
+# The placed stage that the tree starts from: detailed placement, or a grade's
+# spare cells after it
+LAYOUT_PLACED_STAGE ?= 8_detail_place
+export LAYOUT_PLACED_STAGE
+LAYOUT_INPUTS_9_tree = flow/9_tree.tcl $(ROUTE_COMMON) $(LAYOUT_DIR)/$(LAYOUT_PLACED_STAGE).odb $(LAYOUT_CONSTRAINTS)
 LAYOUT_INPUTS_9_cts = flow/9_cts.tcl $(ROUTE_COMMON) $(LAYOUT_DIR)/9_tree.odb $(LAYOUT_CONSTRAINTS)
 LAYOUT_INPUTS_10_global_route = flow/10_global_route.tcl $(ROUTE_COMMON) $(LAYOUT_DIR)/9_cts.odb \
     $(LAYOUT_CONSTRAINTS)

@@ -26,6 +26,9 @@ set table_clock_pins {A_CLK A_BIST_CLK}
 # the slow one, and the routed taps have landed up to 0.25 ns behind it.
 set sram_clock_advance 1.0
 set sram_tap_cell sg13g2_buf_16
+# Each SRAM's tap buffer stands this share of the way from the tap net's
+# driver to the SRAM's clock pins
+set sram_tap_share 0.0
 # During the self-test the echo SRAMs' write clock runs this much ahead of
 # the registers, for the SRAM's long hold time at the fast corner.
 set echo_write_advance 0.6
@@ -42,6 +45,9 @@ set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set gate_branch_tolerance 0.1
 set setup_margin 0.0
 set hold_margin 0.1
+# Hold into the SRAM input pins is repaired on the clock tree's estimated
+# wires, or only once the design is routed and extracted when this is 1
+set sram_hold_after_route 0
 
 # Global routing
 set layer_adjustments {
@@ -130,4 +136,24 @@ proc extracted_nets {} {
         lappend names [$net getName]
     }
     return $names
+}
+
+# Settings of a grade that runs this flow, read last
+if {[info exists ::env(LAYOUT_GRADE_SETTINGS)] && $::env(LAYOUT_GRADE_SETTINGS) ne ""} {
+    source $::env(LAYOUT_GRADE_SETTINGS)
+}
+
+# Leave the SRAM input pins out of hold repair in every mode, when their hold
+# waits for the routed taps
+proc defer_sram_hold {} {
+    if {!$::sram_hold_after_route} {
+        return
+    }
+    set pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "direction == input"]
+    foreach mode $::timed_modes {
+        set_mode $mode
+        set_false_path -hold -to $pins
+    }
+    set_mode func
+    puts "hold repair: [llength $pins] SRAM input pins wait for the routed taps"
 }

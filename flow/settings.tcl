@@ -159,3 +159,8 @@ set max_fanout 8
 # because on global routes the slew at some SRAM data inputs came out a third
 # over the limit that the placement had met.
 set limit_margin 20
+
+# Settings of a grade that runs this flow, read last
+if {[info exists ::env(LAYOUT_GRADE_SETTINGS)] && $::env(LAYOUT_GRADE_SETTINGS) ne ""} {
+    source $::env(LAYOUT_GRADE_SETTINGS)
+}

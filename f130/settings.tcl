@@ -1,0 +1,20 @@
+# 130 MHz grade layout settings
+
+# SRAM clock taps
+# The read access of 6.93 ns with its derate, setup and uncertainty leaves
+# about 0.2 ns of the 7.692 ns period, so the SRAM clock pins run ahead of
+# their read capture flops. The input pins pay for the advance in setup and
+# gain it in hold: the SRAMs hold their inputs 0.40 ns at the fast corner,
+# and an advance of 0.5 ns at the slow corner left 0.21 ns at the fast one,
+# so hold repair put delay cells on a third of the read inputs. With 0.9 ns
+# the fast corner keeps about 0.4 ns.
+set sram_clock_advance 0.9
+set echo_write_advance 1.0
+# The tap buffer stands halfway to the SRAM, because either end alone left a
+# wire long enough to break the clock pin's slew limit.
+set sram_tap_share 0.5
+
+# Hold into the SRAMs
+# Release 1.1 repaired it on the tree's estimated taps and left delay cell
+# chains on the read and self-test inputs, which the routed taps did not need.
+set sram_hold_after_route 1
