@@ -25,13 +25,6 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
 [[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_adc_reset_sync.stage_first", "u_adc_reset_sync.stage_second", "u_cmd_reset_sync.stage_first", "u_cmd_reset_sync.stage_second", "u_core_reset_sync.stage_first", "u_core_reset_sync.stage_second"]
-modes = ["func", "mbist"]
-reason = "the reset pin is asserted at once and released through each domain's synchronizer"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_command_fifo.read_gray", "u_command_fifo.write_gray", "u_echo_writer.pointer_gray", "u_command_fifo.ready_flag"]
 reason = "Gray pointers of the command FIFO and the ADC set count, and the core's ready flag, each through two flops"
@@ -41,13 +34,6 @@ scheme = "qualified"
 from = ["u_command_fifo.g_entry[*].entry"]
 to = ["u_command_fifo.read_payload", "u_command_fifo.read_type"]
 reason = "FIFO words, read only after the synchronized write pointer shows them written"
-
-[[crossing]]
-scheme = "other"
-from = ["u_bist.group_write", "u_bist.data_even", "u_bist.data_odd", "u_bist.bist_address"]
-to = ["u_echo_*.u_sram.A_BIST_MEN", "u_echo_*.u_sram.A_BIST_WEN", "u_echo_*.u_sram.A_BIST_DIN", "u_echo_*.u_sram.A_BIST_ADDR"]
-modes = ["shift"]
-reason = "while the chains shift, test_bist_en is low, so the echo SRAMs ignore their BIST write pins"
 
 [[crossing]]
 scheme = "other"
