@@ -6,7 +6,7 @@ F130_GATESIM_OUT ?= build/signoff/f130_gatesim_beside
 F130_BESIDE_TOML = signoff/whitebeam_f130_beside.toml
 
 .PHONY: f130-cases f130-case-check f130-bench f130-bench-beside f130-gatesim-beside \
-    f130-latency-check f130-latency-check-fails
+    f130-latency-check f130-latency-check-fails f130-bist-stuck
 
 # Cases at the grade's clocks, from the copy's model and generator
 f130-cases: $(F130_DIR)/source.done
@@ -51,3 +51,7 @@ f130-latency-check f130-latency-check-fails: $(F130_DIR)/source.done
 	    || { echo "f130: the copy's latency bench does not bound at $(F130_LATENCY_LIMIT) core cycles"; exit 1; }
 	$(MAKE) --no-print-directory -C $(F130_SRC) -f tests/latency/latency.mk $(@:f130-%=%) \
 	    LATENCY_DIR=$(F130_LATENCY_DIR)
+
+# Self-test with stuck SRAM cells, on the grade's RTL with the copy's own bench
+f130-bist-stuck: $(F130_DIR)/source.done
+	python3 $(F130_SRC)/tests/bist_stuck/run.py --work $(abspath $(F130_DIR)/bist_stuck)

@@ -9,7 +9,7 @@ F130_TRIAL_DIR ?= $(F130_DIR)/trial
 F130_LAYOUT_VARS = LAYOUT_SDC_FUNC=constraints/f130/whitebeam_func.sdc \
     LAYOUT_SDC_MBIST=constraints/f130/whitebeam_mbist.sdc LAYOUT_SDC_SHIFT=constraints/whitebeam_shift.sdc
 F130_FLOW_VARS = LAYOUT_DIR=$(F130_LAYOUT_DIR) LAYOUT_NETLIST=$(F130_SYNTH_NETLIST) $(F130_LAYOUT_VARS) \
-    LAYOUT_GRADE_SETTINGS=f130/settings.tcl LAYOUT_PLACED_STAGE=8_spares
+    LAYOUT_GRADE_SETTINGS=f130/settings.tcl LAYOUT_PLACED_STAGE=8_spares LAYOUT_ROUTED_STAGE=11_eco
 
 # Spare clusters after detailed placement
 LAYOUT_INPUTS_8_spares = flow/8_spares.tcl eco/shift/settings.tcl eco/shift/spare_sites.py \

@@ -13,6 +13,12 @@ set echo_write_advance 1.0
 # The tap buffer stands halfway to the SRAM, because either end alone left a
 # wire long enough to break the clock pin's slew limit.
 set sram_tap_share 0.5
+# Each SRAM's advance counts from its own read capture registers, which clock
+# gates put up to 0.7 ns away from the mean of all registers.
+set sram_advance_from_captures 1
+# A tap buffer halfway to its SRAM has two long wires, so one correction
+# left taps up to 0.7 ns off their target.
+set sram_tap_rounds 4
 
 # Hold into the SRAMs
 # Release 1.1 repaired it on the tree's estimated taps and left delay cell

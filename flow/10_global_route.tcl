@@ -144,6 +144,8 @@ foreach scene_name $route_scenes {
     foreach side {max min} {
         set slack [expr {[sta::worst_slack_scene $scene $side] * 1e9}]
         if {$slack < $route_start_slack} {
+            report_checks -scenes $scene_name -path_delay $side -group_path_count 5 -format full_clock -digits 3 \
+                > $reports/global_stop_$scene_name.rpt
             error [format "%s %s slack of %.3f ns is below %.3f ns, too far for detailed routing" \
                 $scene_name $side $slack $route_start_slack]
         }

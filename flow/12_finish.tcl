@@ -7,7 +7,7 @@ set build $::env(LAYOUT_DIR)
 foreach lib $slow_libs {
     read_liberty $lib
 }
-read_db $build/11_repair.odb
+read_db $build/$::env(LAYOUT_ROUTED_STAGE).odb
 set block [ord::get_db_block]
 
 # Fill the rows, with no decap cells, which break rule M1.b beside wires

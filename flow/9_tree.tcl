@@ -123,6 +123,44 @@ proc mean_arrival {pins edge_time} {
     return [expr {$sum / $count}]
 }
 
+# Mean clock arrival of the registers that an SRAM's read data reaches
+# first, through buffers and inverters
+proc capture_mean {inst} {
+    set visit {}
+    foreach iterm [$inst getITerms] {
+        if {[string match *DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend visit [$iterm getNet]
+        }
+    }
+    set clock_pins {}
+    set seen [dict create]
+    while {[llength $visit] > 0} {
+        set net [lindex $visit 0]
+        set visit [lrange $visit 1 end]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set cell [$load getInst]
+            set master [[$cell getMaster] getName]
+            if {[dict exists $seen [$cell getName]]} {
+                continue
+            }
+            dict set seen [$cell getName] 1
+            if {[regexp {^sg13g2_s?df} $master]} {
+                lappend clock_pins [sta::find_pin "[$cell getName]/CLK"]
+            } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+                foreach output [$cell getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend visit [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return [mean_arrival $clock_pins 0.0]
+}
+
 # Pick the tree net of the given polarity whose arrival lies closest to the
 # wanted one, the nearest of those within 0.05 ns of it, among the nets that
 # can take one more load within the kit's fanout limit
@@ -340,8 +378,22 @@ foreach clock_name [dict keys $clock_roots] {
     }
 
     # Bring each inverter's registers to the rising-edge registers' mean
+    # An inverter whose registers only another mode clocks, behind a clock
+    # gate that the functional mode holds off, stays as the tree built it.
     set target [dict get $register_means $clock_name]
     foreach name [dict keys $inverters] {
+        set clocked 0
+        foreach pin [dict get $inverters $name] {
+            set arrival [get_property $pin arrival_max_rise]
+            if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+                set clocked 1
+            }
+        }
+        if {!$clocked} {
+            puts "clock tree: $name drives [llength [dict get $inverters $name]] falling-edge registers\
+                that the functional mode does not clock, left as built"
+            continue
+        }
         set iterm [[$block findInst $name] findITerm A]
         set tap_name [buffer_name clock_tap_ $name]
         lappend taps [retap $clock_name $iterm [dict get $inverters $name] fall $target $tap_name]
@@ -416,7 +468,12 @@ foreach iterm $sram_pins {
         lappend sram_insts [$iterm getInst]
     }
 }
+set sram_taps {}
 foreach inst $sram_insts {
+    set target $tap_target
+    if {$sram_advance_from_captures} {
+        set target [expr {[capture_mean $inst] - $sram_clock_advance}]
+    }
     set pins {}
     set sum_x 0
     set sum_y 0
@@ -430,7 +487,7 @@ foreach inst $sram_insts {
     }
     set pin_x [expr {$sum_x / [llength $pins]}]
     set pin_y [expr {$sum_y / [llength $pins]}]
-    set tap [pick_tap $core_nets 0 rise [expr {$tap_target - $tap_delay}] $pin_x $pin_y]
+    set tap [pick_tap $core_nets 0 rise [expr {$target - $tap_delay}] $pin_x $pin_y]
     set load_pins {}
     foreach iterm $pins {
         $iterm connect [dict get $tap net]
@@ -450,7 +507,8 @@ foreach inst $sram_insts {
             lappend read_pins $pin
         }
     }
-    lappend taps [list $name $read_pins rise $tap_target $core_clock 0 0.0]
+    lappend taps [list $name $read_pins rise $target $core_clock 0 0.0]
+    lappend sram_taps [list $inst $name $read_pins]
     puts [format "clock tree: %s fed from %s (%.3f ns)" [$inst getName] [[dict get $tap net] getName] \
         [dict get $tap rise]]
 }
@@ -496,6 +554,28 @@ foreach clock_name [dict keys $clock_roots] {
 
 # Correct the gate taps in the same way
 puts "clock tree: [correct_taps $gate_taps] gate taps corrected"
+
+# Aim each SRAM tap again at its own capture registers, which the gate taps
+# have moved
+if {$sram_advance_from_captures} {
+    set retargeted {}
+    foreach item $sram_taps {
+        lassign $item inst name read_pins
+        lappend retargeted [list $name $read_pins rise [expr {[capture_mean $inst] - $sram_clock_advance}] \
+            $core_clock 0 0.0]
+    }
+    for {set round 1} {$round <= $sram_tap_rounds} {incr round} {
+        set moved [correct_taps $retargeted]
+        puts "clock tree: $moved SRAM taps corrected against their capture registers"
+        if {$moved == 0} {
+            break
+        }
+    }
+    set taps [lmap tap $taps {
+        set index [lsearch -exact -index 0 $retargeted [lindex $tap 0]]
+        expr {$index < 0 ? $tap : [lindex $retargeted $index]}
+    }]
+}
 set taps [concat $taps $gate_taps]
 
 # Legalize the tap buffers

@@ -14,7 +14,13 @@ LAYOUT_INPUTS_10_global_route = flow/10_global_route.tcl $(ROUTE_COMMON) $(LAYOU
 LAYOUT_INPUTS_11_detail_route = flow/11_detail_route.tcl $(ROUTE_COMMON) $(LAYOUT_DIR)/10_global_route.odb \
     $(LAYOUT_CONSTRAINTS)
 LAYOUT_INPUTS_11_repair = flow/11_repair.tcl $(ROUTE_COMMON) $(LAYOUT_DIR)/11_detail_route.odb $(LAYOUT_CONSTRAINTS)
-LAYOUT_INPUTS_12_finish = flow/12_finish.tcl $(ROUTE_COMMON) $(LAYOUT_DIR)/11_repair.odb
+# The routed stage that the finish starts from: the routed repair, or a
+# grade's ECO on its extraction after it
+LAYOUT_ROUTED_STAGE ?= 11_repair
+export LAYOUT_ROUTED_STAGE
+LAYOUT_INPUTS_11_eco = flow/11_eco.tcl flow/11_eco_extract.tcl $(ROUTE_COMMON) $(LAYOUT_DIR)/11_repair.odb \
+    $(LAYOUT_CONSTRAINTS)
+LAYOUT_INPUTS_12_finish = flow/12_finish.tcl $(ROUTE_COMMON) $(LAYOUT_DIR)/$(LAYOUT_ROUTED_STAGE).odb
 LAYOUT_INPUTS_report_route = flow/report_route.tcl flow/report_clocks.tcl $(ROUTE_COMMON) $(LAYOUT_DIR)/12_finish.odb \
     $(LAYOUT_CONSTRAINTS)
 LAYOUT_INPUTS_gds_merge = scripts/gds_merge.py $(LAYOUT_DIR)/12_finish.odb
@@ -22,7 +28,7 @@ LAYOUT_INPUTS_seal_ring = $(LAYOUT_DIR)/merged.gds
 LAYOUT_INPUTS_fill = scripts/fill_layout.py $(LAYOUT_DIR)/sealed.gds
 LAYOUT_INPUTS_gds_picture = scripts/gds_picture.py $(LAYOUT_DIR)/whitebeam.gds
 ROUTE_STAGES = 9_tree 9_cts 10_global_route 11_detail_route 11_repair 12_finish
-ROUTE_STEPS = $(ROUTE_STAGES) report_route gds_merge seal_ring fill gds_picture
+ROUTE_STEPS = $(ROUTE_STAGES) 11_eco report_route gds_merge seal_ring fill gds_picture
 $(foreach step,$(ROUTE_STEPS),$(eval $(LAYOUT_DIR)/$(step).sum: $(LAYOUT_INPUTS_$(step))))
 
 # Kit files for the GDS, read where they lie
@@ -53,6 +59,15 @@ gds: $(LAYOUT_DIR)/whitebeam.gds
 route-report: $(LAYOUT_DIR)/report_route.done
 
 $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/12_finish.odb
+
+# Extract the repaired routes in a session of their own, since extraction
+# drops the router's patches, then repair on that extraction
+$(LAYOUT_DIR)/11_eco.odb: $(LAYOUT_DIR)/11_eco.sum
+	@echo "layout: running 11_eco"
+	@start=$$(date +%s); \
+	$(call layout_step,flow/11_eco_extract.tcl,$(LAYOUT_DIR)/logs/11_eco_extract.log,$@); \
+	$(call layout_step,flow/11_eco.tcl,$(LAYOUT_DIR)/logs/11_eco.log,$@); \
+	echo "11_eco $$(( $$(date +%s) - start )) s" > $(LAYOUT_DIR)/logs/11_eco.seconds
 
 # Time the routed design on extracted wires, and list the clock arrivals
 # of each corner in a session of its own

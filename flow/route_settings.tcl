@@ -25,6 +25,11 @@ set table_clock_pins {A_CLK A_BIST_CLK}
 # capture. The clock check asks 0.3 ns at the fast corner, about 0.7 ns at
 # the slow one, and the routed taps have landed up to 0.25 ns behind it.
 set sram_clock_advance 1.0
+# The advance counts from the mean of all core_clk registers, or from the
+# mean of the registers that each SRAM's read data reaches when this is 1
+set sram_advance_from_captures 0
+# Rounds of correction of those SRAM taps, each on the wires the last one left
+set sram_tap_rounds 1
 set sram_tap_cell sg13g2_buf_16
 # Each SRAM's tap buffer stands this share of the way from the tap net's
 # driver to the SRAM's clock pins
@@ -75,6 +80,11 @@ set route_iterations 64
 # Routed repair
 set case_ports {test_mode test_scan_en test_bist_en}
 set electrical_margin 15
+
+# Routed ECO, where a grade runs it, on the extraction of the repaired routes
+set eco_electrical_margin 20
+set eco_setup_margin 0.1
+set eco_hold_margin 0.1
 
 # Finish
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
