@@ -37,9 +37,9 @@ to_ns = "virus_end_ns"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_adc_reset_sync.stage_first", "u_adc_reset_sync.stage_second", "u_cmd_reset_sync.stage_first", "u_cmd_reset_sync.stage_second", "u_core_reset_sync.stage_first", "u_core_reset_sync.stage_second", "u_core_reset_sync.g_falling.stage_second_fall"]
+to = ["u_adc_reset_sync.stage_first", "u_adc_reset_sync.stage_second", "u_cmd_reset_sync.stage_first", "u_cmd_reset_sync.stage_second", "u_core_reset_sync.stage_first", "u_core_reset_sync.stage_second", "u_core_reset_sync.g_falling.stage_third_fall"]
 modes = ["func", "mbist"]
-reason = "the reset pin is asserted at once and released through each domain's synchronizer; the core's falling-edge registers through a falling-edge copy of its second stage"
+reason = "the reset pin is asserted at once and released through each domain's synchronizer; the core's falling-edge registers through a falling-edge third stage after its second"
 
 [[crossing]]
 scheme = "other"
