@@ -24,3 +24,9 @@ set sram_tap_rounds 4
 # Release 1.1 repaired it on the tree's estimated taps and left delay cell
 # chains on the read and self-test inputs, which the routed taps did not need.
 set sram_hold_after_route 1
+
+# Clock taps
+# Each tap buffer of a clock gate or inverter drives that one cell. At
+# 130 MHz the 94 taps of sg13g2_buf_8 drew 1.8 mW of the virus window's power
+# (release 1.1: 19 taps, 0.5 mW), so the grade uses the smaller buffer.
+set clock_tap_cell sg13g2_buf_4
