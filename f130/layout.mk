@@ -32,3 +32,12 @@ f130-layout: $(F130_SYNTH_NETLIST)
 
 f130-route: f130-layout
 	$(MAKE) --no-print-directory route $(F130_FLOW_VARS)
+
+# Sign off the grade's layout
+.PHONY: f130-signoff f130-signoff-run
+F130_SIGNOFF_OUT ?= build/signoff/f130
+f130-signoff: f130-route
+	$(MAKE) --no-print-directory f130-signoff-run
+
+f130-signoff-run:
+	signoff run signoff/whitebeam_f130.toml --out $(F130_SIGNOFF_OUT) -j $(SIGNOFF_SHARE) $(SIGNOFF_FLAGS)

@@ -117,22 +117,28 @@ $(LAYOUT_DIR)/route.png: $(LAYOUT_DIR)/gds_picture.sum
 	$(PYTHON_EXE) scripts/gds_picture.py $(LAYOUT_DIR)/whitebeam.gds $@
 	@echo "route: picture in $@"
 
-# Run the whole sign-off on the routed layout of release 1.1, then the hold
-# recovery ECO on its extracted parasitics and its sign-off, then the output
-# shift ECO and its sign-off
+# Run the whole sign-off of every level: release 1.1's on its routed layout
+# while the 130 MHz grade is laid out beside it, then the hold recovery ECO
+# on release 1.1's extracted parasitics, the output shift ECO and the empty
+# marker ECO in turn, and the sign-offs of the three ECOs and the grade
 SIGNOFF_FLAGS ?=
 # The hold recovery ECO reads the parasitics of release 1.1's sign-off, so that
-# one runs first. The three ECO layouts are then built in turn and signed off
-# side by side, each sign-off with its share of the cores. Two at a time fit
-# in 47 GB: with three, the DRC step ran out of memory (runs R15 and R16).
+# one runs first. The finished layouts are then signed off side by side, each
+# sign-off with its share of the cores. Two at a time fit in 47 GB: with
+# three, the DRC step ran out of memory (runs R15 and R16).
 SIGNOFF_SIDE_BY_SIDE ?= 2
 SIGNOFF_SHARE = $$(( $$(nproc) / $(SIGNOFF_SIDE_BY_SIDE) ))
+.PHONY: signoff-base
 signoff: route
-	signoff run signoff/whitebeam.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory -j 2 signoff-base f130-route
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory eco2
 	$(MAKE) --no-print-directory eco3
-	$(MAKE) --no-print-directory -j $(SIGNOFF_SIDE_BY_SIDE) eco-signoff-run eco2-signoff-run eco3-signoff-run
+	$(MAKE) --no-print-directory -j $(SIGNOFF_SIDE_BY_SIDE) eco-signoff-run eco2-signoff-run eco3-signoff-run \
+	    f130-signoff-run
+
+signoff-base:
+	signoff run signoff/whitebeam.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # Own checks of the routed layout, each also seen to fail on a bad input
 own-checks: check-utilization check-clocks ir-maps check-utilization-fails check-clocks-fails
