@@ -19,6 +19,13 @@ CORE_HALF_PS = 3846
 ADC_HALF_PS = 9259
 
 CASE_NAMES = ["workload", "mbist"]
+
+# Command FIFO: 8 entries behind 4-bit Gray pointers. The workload's stall
+# begins at a read count of 11, whose Gray code has its top bit set and at
+# which a lost top bit of the synchronized read pointer would read one packet
+# in flight as a full FIFO.
+FIFO_POINTER_RANGE = 16
+STALL_READ_COUNT = 11
 KEPT_FILES = {"README.rst"}
 
 
@@ -43,9 +50,48 @@ def release_generator(source):
     return builder, generator
 
 
+def command_stall(case, generator, t):
+    """Append the workload's command stall after time t and return its end.
+
+    Packets are padded until the command FIFO's read count is 11 (modulo 16),
+    then core_clk stops while a length write and a line start arrive, so
+    that the line start is pushed with one packet in flight. The line reads
+    sets that the stream has already written. Release 1.4's cases never push
+    with a packet in flight (the chip testbench notes, section Mutant
+    survivors, mutant 17)."""
+    beam = generator.beam
+    length, largest, lag = 16, 40, 60
+    edge = generator.edge_at(case, t)
+    for _ in range((STALL_READ_COUNT - len(case.packet_ops)) % FIFO_POINTER_RANGE):
+        edge = case.packet(edge, generator.length_write(length))
+    stop = case.cmd.slot_time(edge) + 2 * US
+    case.stop_core(stop)
+    edge = generator.edge_at(case, stop + 100_000)
+    edge = case.packet(edge, generator.length_write(length))
+    (_, _, first_cycle, count, _, _), = case.adc_ops
+    first_done = case.adc.slot_time(first_cycle + 2)
+    written = min((case.cmd.slot_time(edge) - first_done) // generator.SET_PS + 1, count)
+    edge = case.packet(edge, beam.line_start(1, largest, (written - 1 - lag) % beam.SET_MODULUS))
+    start = case.cmd.slot_time(edge) + 1 * US
+    case.start_core(start)
+    return case.settle(start, horizon=20 * US)
+
+
 def write_case(builder, generator, name, out):
     """Build one case, write its files to `out` and run its own checks."""
-    case = generator.CASES[name]()
+    if name == "workload":
+        release_end = builder.CaseBuilder.end
+
+        def end_after_stall(case, t):
+            release_end(case, command_stall(case, generator, t))
+
+        builder.CaseBuilder.end = end_after_stall
+        try:
+            case = generator.CASES[name]()
+        finally:
+            builder.CaseBuilder.end = release_end
+    else:
+        case = generator.CASES[name]()
     frames = case.write(out, GENERATOR)
     for check in case.checks:
         check(case.segments)
