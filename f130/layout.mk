@@ -16,7 +16,7 @@ LAYOUT_INPUTS_8_spares = flow/8_spares.tcl eco/shift/settings.tcl eco/shift/spar
     $(LAYOUT_DIR)/8_detail_place.odb
 $(LAYOUT_DIR)/8_spares.sum: $(LAYOUT_INPUTS_8_spares)
 
-.PHONY: f130-trial f130-layout f130-route
+.PHONY: f130-trial f130-layout f130-route f130-spares-picture
 
 # Trial: release 1.4's function unchanged, synthesized at the grade's clocks
 # and placed on release 1.1's floorplan with release 1.1's settings
@@ -41,3 +41,8 @@ f130-signoff: f130-route
 
 f130-signoff-run:
 	signoff run signoff/whitebeam_f130.toml --out $(F130_SIGNOFF_OUT) -j $(SIGNOFF_SHARE) $(SIGNOFF_FLAGS)
+
+# Picture of the routed layout with the spare clusters marked
+f130-spares-picture: $(F130_LAYOUT_DIR)/spares.png
+$(F130_LAYOUT_DIR)/spares.png: $(F130_LAYOUT_DIR)/whitebeam.gds $(F130_LAYOUT_DIR)/spares.tsv scripts/spare_picture.py
+	$(PYTHON_EXE) scripts/spare_picture.py $(F130_LAYOUT_DIR)/whitebeam.gds $(F130_LAYOUT_DIR)/spares.tsv $@

@@ -9,7 +9,7 @@ import klayout.lay as lay
 
 parser = argparse.ArgumentParser(description="Draw a GDS with its spare cell clusters marked.")
 parser.add_argument("gds")
-parser.add_argument("spares", help="spare list: instance, master, x_um, y_um, cluster")
+parser.add_argument("spares", help="spare list: instance, master, x_um, y_um, cluster and an optional use")
 parser.add_argument("png")
 parser.add_argument("--width", type=int, default=1600)
 parser.add_argument("--marker-um", type=float, default=40.0, help="least side of a cluster's marker")
@@ -19,7 +19,8 @@ args = parser.parse_args()
 clusters = {}
 with open(args.spares) as spare_file:
     rows = list(csv.DictReader(spare_file, delimiter="\t"))
-if not rows or set(rows[0]) != {"instance", "master", "x_um", "y_um", "cluster"}:
+columns = {"instance", "master", "x_um", "y_um", "cluster"}
+if not rows or set(rows[0]) not in (columns, columns | {"use"}):
     raise SystemExit(f"spare picture: FAIL, {args.spares} is no spare list")
 for row in rows:
     x, y = float(row["x_um"]), float(row["y_um"])
