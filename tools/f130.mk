@@ -35,6 +35,7 @@ $(F130_SYNTH_NETLIST): $(F130_SYNTH_DIR)/synth.sum
 	@cat $(F130_SYNTH_DIR)/cell_count.txt
 
 # Netlist of the grade's layout database, without the pad ring's cells
+F130_LAYOUT_DIR ?= $(F130_DIR)/layout
 F130_EQ_LAYOUT_DB ?= $(F130_LAYOUT_DIR)/12_finish.odb
 F130_EQ_LAYOUT_NETLIST = $(F130_DIR)/eq/layout.v
 
