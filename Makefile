@@ -70,7 +70,7 @@ scan-test: $(EQ_LAYOUT_NETLIST)
 # Checks of every landing, counted by scripts/run_checks.sh
 CI_CHECKS = model-tests case-check function-checks synth layout check-floorplan-fails \
     equivalence equivalence-scan early bist-stuck xcheck scan-test eco2-bench \
-    eco3-bench
+    eco3-bench f130-patch-paths f130-patch-paths-fails f130-case-check f130-bench f130-bench-beside
 
 .PHONY: equivalence-scan
 equivalence-scan:
@@ -103,6 +103,9 @@ release-checks-run:
 
 # Own checks of release 1.3, the output shift ECO's layout
 -include eco/shift/release.mk
+
+# Own checks of release 1.5, the 130 MHz grade
+-include f130/release.mk
 
 # Checks that the releases share, after each has named itself
 include flow/release_checks.mk

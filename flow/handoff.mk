@@ -21,6 +21,10 @@ HANDOFF_LEF = $(HANDOFF_DIR)/whitebeam.lef
 HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/whitebeam_$(corner).lib)
 HANDOFF_SPEF = $(HANDOFF_DIR)/spef/whitebeam_nominal.spef
 HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/whitebeam_$(mode).sdc)
+# Constraints of each mode, those that the layout was timed with
+HANDOFF_SDC_FUNC ?= $(LAYOUT_SDC_FUNC)
+HANDOFF_SDC_SHIFT ?= $(LAYOUT_SDC_SHIFT)
+HANDOFF_SDC_MBIST ?= $(LAYOUT_SDC_MBIST)
 HANDOFF_PINS = $(HANDOFF_DIR)/pins.csv
 HANDOFF_ACTIVITY = $(if $(VIRUS_ACTIVITY),$(HANDOFF_DIR)/activity/$(notdir $(VIRUS_ACTIVITY)))
 HANDOFF_SPARE_LIST ?=
@@ -86,7 +90,7 @@ $(HANDOFF_SPEF): flow/handoff_spef.tcl $(HANDOFF_DB) $(HANDOFF_COMMON) tools/rou
 
 # Drop the board's driving cell from the functional constraints, because the
 # timing model would otherwise count it into every arc from an input.
-$(HANDOFF_DIR)/work/whitebeam_func_model.sdc: constraints/whitebeam_func.sdc
+$(HANDOFF_DIR)/work/whitebeam_func_model.sdc: $(HANDOFF_SDC_FUNC)
 	@mkdir -p $(@D)
 	@awk '/^[[:space:]]*set_driving_cell/ {skip = 1} !skip {print} skip && !/\\$$/ {skip = 0}' $< > $@
 	@echo "handoff: $(@F) keeps $$(wc -l < $@) of the $$(wc -l < $<) lines of $<"
@@ -100,7 +104,10 @@ $(HANDOFF_DIR)/lib/whitebeam_%.lib: flow/handoff_liberty.tcl flow/handoff_corner
 	$(call handoff_step,$<,$@)
 
 # Constraints of each mode, as they are
-$(HANDOFF_DIR)/sdc/whitebeam_%.sdc: constraints/whitebeam_%.sdc
+$(HANDOFF_DIR)/sdc/whitebeam_func.sdc: $(HANDOFF_SDC_FUNC)
+$(HANDOFF_DIR)/sdc/whitebeam_shift.sdc: $(HANDOFF_SDC_SHIFT)
+$(HANDOFF_DIR)/sdc/whitebeam_mbist.sdc: $(HANDOFF_SDC_MBIST)
+$(HANDOFF_SDC):
 	@$(call handoff_timed,cp $< $@,$@)
 
 # Pins, pads and their places

@@ -225,6 +225,8 @@ endef
 #   SCAN_DROP      awk pattern of the chained flip-flop that the scan failure
 #                  test drops, where SPARE_USE is not used
 #   CHECKS         counted list of release-checks-PREFIX
+#   MAKE_VARS      further make variables of every check, such as a grade's
+#                  own layout settings (optional)
 # The netlist, chain file, spare list and work folders have defaults below.
 # $(call release_checks,PREFIX,VARIABLES)
 define release_checks
@@ -306,7 +308,7 @@ RELEASE_$(2)_LAYOUT = LAYOUT_DIR=$$($(2)_LAYOUT_DIR) SIGNOFF_OUT=$$($(2)_SIGNOFF
     ECO_PARASITICS=$$(ECO_PARASITICS) ACTIVITY_NETLIST=$$($(2)_LAYOUT_DIR)/final.v \
     ACTIVITY_DIR=$$($(2)_ACTIVITY_DIR) ANTENNA_GDS=$$($(2)_LAYOUT_DIR)/whitebeam.gds \
     ANTENNA_DEF=$$($(2)_LAYOUT_DIR)/final.def ANTENNA_DIR=$$($(2)_ANTENNA_DIR) \
-    HANDOFF_DIR=$$($(2)_HANDOFF_DIR) HANDOFF_SPARE_LIST=$$($(2)_SPARE_LIST)
+    HANDOFF_DIR=$$($(2)_HANDOFF_DIR) HANDOFF_SPARE_LIST=$$($(2)_SPARE_LIST) $$($(2)_MAKE_VARS)
 
 release-checks-$(1):
 	$$(MAKE) --no-print-directory release-checks-$(1)-run $$(RELEASE_$(2)_LAYOUT)

@@ -16,10 +16,37 @@ INSERTION_SHARE = 0.5
 SRAM_ADVANCE_NS = 0.3
 SRAM_TAP_PINS = {"u_echo_": ("/B_CLK", "/B_BIST_CLK"), "u_table_": ("/A_CLK", "/A_BIST_CLK")}
 PERIODS_NS = {"core_clk": 8.695, "adc_clk": 20.833, "cmd_clk": 40.0, "out_phase": 17.39}
+# Where a capture list is given, each SRAM clock pin must instead run ahead
+# of the mean of its own read capture registers at the slow corner.
+CAPTURE_ADVANCE_NS = 0.0
+CAPTURE_CORNER = "slow"
 
 parser = argparse.ArgumentParser(description="Check clock skew and insertion delay on the routed design.")
 parser.add_argument("tables", nargs="+", help="clock_arrivals_CORNER.tsv files of the routed design")
+parser.add_argument("--period", action="append", default=[], metavar="CLOCK=NS",
+                    help="period of a clock, in place of release 1.1's")
+parser.add_argument("--captures", help="list of SRAM clock pins and their read capture registers")
 args = parser.parse_args()
+
+# Take the given periods
+for item in args.period:
+    clock, _, value = item.partition("=")
+    try:
+        PERIODS_NS[clock] = float(value)
+    except ValueError:
+        sys.exit(f"check clocks: FAIL, --period {item} is not CLOCK=NS")
+    print(f"check clocks: {clock} period {PERIODS_NS[clock]:.3f} ns")
+
+# Read the capture registers of each SRAM clock pin
+captures = {}
+if args.captures:
+    with open(args.captures) as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            captures.setdefault(row["macro_pin"], []).append(row["register_pin"])
+    if not captures:
+        sys.exit(f"check clocks: FAIL, no capture register in {args.captures}")
+    print(f"check clocks: {sum(map(len, captures.values()))} capture registers of {len(captures)} SRAM clock pins "
+          f"in {args.captures}")
 
 faults = []
 means = {}
@@ -86,9 +113,32 @@ for path in args.tables:
 
     # Judge the SRAM taps against the core clock's registers, whichever
     # clock lists the SRAM
+    judged = set()
     for name, (owner_clock, kind, late, early) in sorted(owner.items()):
         if kind != "macro" or not any(name.startswith(prefix) and name.endswith(suffixes)
                                       for prefix, suffixes in SRAM_TAP_PINS.items()):
+            continue
+        if captures:
+            if owner_clock != "core_clk" or not any(name.startswith(prefix) and name.endswith(suffixes[0])
+                                                    for prefix, suffixes in SRAM_TAP_PINS.items()):
+                continue
+            judged.add(name)
+            registers = captures.get(name, [])
+            arrivals = [owner[pin][2] for pin in registers if pin in owner]
+            if not registers:
+                faults.append(f"{corner} core_clk: no capture registers listed for {name}")
+                continue
+            if len(arrivals) < len(registers):
+                lost = next(pin for pin in registers if pin not in owner)
+                faults.append(f"{corner} core_clk: {len(registers) - len(arrivals)} capture registers of {name} "
+                              f"have no arrival, first {lost}")
+                continue
+            advance = statistics.mean(arrivals) - late
+            print(f"check clocks: {corner} core_clk: {name} {advance:.3f} ns ahead of its {len(arrivals)} "
+                  f"capture registers (spread {max(arrivals) - min(arrivals):.3f} ns)")
+            if corner == CAPTURE_CORNER and advance <= CAPTURE_ADVANCE_NS:
+                faults.append(f"{corner} core_clk: {name} only {advance:.3f} ns ahead of its capture registers, "
+                              f"not above {CAPTURE_ADVANCE_NS:.3f} ns")
             continue
         if (corner, "core_clk") not in means:
             faults.append(f"{corner}: no core_clk registers to compare {name} with")
@@ -97,6 +147,10 @@ for path in args.tables:
         print(f"check clocks: {corner} core_clk: {name} {advance:.3f} ns ahead of the registers")
         if advance < SRAM_ADVANCE_NS:
             faults.append(f"{corner} core_clk: {name} only {advance:.3f} ns ahead of the registers")
+
+    # See every listed SRAM clock pin in the table
+    for name in sorted(set(captures) - judged):
+        faults.append(f"{corner} core_clk: {name} of the capture list is not a core_clk SRAM pin of {path}")
 
 # Print the verdict last
 for fault in faults:

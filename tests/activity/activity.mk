@@ -4,11 +4,17 @@ ACTIVITY_NETLIST ?= build/layout/final.v
 ACTIVITY_DIR ?= build/activity
 VIRUS_ACTIVITY ?= $(ACTIVITY_DIR)/whitebeam_virus.saif
 
+# Folder of the workload case, and a core period in ns for a grade whose
+# case runs faster than the testbench's own clock
+ACTIVITY_CASES ?= tests/cases
+ACTIVITY_PERIOD_NS ?=
+ACTIVITY_CASE_OPTIONS = --cases $(ACTIVITY_CASES) $(if $(ACTIVITY_PERIOD_NS),--period $(ACTIVITY_PERIOD_NS))
+
 # Instance path of the chip in the SAIF file, for read_saif -scope
 VIRUS_ACTIVITY_SCOPE = activity_tb/bench/dut
 
 ACTIVITY_SOURCES = tests/activity/run.py tests/activity/activity_tb.sv tb/whitebeam_tb.sv \
-    tests/cases/workload.ops tests/cases/workload.expect
+    $(ACTIVITY_CASES)/workload.ops $(ACTIVITY_CASES)/workload.expect
 
 .PHONY: activity activity-items activity-items-fails activity-readback
 
@@ -26,7 +32,8 @@ $(ACTIVITY_NETLIST_NOTE): activity-netlist-note
 
 # Simulate the virus window on the netlist and write its SAIF file
 $(VIRUS_ACTIVITY): $(ACTIVITY_NETLIST) $(ACTIVITY_NETLIST_NOTE) $(ACTIVITY_SOURCES)
-	python3 tests/activity/run.py --netlist $(ACTIVITY_NETLIST) --out $@ --work $(ACTIVITY_DIR)/work
+	python3 tests/activity/run.py --netlist $(ACTIVITY_NETLIST) $(ACTIVITY_CASE_OPTIONS) --out $@ \
+	    --work $(ACTIVITY_DIR)/work
 
 # Read the file back onto the netlist; every pin must be annotated
 activity-readback: $(VIRUS_ACTIVITY)
@@ -41,11 +48,11 @@ activity-readback: $(VIRUS_ACTIVITY)
 
 # Judge the requirement's virus items on the file
 activity-items: $(VIRUS_ACTIVITY)
-	python3 tests/activity/run.py --items $(VIRUS_ACTIVITY)
+	python3 tests/activity/run.py --items $(VIRUS_ACTIVITY) $(ACTIVITY_CASE_OPTIONS)
 
 # The same with one echo SRAM's activity left out, which must fail
 activity-items-fails: $(VIRUS_ACTIVITY)
-	@if python3 tests/activity/run.py --items $(VIRUS_ACTIVITY) --drop u_echo_5.u_sram; then \
+	@if python3 tests/activity/run.py --items $(VIRUS_ACTIVITY) $(ACTIVITY_CASE_OPTIONS) --drop u_echo_5.u_sram; then \
 	    echo "activity: FAIL, the items passed without echo SRAM 5"; exit 1; \
 	else \
 	    echo "activity: the items failed without echo SRAM 5, as they must"; \

@@ -413,11 +413,11 @@ def judge(activity, duration, sent):
     return items, missing
 
 
-def toggle_figures(activity, duration):
+def toggle_figures(activity, duration, period_ps):
     """Share of the chip's nets that toggle and their average toggle rate."""
     nets = [entry for name, entry in activity.items() if "/" not in name]
     toggling = [entry for entry in nets if entry[3] > 0]
-    cycles = duration / CORE_PERIOD_PS
+    cycles = duration / period_ps
     return {
         "nets": len(nets),
         "toggling": len(toggling),
@@ -427,7 +427,7 @@ def toggle_figures(activity, duration):
     }
 
 
-def print_items(saif, drop, ops_path):
+def print_items(saif, drop, ops_path, period_ps):
     """Judge the virus items on a SAIF file and print them."""
     start, end, packets = read_window(ops_path)
     activity, duration = read_saif(saif, drop)
@@ -440,7 +440,7 @@ def print_items(saif, drop, ops_path):
         report(f"no activity for {name}")
     if len(missing) > 5:
         report(f"no activity for {len(missing) - 5} more bits")
-    figures = toggle_figures(activity, duration)
+    figures = toggle_figures(activity, duration, period_ps)
     report(f"window {start / 1000:.1f} to {end / 1000:.1f} ns ({duration / 1000:.1f} ns, "
            f"{figures['cycles']:.1f} core cycles)")
     report(f"{figures['toggling']} of {figures['nets']} net bits toggle "
@@ -472,7 +472,10 @@ def make_activity(arguments):
     vcd.unlink(missing_ok=True)
 
     # Simulate the whole workload, dumping the window
-    plusargs = f"+test={CASE} +activity_from_ps={start} +activity_to_ps={end} +activity_vcd={vcd}"
+    plusargs = (f"+test={CASE} +cases={arguments.cases} +activity_from_ps={start} +activity_to_ps={end} "
+                f"+activity_vcd={vcd}")
+    if arguments.period:
+        plusargs += f" +period_ns={arguments.period}"
     command = arguments.simulator.format(files=listing, top=BENCH_TOP, plusargs=plusargs)
     log = arguments.work / "simulation.log"
     report(f"simulating {arguments.netlist}: {command}")
@@ -518,19 +521,23 @@ def main():
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "activity" / "work")
     parser.add_argument("--simulator", default=os.environ.get("ACTIVITY_SIMULATOR"),
                         help="command template with {files}, {top} and {plusargs} (default: $ACTIVITY_SIMULATOR)")
-    parser.add_argument("--ops", type=Path, default=ROOT / "tests" / "cases" / f"{CASE}.ops")
+    parser.add_argument("--cases", type=Path, default=ROOT / "tests" / "cases", help="folder of the workload case")
+    parser.add_argument("--period", type=float, help="core clock period in ns, where it is not the testbench's own")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for the simulation")
     parser.add_argument("--keep-vcd", action="store_true", help="keep the window dump beside the SAIF file")
     parser.add_argument("--items", type=Path, metavar="SAIF", help="judge the virus items on this file only")
     parser.add_argument("--drop", action="append", default=[], metavar="INSTANCE",
                         help="leave out the activity of an instance, to see the items fail")
     arguments = parser.parse_args()
+    arguments.cases = arguments.cases.resolve()
+    arguments.ops = arguments.cases / f"{CASE}.ops"
     try:
         if arguments.items:
             if not arguments.items.is_file():
                 report(f"FAIL, {arguments.items} not found")
                 return 1
-            return print_items(arguments.items, arguments.drop, arguments.ops)
+            period_ps = round(arguments.period * 1000) if arguments.period else CORE_PERIOD_PS
+            return print_items(arguments.items, arguments.drop, arguments.ops, period_ps)
         return make_activity(arguments)
     except (ActivityError, ChainError, OSError, ValueError) as error:
         report(f"FAIL, {error}")
