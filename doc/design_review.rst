@@ -307,3 +307,97 @@ Sign-off checks are named by their keys (``equiv``, ``gatesim``, ``frozen``).
        sign-off, the mask list from the two GDS, and hold of the leaves'
        other registers at the sign-off; closed in run R16 (run R14 found and
        mended the faults at anchor pins)
+
+Release 1.5 change review
+-------------------------
+
+Release 1.5 is the 130 MHz grade, laid out afresh from RTL with release 1.4's
+function. Rows S1 to S5 belong to it, and their runs use the grade's copy of
+the sources and its own layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - major
+     - The worst register path of the carried function is the rounding
+       stage, with +0.423 ns at 8.695 ns and its repair already spent, about
+       -0.58 ns at 7.692 ns. The frame schedule holds it to one cycle, so the
+       plan's general remedy, a register stage of one cycle, pairs the halves
+       of two samples and makes false marker frames.
+     - The plan names the path and takes one of release 1.3's two correct
+       fixes (E2): the carry-save words shifted by ``k`` ahead of the beam
+       registers, or a stage of a whole frame with the kind and ``k``
+       pipelines one frame longer, which brings the first half to the pins
+       at 13 core cycles.
+     - Placed and routed timing of the rounding path at the slow corner in
+       the grade's layout, ``test=output_shift`` on the grade's RTL
+       (back-to-back lines of different shifts and values across the limit),
+       and ``make f130-latency-check``. The trial (run R18) gave the
+       rounding path +2.30 ns placed, so neither fix is needed and the path
+       stays in one cycle; the grade's layout is in run R20, and the
+       latency stays at 9 core cycles
+   * - S2
+     - major
+     - The plan's area and SRAM input figures were those left after the
+       ECOs. A fresh flow starts near 56.2% utilization, with about 0.8
+       points (about 500 scan flip-flops) to 57.0%, and its hold repair on
+       estimated taps leaves the SRAM read inputs 1.68 ns of setup behind
+       delay cells. That is about 0.68 ns at 7.692 ns and nothing once the
+       macros' clocks are advanced.
+     - An area table from the trial synthesis counts each change before it
+       is made. The grade's flow repairs hold on the SRAM pins against their
+       routed taps, as release 1.2 found, which wins back about 0.4 points
+       and the inputs' setup. If the cells still do not fit, hold cells give
+       way first, then retiming replaces new stages, and the miss is listed
+       with the area table. No function is cut and the outline stays.
+     - The utilization check at 56% within one point, SRAM input setup at
+       the slow corner in ``func`` and ``mbist`` with the clock advance in
+       place, and the delay cells on SRAM pins counted
+       (``flow/report_sram_pins.tcl``): runs R18 to R20
+   * - S3
+     - major
+     - Dropping the reset of registers that a valid or frame flag qualifies
+       leaves ``result_data``, the ``half_*`` registers and ``out_data``
+       without one, so the first frame after reset is malformed and the
+       locked testbench's check that ``out_data`` is 0 in reset fails. A
+       regional stage behind the synchronizer also moves the release to the
+       third edge, against the interface's release edge and port-open rule.
+     - Each region gets a copy of the synchronizer's second stage, fed from
+       the common first stage, so the release edge stays. Falling-edge
+       registers take a falling-edge copy. Every register from the frame-kind
+       gate to the pins and the ``out_clk`` divider keep their reset, and only
+       channel datapath registers behind the aperture gate may drop it. In
+       ``test_mode`` ``rst_n`` bypasses the regional stages.
+     - The locked testbench's reset checks on the grade's RTL and final
+       netlist, ``make xcheck`` on the control outputs after reset, recovery
+       slack by region at both corners, and the scan shift test with
+       ``rst_n`` driving every reset directly. No register drops its reset;
+       the falling-edge registers take a falling-edge third stage instead
+       of regional copies (plan, section 130 MHz grade); runs R19 and R20
+   * - S4
+     - minor
+     - The output margin falls by 1.5 ns, not 0.6 ns. Release 1.1's 2.07 ns
+       of output setup at the slow corner becomes about 0.57 ns and its hold
+       about 2.88 ns. The interface's clock, read rate and output timing
+       figures all move and were not restated.
+     - The plan gives the figures and adds nothing on the output path. The
+       interface specification has a section for the grade that restates
+       every figure that moves.
+     - Output port setup and hold at both corners in the grade's sign-off,
+       and the port timing comparison of the hand-off: run R20
+   * - S5
+     - minor
+     - The limits bound only the die area, so a smaller die or a changed pad
+       order would pass sign-off while the grade no longer fits release
+       1.4's board.
+     - The level's ``frozen`` check starts at release 1.4's final DEF and
+       keeps the ports, pins, pin order and outline.
+     - ``frozen`` in the grade's sign-off, and the hand-off pin list compared
+       with release 1.4's: run R20

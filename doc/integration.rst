@@ -24,6 +24,15 @@ the chain file of ``build/eco2``, whose ``core_clk`` chains hold 846, 846,
 from their mean at the slow corner (bound 0.30 ns), and it is tagged
 ``release-1.3``.
 
+Release 1.5 is a second part, a 130 MHz grade for 27 MS/s ADCs, on the same
+die, pad ring and pin order, so it fits the same package and board. Its clocks
+and every figure that moves with them are in the interface document, section
+130 MHz grade. Its views come from ``make release-checks-f130`` in
+``build/handoff_f130``, with the grade's constraints in ``constraints/f130``
+and the spare list of its layout (six columns, every cell unused); its pin
+list equals release 1.4's. Its figures come from run R20, and it is not yet
+released.
+
 Pad ring
 --------
 
@@ -693,4 +702,8 @@ and its 18 own checks). These items stay open:
 * parasitics and timing models at the maximum and minimum RC corners, which
   the layout flow's single set of extraction rules cannot give,
 * hold buffers and delay cells on 305 of the 344 echo SRAM self-test write
-  pins, whose fix lies in the clock tree.
+  pins, whose fix lies in the clock tree; the 130 MHz grade keeps one delay
+  cell on 74 of them (run R20),
+* for the 130 MHz grade, the clean rebuild, the release run and the tag, and
+  its own clock check, whose ``core_clk`` registers spread 0.318 ns from their
+  mean at the slow corner against the project's bound of 0.30 ns (run R20).

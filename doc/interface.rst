@@ -544,3 +544,140 @@ Chains 0 to 5 are clocked by ``core_clk``, chain 6 by ``adc_clk`` (falling-edge
 flip-flops first) and chain 7 by ``cmd_clk``. ``test_scan_en`` high shifts.
 Shift at 25 MHz. ``rst_n`` drives the reset of every flip-flop directly, and
 every clock gate is open while ``test_scan_en`` is high.
+
+130 MHz grade
+-------------
+
+Release 1.5 is a second part from the same die and package, a faster grade
+that takes a 27 MS/s ADC instead of a 24 MS/s one. It has the pins, pin order
+and pin functions of releases 1.1 to 1.4 and drops into the same board. Its
+register map, delay table format, line rules and output format are those of
+release 1.4, with ``OUTPUT_SHIFT`` and ``EMPTY_MARKER``, so you can send it the
+same packets as release 1.4. The input and output
+delays at the ports, the clock uncertainty, the 10 pF board load and the IR
+drop limit are unchanged. Everything else in this document holds for both
+parts, except the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Releases 1.1 to 1.4
+     - 130 MHz grade
+   * - ``core_clk``, also in memory self-test
+     - 8.695 ns (115 MHz)
+     - 7.692 ns (130 MHz)
+   * - ``adc_clk``, data on both edges
+     - 20.833 ns (48 MHz), 24 MS/s
+     - 18.518 ns (54 MHz), 27 MS/s
+   * - ``out_clk`` (``core_clk`` / 4)
+     - 34.78 ns
+     - 30.768 ns
+   * - ``cmd_clk``
+     - 40 ns (25 MHz)
+     - 40 ns (25 MHz)
+   * - Scan shift, every clock
+     - 40 ns (25 MHz)
+     - 40 ns (25 MHz)
+
+Delays, the buffer and the window rules are counted in sets, so they hold
+unchanged, and only their length in time moves. The read engine still takes
+one set every frame of four core cycles and outruns the writer, so a running
+line never falls behind the window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Releases 1.1 to 1.4
+     - 130 MHz grade
+   * - Read rate, one set per frame of 4 core cycles
+     - 34.78 ns, 28.75 MS/s
+     - 30.768 ns, 32.5 MS/s
+   * - ADC write rate, one set per 2 ``adc_clk`` cycles
+     - 41.67 ns, 24 MS/s
+     - 37.04 ns, 27 MS/s
+   * - Lead of the read engine over the writer
+     - 0.165 sets per depth
+     - 0.169 sets per depth
+   * - Longest focusing delay, 495 sets
+     - 20.6 us
+     - 18.3 us
+   * - Read address to the first half at the pins
+     - at most 16 core cycles (139.1 ns)
+     - at most 16 core cycles (123.1 ns)
+   * - Memory self-test, at most 20,600 core cycles after reset
+     - 179.1 us
+     - 158.5 us
+
+The grade reads with release 1.4's pipeline: the first half of a sample
+leaves 9 core cycles (69.2 ns) after its read address (``make
+f130-latency-check``).
+
+The output bus keeps its 1.5-cycle relation, so its margins shrink with the
+core period. The figures below apply at the slow corner, before pad delay and
+the skew between the data and clock pads, with the receiver's 7.5 ns setup and
+-1.0 ns hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output bus
+     - Releases 1.1 to 1.4
+     - 130 MHz grade
+   * - Data change before each ``out_clk`` edge (1.5 core cycles)
+     - 13.04 ns
+     - 11.54 ns
+   * - Data change after each ``out_clk`` edge (0.5 core cycles)
+     - 4.35 ns
+     - 3.85 ns
+   * - Setup margin
+     - 13.04 - 7.5 = 5.54 ns
+     - 11.54 - 7.5 = 4.04 ns
+   * - Hold margin
+     - 4.35 - 1.0 = 3.35 ns
+     - 3.85 - 1.0 = 2.85 ns
+
+ADC inputs still change 1.0 ns to 4.5 ns after each ``adc_clk`` edge and are
+captured on the opposite edge. The valid window at the pins is half a period
+plus 1.0 ns less 4.5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ADC port
+     - Releases 1.1 to 1.4
+     - 130 MHz grade
+   * - Half period of ``adc_clk``
+     - 10.42 ns
+     - 9.26 ns
+   * - Valid window at the pins
+     - 10.42 + 1.0 - 4.5 = 6.92 ns
+     - 9.26 + 1.0 - 4.5 = 5.76 ns
+
+The reset rules of the Reset section stand as they are. Each domain leaves
+reset on its own clock after its second rising clock edge, on the same edge as
+in releases 1.1 to 1.4, and the command port opens at the latest at the fifth
+rising ``cmd_clk`` edge after ``rst_n`` rises, provided that ``core_clk`` has
+made three rising edges by the second of those ``cmd_clk`` edges. Only the
+times that follow from the faster clocks move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Releases 1.1 to 1.4
+     - 130 MHz grade
+   * - ``rst_n`` low, at least two ``cmd_clk`` periods
+     - 80 ns
+     - 80 ns
+   * - ``test_mode`` and ``test_bist_en`` stable before ``rst_n`` rises
+     - 40 ns
+     - 40 ns
+   * - ``adc_frame`` low after ``rst_n`` rises, four ``adc_clk`` cycles
+     - 83.3 ns
+     - 74.1 ns
+   * - Three ``core_clk`` periods, the longest time for the three rising
+       edges that the command port needs
+     - 26.1 ns
+     - 23.1 ns

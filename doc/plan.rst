@@ -1423,6 +1423,285 @@ The new logic changes state only on a register write to ``0x00`` and on an
 accepted line start, and the unused spares stay tied, so the power goal of
 release 1.3 stays.
 
+130 MHz grade
+-------------
+
+Release 1.5 is a second part from the same die and package, a faster grade
+for a 27 MS/s ADC. It carries release 1.4's function, the output shift and
+the empty-line marker, and is laid out afresh from RTL with every layer new.
+Releases 1.1 to 1.4 stay as they are, and ``make`` still rebuilds each of
+them byte for byte. The grade's sources are a copy in ``build/f130/src``, made by
+``make f130-source`` from release 1.4's sources with the grade's own RTL change
+applied after the two ECO patches. That change must leave the locked
+testbench, the cases and the model alone, and ``make f130-patch-paths`` stops
+on one that touches them. The grade's constraints are in ``constraints/f130``.
+
+What changes at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the clocks move. The pins, pin order and pin functions are release 1.1's,
+so the grade drops into the same board. The register map, table format, line
+rules and output format are release 1.4's. Port budgets, uncertainty, the
+10 pF load, the IR limit and the utilization target are unchanged. Every
+figure that moves is restated in the Whitebeam-RBF interface document,
+section 130 MHz grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Modes
+   * - ``core_clk``
+     - 7.692 ns (130 MHz)
+     - ``func`` and ``mbist``, 40 ns in ``shift``
+   * - ``adc_clk``
+     - 18.518 ns (54 MHz, data on both edges, 27 MS/s)
+     - ``func`` and ``mbist``, 40 ns in ``shift``
+   * - ``out_phase``
+     - 15.384 ns (``core_clk`` / 2)
+     - ``func`` and ``mbist``
+   * - ``out_clk``
+     - 30.768 ns (``core_clk`` / 4)
+     - ``func`` and ``mbist``
+   * - ``cmd_clk``
+     - 40 ns (25 MHz), unchanged
+     - every mode
+
+Delays, the buffer and the window stay in sets, so the longest focusing delay
+of 495 sets is 18.3 us at 27 MS/s instead of 20.6 us at 24 MS/s.
+
+Where the period goes
+~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs set the grade's period. The echo read port, the table SRAMs and the
+self-test comparators are all single-cycle, and each must fit its read into
+one core cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the SRAM read path, slow corner
+     - ns
+   * - Access time
+     - 6.6
+   * - Access time with the 5% late derate
+     - 6.93
+   * - Setup of the capture flop (``sg13g2_sdfrbpq_1``)
+     - about 0.3
+   * - Setup uncertainty
+     - 0.25
+   * - Sum
+     - 7.5
+   * - Left of 7.692 ns for the ``DOUT`` wire, the derate gap between the two
+       clock branches and skew
+     - about 0.2
+
+The capture flops stay at the ``DOUT`` pins, and each SRAM's clock pins are
+tapped ahead of that SRAM's own read capture registers, the flip-flops that
+its ``DOUT`` pins reach through buffers and inverters. The advance is 0.9 ns
+at the slow corner (``f130/settings.tcl``). The SRAM input pins pay for it in
+setup and gain it in hold. The SRAMs hold their inputs 0.40 ns at the fast
+corner, and an advance of 0.5 ns at the slow corner left only 0.21 ns there,
+so hold repair put delay cells on a third of the read inputs (run R19). The
+inputs keep about 2 ns of setup in ``func`` and ``mbist`` with 0.9 ns.
+
+Two changes of the flow make the advance hold. Hold into the SRAM input pins
+is repaired only once the design is routed and extracted, since the tree's
+estimated taps had left delay cell chains of up to six cells on the read and
+self-test inputs (S2). Each SRAM tap is aimed at its capture registers after
+the clock gates have moved, and corrected in up to four rounds, since one
+round against the mean of all registers left taps up to 0.7 ns off and read
+captures failed by 1.1 ns at global route.
+
+Trial and what was done
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial (run R18) synthesized release 1.4's function unchanged at the
+grade's clocks and placed it on release 1.1's floorplan with release 1.1's
+settings. Laid out afresh, the paths that this plan expected to fail by about
+0.5 ns pass with margin, so the RTL changes planned for them were not made:
+each would add flip-flops for no slack. What failed was the self-test
+broadcast into the SRAMs, behind delay cells from hold repair on estimated
+taps, and the slew of one SRAM clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Expected at 7.692 ns
+     - Trial, placed (R18)
+     - Done
+   * - SRAM read capture
+     - about +0.2 ns before the advance
+     - +0.195 ns, ideal clocks
+     - advance of 0.9 ns from each SRAM's capture registers
+   * - Rounding into ``result_data``
+     - about -0.58 ns
+     - +2.30 ns
+     - nothing (S1)
+   * - Register to register, no reset
+     - about -0.5 ns
+     - +1.20 ns
+     - nothing
+   * - Line control broadcasts
+     - fail, and block the quad fences
+     - +1.60 ns
+     - nothing, no per-quad copies
+   * - Reset recovery into ``half_data``
+     - half a cycle, 3.85 ns
+     - +0.33 ns (+0.35 ns routed, sign-off)
+     - falling-edge third reset stage (S3)
+   * - Self-test into the SRAMs
+     - 2.22 ns at release 1.2
+     - +3.15 ns; -0.22 ns routed, behind six delay cells
+     - hold on SRAM pins repaired on routed taps
+   * - Output ports
+     - about +0.57 ns
+     - +0.95 ns routed (flow's report)
+     - nothing added (S4)
+   * - ADC inputs
+     - window of 5.76 ns
+     - +0.64 ns
+     - three delay cells per input kept
+
+The trial's worst paths by class are in run R18's record. Run R19 records the
+layouts that followed, and run R20 the grade's whole sign-off.
+
+The rounding path stays in one cycle as the frame schedule fixes it, so
+neither of release 1.3's two fixes is needed. The read path is release 1.4's,
+with no stage added: the first half of a sample leaves 9 core cycles (69.2
+ns) after its read address, within the 16 cycles (123.1 ns) allowed.
+
+Self-test rows. Registering the self-test broadcast again in each macro row
+was tried and dropped. Beside the SRAMs a rising-edge launch misses their
+hold, which left 203 of the 344 echo self-test write pins behind delay cells,
+and a falling-edge launch gives the broadcast half a cycle behind an inverted
+clock branch 1.6 ns late, which missed setup by 0.32 ns. Without the rows the
+grade's flow gives the self-test paths into the SRAMs about 2 ns of setup.
+
+Reset. The falling-edge registers of the core (``half_data``, ``half_valid``,
+``half_done`` and the ``out_clk`` divider) take their reset from a
+falling-edge third stage behind the core synchronizer's second stage, which
+``test_mode`` bypasses like the other stages. Their recovery check then
+takes a whole cycle instead of half of one, and they leave reset one falling
+edge later than before, which the reset checks of the locked testbench
+accept. No register drops its reset. The plan's regional copies of the second
+stage, fed from the common first stage, were not built: the trial's recovery
+paths pass, and a falling copy fed from the first stage failed the sign-off's
+rule that a synchronizer's first stage feeds one flip-flop alone (run R19).
+
+Area
+~~~~
+
+The outline is fixed, so the grade's cells must fit the utilization target of
+56% within one point. One point is 630 scan flip-flops, and one 22-bit stage
+across 16 channels 352 flip-flops (0.56 points).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cells
+     - Utilization
+   * - Trial, release 1.4's function with release 1.1's flow (R18)
+     - 29,937 synthesized, 46,096 placed
+     - 54.0% placed, 56.57% routed
+   * - Self-test row registers, tried and dropped
+     - +64 flip-flops, +124 placed
+     - -
+   * - Falling-edge third reset stage
+     - +1 flip-flop
+     - -
+   * - Spare cells, 59 to 64 clusters
+     - +650 to +704
+     - about +0.3 points
+   * - Hold on SRAM pins repaired on routed taps
+     - delay cells 1,907 to 437
+     - part of the trial's 56.57% to 56.32%
+   * - Grade, final layout (R20)
+     - 29,854 synthesized, 45,263 placed (437 delay cells)
+     - 56.32% routed
+
+No function is cut and the outline stays (S2).
+
+Floorplan
+~~~~~~~~~
+
+The macro rows, bands and channels are release 1.1's. Spare clusters are
+placed after detailed placement (``flow/8_spares.tcl``) as in release 1.3:
+clusters of release 1.3's eight spare cells and their tie cells, chosen on a
+50 um grid until every standard cell lies within 175 um of one. The placer
+stays unfenced: the broadcasts are not registered in each quad, and release
+1.1's fenced runs missed by 3.4 ns on them (run P03).
+
+Power and test
+~~~~~~~~~~~~~~
+
+Power at the virus load scales with the clocks. The grade's virus and
+workload cases run at its clocks (``f130/cases``), and the sign-off's power
+workload is the grade's workload case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Releases 1.1 to 1.4
+     - 130 MHz grade
+   * - Virus at the typical corner
+     - 110.51 mW (run R17)
+     - 125.0 mW estimated, 110.51 mW x 130 / 115; 124.38 mW in run R20
+   * - Echo SRAM, 47.6 uW/MHz
+     - (24 + 57.5) MHz, 3.9 mW
+     - (27 + 65) MHz, 4.4 mW
+   * - Table SRAM, 47.6 uW/MHz
+     - 58.5 MHz, 2.8 mW
+     - 66.1 MHz, 3.15 mW, locked as 3.2 mW
+   * - Static IR drop at the virus power
+     - 4.74 mV (run R17)
+     - about 5.4 mV estimated; 5.42 mV in run R20
+
+Each tap buffer that the flow hangs in front of a clock gate or inverter
+drives that one cell. At 130 MHz the grade's 94 taps of ``sg13g2_buf_8``
+drew 1.8 mW (release 1.1: 19 taps, 0.5 mW) and took the virus window to
+125.7 mW, so the grade uses ``sg13g2_buf_4`` for them.
+
+Full scan, clock gating and the memory self-test are as in release 1.1, and
+the self-test runs at 130 MHz.
+
+Sign-off level and goals
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level ``whitebeam-f130`` signs off ``build/f130`` with the design
+description and synthesized netlist of the grade's copy. Its locked limits
+hold the grade's clocks with their modes, the unchanged port budgets, IR
+limit, layers and density, the cells ceiling of 64,000, the throughput goal of
+at most 4.0 core cycles per set, release 1.1's die area (7,469,289 um2) as a
+goal and the SRAM power at the grade's access rates. Utilization is held at
+56% within one point by the project's own check. The frozen start is release
+1.4's final DEF, and it keeps the ports, pins, pin order and outline, so the
+sign-off itself shows that the grade drops into the same board (S5). The
+kit's extra DRC rules are on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - Setup slack
+     - at least +0.05 ns
+     - beyond the 250 ps setup uncertainty
+   * - Hold slack
+     - at least +0.05 ns
+     - beyond the 50 ps hold uncertainty
+   * - Power of the virus window
+     - at most 125.0 mW
+     - release 1.1's 110.51 mW scaled by 130 / 115
+   * - Placed cells
+     - at most 46,750
+     - the trial's 46,096 placed cells with about 650 spare cells
+
 Size
 ----
 
