@@ -250,3 +250,40 @@ says otherwise. A dash means the stage did not reach that figure.
      - 0
      - 712,773
      - `R17 release 1.4 from a clean rebuild <r17_release.rst>`_
+   * - R18
+     - 67bf6b7
+     - trial of release 1.4's function at 130 MHz on release 1.1's floorplan
+       and flow: placed slack by endpoint class, then routed and the
+       sign-off's slack, clock and electrical checks (setup -0.221 ns in
+       ``mbist``, hold -0.017 ns)
+     - 0.195 (ideal clocks, placed)
+     - -
+     - -0.017 (routed)
+     - -
+     - -
+     - 642,769 (placed)
+     - `R18 trial at 130 MHz <r18_f130_trial.rst>`_
+   * - R19
+     - 3ed6005 to e4291ba
+     - eleven layouts of the grade: SRAM hold on routed taps, spare
+       clusters, SRAM taps aimed at their capture registers, row registers
+       tried and dropped, falling-edge third reset stage, routed ECO stage,
+       smaller gate taps
+     - 0.483 (sign-off, last layout)
+     - 0
+     - 0.121
+     - 0
+     - -
+     - 733,690
+     - `R19 layouts of the 130 MHz grade <r19_f130_layouts.rst>`_
+   * - R20
+     - 3a088ce
+     - whole sign-off of ``whitebeam-f130`` with ``--record`` in the working
+       build, and ``make release-checks-f130`` (25 passed, 1 failed)
+     - 0.483 (all clocks)
+     - 0
+     - 0.121
+     - 0
+     - 0
+     - 733,690
+     - `R20 whole sign-off of the 130 MHz grade <r20_f130_signoff.rst>`_

@@ -67,3 +67,20 @@ whitebeam-eco3,setup_slack_ns,0.350393
 whitebeam-eco3,synth_cells,30199
 whitebeam-eco3,timed_endpoints,54023
 whitebeam-eco3,wire_length_um,2.96502e+06
+whitebeam-f130,bench_cycles,20605
+whitebeam-f130,bench_cycles_per_set,3.997
+whitebeam-f130,bench_virus_end_ns,147436
+whitebeam-f130,bench_virus_start_ns,111252
+whitebeam-f130,cell_area_um2,733691
+whitebeam-f130,core_area_um2,4.00904e+06
+whitebeam-f130,die_area_um2,7.46929e+06
+whitebeam-f130,excepted_endpoints,24320
+whitebeam-f130,exceptions,33
+whitebeam-f130,hold_slack_ns,0.120547
+whitebeam-f130,max_delays_ns,47.692
+whitebeam-f130,period_ns,7.692
+whitebeam-f130,power_mw,124.375
+whitebeam-f130,setup_slack_ns,0.483113
+whitebeam-f130,synth_cells,29932
+whitebeam-f130,timed_endpoints,54033
+whitebeam-f130,wire_length_um,2.95678e+06

@@ -6,7 +6,19 @@ SRAMs, reads each channel back at the line depth plus a focusing delay that a
 decompressor rebuilds from compact tables in four single-port SRAMs, weights
 the samples and sums them into one 20-bit beam sample every four cycles of its
 115 MHz core clock. The chip has about 30,000 standard cells, twelve SRAMs and
-a ring of 96 pads, and a 64-element system uses four of them.
+a ring of 96 pads, and a 64-element system uses four of them. Release 1.5 is
+a second part from the same die and package, a 130 MHz grade for 27 MS/s
+ADCs, laid out afresh.
+
+| Release | What it is | Commit | Tag |
+|---|---|---|---|
+| 1.1 | the chip, 115 MHz | the layout that `make route` rebuilds | - |
+| 1.2 | hold recovery ECO on release 1.1 | cafd366 | `release-1.2` |
+| 1.3 | output shift ECO on release 1.2 | 8b908bb | `release-1.3` |
+| 1.4 | empty-line marker, metal-only ECO on release 1.3 | 8b91df3 | `release-1.4` |
+| 1.5 | 130 MHz grade with release 1.4's function | not released (see Status) | - |
+
+A fresh clone carries no tags, so the table names each release's commit.
 
 ![Routed layout](runs/r12_routed.png)
 
@@ -16,6 +28,59 @@ four rows of echo and table SRAMs and the routed standard cells between them.
 [runs/r12_spares.png](runs/r12_spares.png) marks the 60 spare cell clusters
 on the same layout, and [runs/r16_marker.png](runs/r16_marker.png) the
 spares and new wires of release 1.4's metal-only ECO.
+
+## Release 1.5: the 130 MHz speed grade
+
+![Routed layout of the 130 MHz grade](runs/r20_routed.png)
+
+Release 1.5 runs `core_clk` at 130 MHz (7.692 ns) and takes a 27 MS/s ADC
+(`adc_clk` 18.518 ns on both edges), with release 1.4's function, pins, pin
+order and register map, so it drops into the same board. The interface
+specification (section 130 MHz grade) restates every figure that moves. The
+grade is laid out afresh from RTL on release 1.1's die, outline, pad ring and
+floorplan, in `build/f130`, and releases 1.1 to 1.4 stay as they were.
+
+Its sources are release 1.4's (release 1.1's files with both ECO patches)
+plus one diff, `f130/grade.patch`, which `make f130-source` applies to a copy
+in `build/f130/src` and which may not touch the locked testbench, cases or
+model. A trial of release 1.4's function at the grade's clocks (run R18)
+showed that none of the rounding, broadcast and register paths that the plan
+expected to fail does so when laid out afresh, so the diff only gives the
+core's falling-edge registers a falling-edge third reset stage, which gives
+their recovery a whole cycle. What failed was the self-test broadcast behind
+delay cells, and the flow's answer lies in layout (the plan, section 130 MHz
+grade, and run R19): hold into the SRAM inputs is repaired only on the routed
+taps, each SRAM's clock is tapped 0.9 ns ahead of its own read capture
+registers, spare clusters are placed after detailed placement, clock gates
+take smaller tap buffers, and a routed ECO stage repairs what the extraction
+of the repaired routes still misses. The grade's settings are
+`f130/settings.tcl`, its constraints `constraints/f130/`, its cases at its
+clocks `f130/cases/`, and its level `whitebeam-f130`
+(`signoff/whitebeam_f130.toml`), with its own locked limits, a frozen table
+from release 1.4's final DEF that keeps ports, pins, pin order and outline,
+the kit's extra DRC rules and goals committed from the plan before its first
+whole sign-off. [runs/r20_spares.png](runs/r20_spares.png) marks its spare
+clusters.
+
+Figures from run R20 (whole sign-off of `whitebeam-f130` in the working build
+at commit 3a088ce, [runs/r20_f130_signoff.rst](runs/r20_f130_signoff.rst)):
+
+| Target | Specification or goal | Release 1.5 (R20) |
+|---|---|---|
+| Core clock | 130 MHz (7.692 ns); setup at least +0.05 ns | +0.483 ns, worst of `func`, `shift` and `mbist` at the slow, typical and fast corners (`gen_channel[2].u_channel.gate` to `gen_pair[1].u_apodization` `partial_even[32]`) |
+| Hold | at least +0.05 ns | +0.121 ns (fast corner) |
+| Throughput | at most 4.0 core cycles per set | 3.997 (the grade's workload at 27 MS/s) |
+| Read address to output pins | at most 16 core cycles | 9 core cycles, 69.2 ns (`make f130-latency-check`) |
+| Standard cells | placed at most 46,750 (goal) | 29,932 synthesized (sign-off's count); 45,263 placed |
+| Utilization | 56% within one point | 56.32% (`check-utilization`) |
+| Power of the virus window | at most 125.0 mW (goal) | 124.38 mW at the typical corner |
+| Static IR drop at the virus load | 1.6% per rail | VDD 5.42 mV (0.45%), VSS 4.32 mV, maps `runs/r20_ir_vdd.png`, `runs/r20_ir_vss.png` |
+| SRAM clock advance over the read captures | the plan's 0.9 ns at the slow corner | 0.90 to 1.26 ns slow, 0.38 to 0.55 ns fast, every SRAM |
+| Delay cells on SRAM pins | none in chains | at most one on a pin; 74 of the 344 echo self-test write pins (release 1.2: 305 behind hold cells) |
+| Spare cells | about 60 clusters, every cell within about 180 um | 64 clusters of 512 spare cells and 192 tie cells (704), every cell within 181 um |
+| Pins | release 1.4's | 96 of 96 equal (`f130-pin-compare`) and the frozen check |
+| Mutants | the sign-off's bars | 26 of 30 and 18 of 20 |
+| DRC, LVS, antennas | none | 0 markers with the kit's extra rules, LVS clean (23 of 23), 0 antenna faults (the strict SRAM antenna deck: 0 markers) |
 
 ## Release 1.4: empty-line marker
 
@@ -111,52 +176,58 @@ are R12's. Runs are recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Status
 
-Release 1.4 is released and tagged `release-1.4` on the commit that records
-run R17. In R17 a clean `make signoff` signed off all four levels
-(`whitebeam`, `whitebeam-eco`, `whitebeam-eco2` and `whitebeam-eco3`, SIGNOFF
-PASS each), the release run of `whitebeam-eco3` passed with the record
-check, and `make release-checks-eco3` passed on the same build. Release 1.3
-is tagged `release-1.3` on the commit that records run R13, and release 1.2
-`release-1.2` on the one that records runs R08 and R09 (cafd366). No item is
-pending (there is no `signoff/pending` file).
+Release 1.5, the 130 MHz grade, is laid out and its level `whitebeam-f130`
+signs off in the working build (run R20, SIGNOFF PASS, 30 passed), but it is not
+released: the clean rebuild of all five levels with `make signoff`, the
+release run of `whitebeam-f130` and the `release-1.5` tag are still to be
+done, and one own check misses (below). Release 1.4 is released and tagged
+`release-1.4` on commit 8b91df3, which records run R17, in which a clean
+`make signoff` signed off its four levels, its release run passed with the
+record check and `make release-checks-eco3` passed. Release 1.3 is tagged
+`release-1.3` on 8b908bb (run R13) and release 1.2 `release-1.2` on cafd366
+(runs R08 and R09). No item is pending (there is no `signoff/pending` file).
 
-* Closed in release 1.4: the bit and rule in the interface specification,
-  the patch with the RTL, model, cases and model tests, the new cases in the
-  `output_shift` run (they fail on release 1.3's RTL), the cone comparison
-  with the spare map (2 new registers, 1 changed endpoint; seen to stop on a
-  swapped and on a NAND2 mapping), the checked patch table (seen to stop on
-  a far spare and on a gated clock leaf), the metal-only stages with the
-  frozen check, the level with its goals, CI benching the patched copy, the
-  review rows M1 to M4, the release checks with the mask list, and runs R14
-  to R17.
-* Two sign-offs side by side fit in memory; three did not (runs R15 and
-  R16), so `make signoff` runs two at a time (`SIGNOFF_SIDE_BY_SIDE`, 2 by
-  default). Signing off the four levels takes about 2 hours 40 minutes at
-  that setting on 15 cores (R17).
-* Departure from the plan: `u_command_fifo.read_payload[15]` is the only net
-  that carries bit 15 of the command, and its released wiring has Metal5 and
-  Via4. The table taps it with a branch and keeps every released wire; the
-  frozen check and the mask list show Metal5 unchanged.
-* Weakness: a branch starts at the kept net's nearest pin, not at its
-  nearest wire, so some branches are longer than they need be (the longest,
-  on `net4294`, spans 368 um between its two pins, in the branch list
-  `build/eco3/reports/branches.tsv` of run R17).
-* Weakness: the level's worst setup endpoint is still `half_data[0]/RESET_B`
-  near the goal (see the table); a later metal change near the `core_clk`
-  trunk ahead of the core reset synchronizer can break it. The new wires
-  stay in the middle of the core, away from that trunk.
-* Weakness: the release checks of release 1.4 (`eco/marker/release.mk`)
-  repeat the shape of release 1.3's (`eco/shift/release.mk`) instead of sharing one
-  definition, so a fix to one must be carried to the other by hand.
-* Mutants: 26 of 30 and 18 of 20 at every level, the same six survivors.
-  Survivor 3 lies in line control, which the patch changes; the argument in
-  `tb/README.rst` covers the empty marked line too.
-* Still open from release 1.3: the baseline stage's own arrival listing
-  beside the flow's per-corner clock table, RC resistance corners (the
-  sign-off scales capacitance only, by 1.12 and 0.88), and from release 1.2
-  the hold cells on 305 of the 344 echo SRAM self-test write pins, the
-  self-test data into the table SRAMs at 2.22 ns of setup in `mbist`, and quad
-  fences.
+* Closed for release 1.5: the locked limits copied, the grade's sources as
+  release 1.4's with one checked diff (seen to stop on a change to `tb/`),
+  its constraints, cases at its clocks with a generator check, the bench's
+  twelve runs and the runs beside it, the trial and its record (R18), the
+  layout series (R19), the interface section, the plan's section, the review
+  rows S1 to S5, the level with its goals committed before its first whole
+  sign-off, CI benching the grade's copy (19 passed on a fresh clone of
+  38eff0f), the release checks of releases 1.3, 1.4 and 1.5 from one
+  definition, and the pictures and drop maps. `make signoff` now builds and
+  signs off all five levels, but has not been run on a clean clone yet; the
+  release checks of releases 1.3 and 1.4 through the shared definition were
+  compared by their make commands and quick targets, not rerun whole.
+* Miss: the grade's own clock check (`f130-check-clocks`) finds the
+  `core_clk` registers spread 0.318 ns from their mean at the slow corner,
+  over the project's bound of 0.30 ns; the capture registers of four SRAMs
+  spread among themselves behind their clock gates. The sign-off's clock
+  check passes. `make release-checks-f130` gives 25 passed, 1 failed (R20).
+* Departures from the plan, each argued in the plan's section 130 MHz grade
+  with the runs behind it: no rounding, broadcast or register-path change
+  (the trial showed no miss there); no self-test row registers (tried on
+  both edges in R19, and dropped); the falling-edge registers take a
+  falling-edge third reset stage instead of regional copies of the second
+  (a copy beside the first stage fails the sign-off's synchronizer rule),
+  and leave reset one falling edge later; SRAM advance 0.9 ns instead of
+  0.5 ns; no quad fences (the broadcasts are not registered, and release
+  1.1's fenced runs missed by 3.4 ns).
+* Weakness: 74 of the 344 echo self-test write pins and 35 of the 176 table
+  self-test pins still carry one delay cell each (release 1.2: 305 of the
+  344 behind hold cells; the trial 325, in chains of up to five).
+* Weakness: the grade's workload case ends with a command stall that catches
+  the mutant of the command FIFO's read pointer; the run is 20,605 core
+  cycles, past the release generator's own limit of 20,000 for its workload.
+  The grade's new survivor, `half_valid` without reset, is loaded from
+  registers that reset holds at 0 at every falling edge before the core
+  leaves reset, like survivor 92.
+* Weakness: the branches of release 1.4's marker ECO start at the nearest
+  pin, not at the nearest wire (the longest spans 368 um), and release 1.4's
+  worst setup endpoint `half_data[0]/RESET_B` stays near its goal.
+* Still open from earlier releases: the baseline stage's own arrival listing
+  beside the flow's per-corner clock table, and RC resistance corners (the
+  sign-off scales capacitance only, by 1.12 and 0.88).
 
 ## Using the repository
 
@@ -167,20 +238,22 @@ pending (there is no `signoff/pending` file).
 | `tb/` | the self-checking chip testbench |
 | `model/` | the bit-exact reference model in Python |
 | `tests/` | generated test cases, the case generator, model unit tests, the stuck-cell self-test run |
-| `constraints/` | one SDC file per mode |
+| `constraints/` | one SDC file per mode; `constraints/f130/` those of the 130 MHz grade |
 | `flow/` | the layout flow: staged Tcl scripts and their settings |
 | `eco/` | the hold recovery ECO; `eco/shift/` the output shift ECO and `eco/marker/` the empty marker ECO: their patches, stages, settings and checks |
+| `f130/` | the 130 MHz grade: its RTL diff, layout settings, cases at its clocks with their generator, and its make rules and release checks |
 | `scripts/` | the floorplan check, the layout picture and the check runner |
-| `signoff/` | the sign-off configurations of release 1.1 and of the three ECOs, their shared settings and the specification's locked limits |
+| `signoff/` | the sign-off configurations of release 1.1, of the three ECOs and of the 130 MHz grade, their shared settings and the specification's locked limits |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 
 The test command is `bash .ci/run`, which installs what the checks use and
 runs `make ci`. Other targets: `make synth`, `make layout THREADS=8`,
 `make route THREADS=8` (clock tree, routing, fill, seal ring and GDS of
-release 1.1), `make signoff` (the whole sign-off of release 1.1, then the
-three ECO layouts in turn and their whole sign-offs side by side, two at a
-time unless `SIGNOFF_SIDE_BY_SIDE` says otherwise),
+release 1.1), `make signoff` (the whole sign-off of release 1.1 while the
+130 MHz grade is laid out, then the three ECO layouts in turn and the whole
+sign-offs of the ECOs and the grade side by side, two at a time unless
+`SIGNOFF_SIDE_BY_SIDE` says otherwise),
 `make eco THREADS=8` (the ECO alone, once release 1.1 is signed off),
 `make eco-signoff SIGNOFF_FLAGS=--release ECO_SIGNOFF_OUT=build/signoff/eco_release`
 (a release run of the ECO),
@@ -191,6 +264,13 @@ against the sign-off's and its cells by endpoint class), `make eco-check-fails`
 `make handoff LAYOUT_DIR=build/eco` (GDS, netlist, LEF, Liberty and SPEF per
 corner, SDC per mode and the pin list of release 1.2), `make equivalence`,
 `make early`, `make function-checks`, `make bist-stuck`, `make eco2 THREADS=8` (the output shift ECO, after the hold recovery ECO), `make eco2-signoff`, `make eco2-bench`, `make eco2-cones-fails` and `make release-checks-eco2` (every own check of release 1.3), `make eco3 THREADS=8` (the empty marker ECO, after the output shift ECO), `make eco3-signoff`, `make eco3-frozen` (the frozen check alone, for a routed trial), `make eco3-bench`, `make eco3-table-fails`, `make eco3-cones-fails` and `make release-checks-eco3` (every own check of release 1.4, with the mask list).
+For the 130 MHz grade: `make f130-trial THREADS=8` (release 1.4's function
+at the grade's clocks on release 1.1's floorplan), `make f130-route THREADS=8`
+(its layout to GDS), `make f130-signoff`, `make f130-bench`,
+`make f130-bench-beside`, `make f130-gatesim-beside`, `make f130-case-check`,
+`make f130-latency-check`, `make f130-patch-paths-fails`,
+`make f130-spares-picture` and `make release-checks-f130` (every own check of
+release 1.5). `make signoff` now signs off all five levels.
 Every result is rebuilt under `build/`, which is never committed.
 
 The project needs the installed `signoff` command, which is its sign-off,
