@@ -287,3 +287,16 @@ says otherwise. A dash means the stage did not reach that figure.
      - 0
      - 733,690
      - `R20 whole sign-off of the 130 MHz grade <r20_f130_signoff.rst>`_
+   * - R21
+     - 5daa765
+     - releases 1.2 to 1.4 after the grade's changes: the three ECOs rebuilt
+       byte for byte, and the release checks of releases 1.3 and 1.4 through
+       the shared definition (17 and 20 passed; the one failure each a race
+       of the two lists started together, which passes alone)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `R21 releases 1.2 to 1.4 after the grade's changes <r21_release_checks_shared.rst>`_

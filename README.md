@@ -196,9 +196,11 @@ record check and `make release-checks-eco3` passed. Release 1.3 is tagged
   sign-off, CI benching the grade's copy (19 passed on a fresh clone of
   38eff0f), the release checks of releases 1.3, 1.4 and 1.5 from one
   definition, and the pictures and drop maps. `make signoff` now builds and
-  signs off all five levels, but has not been run on a clean clone yet; the
-  release checks of releases 1.3 and 1.4 through the shared definition were
-  compared by their make commands and quick targets, not rerun whole.
+  signs off all five levels, but has not been run on a clean clone yet.
+  Releases 1.2 to 1.4 rebuild byte for byte after the grade's changes, and
+  their release checks through the shared definition give their earlier
+  results (run R21: 17 and 20 passed, the one failure in each a race of the
+  two lists started together, whose check passes alone).
 * Miss: the grade's own clock check (`f130-check-clocks`) finds the
   `core_clk` registers spread 0.318 ns from their mean at the slow corner,
   over the project's bound of 0.30 ns; the capture registers of four SRAMs
