@@ -38,7 +38,6 @@ detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iteratio
 
 # Count what is left
 set antennas [check_antennas -report_file $reports/antenna_eco.rpt]
-set violations 0
 if {![file exists $reports/eco_drc.rpt]} {
     error "the router wrote no design rule report"
 }
