@@ -609,7 +609,7 @@ module whitebeam_tb;
           if (measure_end > measure_start && measure_samples > 0) begin
             $display("%0d samples and %0d idle frames between the first and last measured sample",
                      measure_samples, measure_idle);
-            $display("FIGURE cycles_per_set %0.3f", real'(measure_end - measure_start) / measure_samples);
+            $display("FIGURE cycles_per_set %0.3f", real'(measure_end + 4 - measure_start) / measure_samples);
           end
           if (failures == 0 && frame_index >= expected.size()) $display("BENCH PASS");
           else $display("BENCH FAIL %0d failures", failures);
