@@ -18,6 +18,8 @@ include tools/synthesis.mk
 -include eco/shift/layout.mk
 -include eco/marker/source.mk
 -include eco/marker/layout.mk
+-include f115/source.mk
+-include f115/layout.mk
 -include f130/source.mk
 -include f130/layout.mk
 -include f130/bench.mk
@@ -106,6 +108,9 @@ release-checks-run:
 
 # Own checks of release 1.5, the 130 MHz grade
 -include f130/release.mk
+
+# Own checks of release 1.6, release 1.4's function with the fixes
+-include f115/release.mk
 
 # Checks that the releases share, after each has named itself
 include flow/release_checks.mk

@@ -1,12 +1,15 @@
 # Sources of the 130 MHz grade: release 1.4's (release 1.1's files with the
-# output shift and empty marker patches) plus the grade's own RTL change
+# output shift and empty marker patches) with release 1.6's fixes, plus the
+# grade's own RTL change
 
 F130_DIR ?= build/f130
 F130_SRC = $(F130_DIR)/src
-# The grade's change, one diff against release 1.4's sources. F130_GRADE_PATCH=
-# (empty) builds release 1.4's function unchanged, as the trial at 130 MHz does.
+# The grade's change, one diff against release 1.4's sources with the fixes.
+# F130_GRADE_PATCH= (empty) builds the copy without it, as the trial at 130 MHz
+# does.
 F130_GRADE_PATCH ?= f130/grade.patch
-F130_PATCHES = eco/shift/output_shift.patch eco/marker/empty_marker.patch $(F130_GRADE_PATCH)
+F130_PATCHES = eco/shift/output_shift.patch eco/marker/empty_marker.patch fixes/base_ahead_table_reset.patch \
+    $(F130_GRADE_PATCH)
 F130_COPIED = rtl tb model tests design.json
 # Paths that the grade's change must leave alone: the locked testbench and
 # cases, and the reference model

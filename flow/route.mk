@@ -118,9 +118,10 @@ $(LAYOUT_DIR)/route.png: $(LAYOUT_DIR)/gds_picture.sum
 	@echo "route: picture in $@"
 
 # Run the whole sign-off of every level: release 1.1's on its routed layout
-# while the 130 MHz grade is laid out beside it, then the hold recovery ECO
-# on release 1.1's extracted parasitics, the output shift ECO and the empty
-# marker ECO in turn, and the sign-offs of the three ECOs and the grade
+# while the 130 MHz grade and release 1.6 are laid out beside it, then the
+# hold recovery ECO on release 1.1's extracted parasitics, the output shift
+# ECO and the empty marker ECO in turn, and the sign-offs of the three ECOs,
+# the grade and release 1.6
 SIGNOFF_FLAGS ?=
 # The hold recovery ECO reads the parasitics of release 1.1's sign-off, so that
 # one runs first. The finished layouts are then signed off side by side, each
@@ -130,12 +131,12 @@ SIGNOFF_SIDE_BY_SIDE ?= 2
 SIGNOFF_SHARE = $$(( $$(nproc) / $(SIGNOFF_SIDE_BY_SIDE) ))
 .PHONY: signoff-base
 signoff: route
-	$(MAKE) --no-print-directory -j 2 signoff-base f130-route
+	$(MAKE) --no-print-directory -j 2 signoff-base f130-route f115-route
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory eco2
 	$(MAKE) --no-print-directory eco3
 	$(MAKE) --no-print-directory -j $(SIGNOFF_SIDE_BY_SIDE) eco-signoff-run eco2-signoff-run eco3-signoff-run \
-	    f130-signoff-run
+	    f130-signoff-run f115-signoff-run
 
 signoff-base:
 	signoff run signoff/whitebeam.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)

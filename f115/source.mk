@@ -1,0 +1,32 @@
+# Sources of release 1.6: release 1.4's with the fixes for a base far ahead
+# and for the reset of the table SRAMs' inputs
+
+F115_DIR ?= build/f115
+F115_SRC = $(F115_DIR)/src
+F115_FIXES = fixes/base_ahead_table_reset.patch
+F115_PATCHES = eco/shift/output_shift.patch eco/marker/empty_marker.patch $(F115_FIXES)
+F115_LAYOUT_DIR ?= $(F115_DIR)/layout
+F115_SYNTH_NETLIST = $(F115_DIR)/synth/whitebeam.v
+F115_EQ_LAYOUT_NETLIST = $(F115_DIR)/eq/layout.v
+
+# The copy, its synthesis and its equivalence use the rules of release 1.4's
+# copy in a folder of their own
+F115_SOURCE_VARS = ECO3_DIR=$(F115_DIR) ECO3_PATCHES="$(F115_PATCHES)" \
+    ECO3_EQ_LAYOUT_DB=$(F115_LAYOUT_DIR)/12_finish.odb
+
+.PHONY: f115-source f115-synth f115-equivalence f115-equivalence-scan f115-layout-netlist
+.PHONY: f115-latency-check f115-latency-check-fails f115-bist-stuck
+
+f115-source f115-synth f115-equivalence f115-equivalence-scan f115-latency-check f115-latency-check-fails \
+    f115-bist-stuck:
+	$(MAKE) --no-print-directory $(F115_SOURCE_VARS) $(@:f115-%=eco3-%)
+
+f115-layout-netlist:
+	$(MAKE) --no-print-directory $(F115_SOURCE_VARS) $(F115_EQ_LAYOUT_NETLIST)
+
+# Bench of the copy: release 1.4's twelve runs with the fixes' cases in the
+# twelfth, no synthesis needed
+.PHONY: f115-bench
+F115_BENCH_OUT ?= build/signoff/f115_bench
+f115-bench: f115-source
+	signoff run signoff/whitebeam_f115.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(F115_BENCH_OUT)
