@@ -65,6 +65,33 @@ xcheck: $(SYNTH_NETLIST) $(EQ_LAYOUT_NETLIST)
 	python3 tests/xcheck/run.py --netlist $(SYNTH_NETLIST)
 	python3 tests/xcheck/run.py --no-rtl --netlist $(EQ_LAYOUT_NETLIST) --work build/tb/xcheck_layout
 
+# No register with an asynchronous reset or set drives a table SRAM input
+NETLIST ?= $(SYNTH_NETLIST)
+SRAM_INPUTS_FLAGS = $(addprefix --lib ,$(CONE_LIBS)) $(addprefix --physical ,$(PAD_RING_CELLS))
+SRAM_INPUTS_BROKEN = build/sram_inputs
+.PHONY: sram-inputs sram-inputs-fails
+sram-inputs: $(NETLIST)
+	python3 scripts/check_sram_inputs.py --netlist $(NETLIST) $(SRAM_INPUTS_FLAGS)
+
+# Release 1.1 resets its table registers asynchronously, so the check must
+# fail on its netlist and name each of them
+sram-inputs-fails: $(SYNTH_NETLIST)
+	@mkdir -p $(SRAM_INPUTS_BROKEN)
+	@echo "sram-inputs-fails: checking release 1.1's netlist $(SYNTH_NETLIST)"
+	@if python3 scripts/check_sram_inputs.py --netlist $(SYNTH_NETLIST) $(SRAM_INPUTS_FLAGS) \
+	        > $(SRAM_INPUTS_BROKEN)/release_1.1.log 2>&1; then \
+	    cat $(SRAM_INPUTS_BROKEN)/release_1.1.log; \
+	    echo "sram-inputs-fails: the check passed release 1.1's netlist"; exit 1; \
+	fi
+	@tail -3 $(SRAM_INPUTS_BROKEN)/release_1.1.log
+	@for register in table_address table_enable table_write table_write_data; do \
+	    grep -qE "FAIL, \S*\.$$register(\[[0-9]+\])?\\$$" $(SRAM_INPUTS_BROKEN)/release_1.1.log \
+	        || { echo "sram-inputs-fails: the check did not name $$register"; exit 1; }; \
+	    echo "sram-inputs-fails: named $$(grep -cE "FAIL, \S*\.$$register(\[[0-9]+\])?\\$$" \
+	        $(SRAM_INPUTS_BROKEN)/release_1.1.log) $$register registers"; \
+	done
+	@echo "sram-inputs-fails: the check failed and named the table registers, as it must"
+
 # Shift through every chain of the placed netlist
 scan-test: $(EQ_LAYOUT_NETLIST)
 	python3 tests/scan/run.py --netlist $(EQ_LAYOUT_NETLIST) --chains build/layout/scan_chains.tsv
