@@ -348,14 +348,16 @@ class Netlist:
 
 # Check
 
-def constant(netlist, net, depth=0):
+def constant(netlist, net, visiting=None):
     """0 or 1 for a literal, a tie cell, or logic that only constants drive, else None."""
     if net.startswith("const:"):
         return int(net[-1])
 
-    # Follow at most eight cells, which covers a tie net that the layout has buffered
+    # Follow buffered tie nets to any depth, since repair chains them
+    # through a dozen buffers and inverters; a loop is no constant
+    visiting = visiting if visiting is not None else set()
     source = netlist.driver.get(net)
-    if depth > 8 or not source or source[0] != "cell":
+    if net in visiting or not source or source[0] != "cell":
         return None
     master, pins = netlist.instances[source[1]]
     cell = netlist.cells[master]
@@ -363,7 +365,9 @@ def constant(netlist, net, depth=0):
     if cell["register"] or cell["other_state"] or function is None:
         return None
     node = parse_function(function)
-    values = {pin: constant(netlist, pins[pin], depth + 1) if pins.get(pin) else None for pin in function_pins(node)}
+    visiting.add(net)
+    values = {pin: constant(netlist, pins[pin], visiting) if pins.get(pin) else None for pin in function_pins(node)}
+    visiting.discard(net)
     return evaluate(node, values)
 
 
