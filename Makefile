@@ -66,20 +66,18 @@ xcheck: $(SYNTH_NETLIST) $(EQ_LAYOUT_NETLIST)
 	python3 tests/xcheck/run.py --no-rtl --netlist $(EQ_LAYOUT_NETLIST) --work build/tb/xcheck_layout
 
 # No register with an asynchronous reset or set drives a table SRAM input
-NETLIST ?= $(SYNTH_NETLIST)
+# Releases 1.6 and 1.5 run the check on their netlists.
 SRAM_INPUTS_FLAGS = $(addprefix --lib ,$(CONE_LIBS)) $(addprefix --physical ,$(PAD_RING_CELLS))
 SRAM_INPUTS_BROKEN = build/sram_inputs
-.PHONY: sram-inputs sram-inputs-fails
-sram-inputs: $(NETLIST)
-	python3 scripts/check_sram_inputs.py --netlist $(NETLIST) $(SRAM_INPUTS_FLAGS)
+sram_inputs = python3 scripts/check_sram_inputs.py --netlist $(1) $(SRAM_INPUTS_FLAGS)
+.PHONY: sram-inputs-fails
 
 # Release 1.1 resets its table registers asynchronously, so the check must
 # fail on its netlist and name each of them
 sram-inputs-fails: $(SYNTH_NETLIST)
 	@mkdir -p $(SRAM_INPUTS_BROKEN)
 	@echo "sram-inputs-fails: checking release 1.1's netlist $(SYNTH_NETLIST)"
-	@if python3 scripts/check_sram_inputs.py --netlist $(SYNTH_NETLIST) $(SRAM_INPUTS_FLAGS) \
-	        > $(SRAM_INPUTS_BROKEN)/release_1.1.log 2>&1; then \
+	@if $(call sram_inputs,$(SYNTH_NETLIST)) > $(SRAM_INPUTS_BROKEN)/release_1.1.log 2>&1; then \
 	    cat $(SRAM_INPUTS_BROKEN)/release_1.1.log; \
 	    echo "sram-inputs-fails: the check passed release 1.1's netlist"; exit 1; \
 	fi
@@ -98,8 +96,9 @@ scan-test: $(EQ_LAYOUT_NETLIST)
 
 # Checks of every landing, counted by scripts/run_checks.sh
 CI_CHECKS = model-tests case-check function-checks synth layout check-floorplan-fails \
-    equivalence equivalence-scan early bist-stuck xcheck scan-test eco2-bench \
-    eco3-bench f130-patch-paths f130-patch-paths-fails f130-case-check f130-bench f130-bench-beside
+    equivalence equivalence-scan early bist-stuck xcheck scan-test sram-inputs-fails eco2-bench \
+    eco3-bench f115-bench f115-model-tests f115-case-check f115-sram-inputs \
+    f130-patch-paths f130-patch-paths-fails f130-case-check f130-bench f130-bench-beside
 
 .PHONY: equivalence-scan
 equivalence-scan:

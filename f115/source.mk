@@ -30,3 +30,11 @@ f115-layout-netlist:
 F115_BENCH_OUT ?= build/signoff/f115_bench
 f115-bench: f115-source
 	signoff run signoff/whitebeam_f115.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(F115_BENCH_OUT)
+
+# Model tests and the generated cases of the copy
+.PHONY: f115-model-tests f115-case-check
+f115-model-tests: f115-source
+	cd $(F115_SRC) && python3 -m pytest -q -p no:cacheprovider tests/model
+
+f115-case-check: f115-source
+	cd $(F115_SRC) && python3 tests/generate_cases.py --check

@@ -104,5 +104,14 @@ F130_CHECKS = f130-equivalence-scan f130-scan-test f130-scan-test-fails f130-xch
     f130-latency-check f130-latency-check-fails f130-gatesim-beside \
     activity activity-items activity-items-fails ir-maps antenna-strict antenna-strict-fails \
     handoff handoff-checks handoff-checks-fails f130-handoff-spares f130-handoff-spares-fails \
-    f130-pin-compare f130-pin-compare-fails
+    f130-pin-compare f130-pin-compare-fails f130-sram-inputs f130-sram-inputs-final
 RELEASES += f130:F130
+
+# No register with an asynchronous reset or set drives a table SRAM input, in
+# the synthesized and the final netlist
+.PHONY: f130-sram-inputs f130-sram-inputs-final
+f130-sram-inputs: $(F130_SYNTH_NETLIST)
+	$(call sram_inputs,$<)
+
+f130-sram-inputs-final: $(F130_LAYOUT_DIR)/final.v
+	$(call sram_inputs,$<)
