@@ -1702,6 +1702,126 @@ kit's extra DRC rules are on.
      - at most 46,750
      - the trial's 46,096 placed cells with about 650 spare cells
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.4's part with two RTL fixes, laid out afresh from
+RTL on release 1.1's die, outline, pad ring, pin order and floorplan, so that
+it drops into release 1.4's board. The fixes are one diff,
+``fixes/base_ahead_table_reset.patch``, which make applies after the two ECO
+patches to a copy of the sources in ``build/f115/src`` (``make f115-source``).
+The 130 MHz grade applies the same diff before its own. Releases 1.1 to 1.4
+keep both faults, and the README lists them.
+
+Base far ahead
+~~~~~~~~~~~~~~
+
+The line control takes set B + d + D as written when its lag on the 16-bit
+set count, W - 1 - (B + d + D), has bit 15 clear. Once 512 sets are written,
+the window check lets a line with a base lag of 32,768 or more begin, because
+its base lies 65,536 - lambda sets ahead. Its set B + D then lies 65,536 -
+lambda + D sets ahead, which the lag reads as lambda - D sets behind whenever
+lambda < 32,768 + D, and release 1.4 read such a line at once.
+
+Two flip-flops keep the window check's decision until the set is written.
+``pending_far`` is set while the pending line's base lag reads ahead and its
+needed set's lag reads behind, and the pending line reads at its begin only
+when both lags read behind. ``running_far`` takes ``pending_far`` at the begin
+and holds the running line back until its lag reads ahead, which it does
+within 495 sets because the needed set lies at most 32,768 + 495 sets ahead.
+From then on the lag's bit 15 is exact. Both flags come from the same
+registered sample of the set count as the other line checks, so a set
+written between that sample and the begin cannot leave a flag set on a
+written set.
+
+Table port reset
+~~~~~~~~~~~~~~~~
+
+A reset must leave the delay tables as they were (interface specification,
+Reset), and an SRAM input that changes between clock edges can break that. In
+release 1.4 the table port's address, enable and write registers and the
+write data register clear at once when ``rst_n`` falls. Inside a write's setup
+or hold window the SRAM can then see the enables still high with the set bit
+or some word or data bits already cleared, and write a partly cleared word into
+the set in use.
+
+In release 1.6 the address, enable and write registers of each table
+controller have a reset synchronous to ``core_clk``, and the write data
+register has none, because the SRAMs take it only with a write. Every input
+of a table SRAM then changes only at a clock edge, so a write that is under way
+when ``rst_n`` falls is done or lost as a whole. The registers clear at the
+first ``core_clk`` edge within the reset, before the core leaves reset at the
+second. ``make f115-sram-inputs`` traces every input of the four table SRAMs
+back to its flip-flops in the synthesized and the final netlist and fails on
+one with an asynchronous reset or set.
+
+The other SRAM inputs keep their asynchronous resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM inputs
+     - Registers
+     - Why a reset between clock edges is harmless
+   * - Echo SRAM write port
+     - ADC capture and echo writer, ``adc_clk``
+     - The set count restarts at 0 and the window check passes only sets
+       written after the reset, so every echo address is written again before
+       a line can read it.
+   * - Echo SRAM read port
+     - Echo readers, ``core_clk``
+     - A read does not change the contents.
+   * - Self-test pins of all twelve SRAMs
+     - Memory self-test
+     - The SRAMs take them only while ``bist_mode`` is high, which a reset
+       does not change, and the self-test writes over every word.
+
+Layout
+~~~~~~
+
+The fixes add two flip-flops and their gates to the line control, put a
+reset gate before each of the 44 port flip-flops of the four table
+controllers and take the reset off the 32 write data flip-flops. In metal
+alone this would take most of release 1.3's 60 spare clusters, each with one
+flip-flop and one AND gate, and a hand-mapped netlist. Release 1.6 is laid
+out afresh instead, with the release's flow (``make f115-route``), so that its
+netlist is the synthesis of the fixed RTL. The layout works in
+``build/f115/layout``. Its settings, ``f115/settings.tcl``, add one item to
+release 1.1's: hold into the SRAM inputs is repaired on the routed taps, as
+in the grade. Spare clusters are placed after detailed placement, as in the
+grade.
+
+Sign-off level and goals
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level ``whitebeam-f115`` signs off ``build/f115`` with the locked limits,
+modes and crossings of releases 1.1 to 1.4. The frozen start is release 1.4's
+final DEF, and it keeps the ports, pins, pin order and outline. The kit's
+extra DRC rules are on.
+
+The goals hold the first timing and power run of the layout (run R23:
+setup +0.310 ns, hold +0.108 ns, 112.83 mW, 43,946 placed cells), which
+checked placement, extraction, slack and power alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - Setup slack
+     - at least +0.05 ns
+     - beyond the 250 ps setup uncertainty
+   * - Hold slack
+     - at least +0.05 ns
+     - beyond the 50 ps hold uncertainty
+   * - Power of the virus window
+     - at most 114.0 mW
+     - the first run's 112.83 mW with 1% margin
+   * - Placed cells
+     - at most 44,400
+     - the first run's 43,946 placed cells with 1% margin
+
 Size
 ----
 
