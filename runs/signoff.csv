@@ -1,6 +1,6 @@
 name,figure,value
 whitebeam,bench_cycles,18001
-whitebeam,bench_cycles_per_set,3.997
+whitebeam,bench_cycles_per_set,4
 whitebeam,bench_virus_end_ns,152444
 whitebeam,bench_virus_start_ns,111573
 whitebeam,cell_area_um2,718455
@@ -17,7 +17,7 @@ whitebeam,synth_cells,29935
 whitebeam,timed_endpoints,53916
 whitebeam,wire_length_um,2.93493e+06
 whitebeam-eco,bench_cycles,18001
-whitebeam-eco,bench_cycles_per_set,3.997
+whitebeam-eco,bench_cycles_per_set,4
 whitebeam-eco,bench_virus_end_ns,152444
 whitebeam-eco,bench_virus_start_ns,111573
 whitebeam-eco,cell_area_um2,699941
@@ -34,7 +34,7 @@ whitebeam-eco,synth_cells,29935
 whitebeam-eco,timed_endpoints,53916
 whitebeam-eco,wire_length_um,2.91585e+06
 whitebeam-eco2,bench_cycles,18001
-whitebeam-eco2,bench_cycles_per_set,3.997
+whitebeam-eco2,bench_cycles_per_set,4
 whitebeam-eco2,bench_virus_end_ns,152444
 whitebeam-eco2,bench_virus_start_ns,111573
 whitebeam-eco2,cell_area_um2,712773
@@ -51,7 +51,7 @@ whitebeam-eco2,synth_cells,30126
 whitebeam-eco2,timed_endpoints,54005
 whitebeam-eco2,wire_length_um,2.96268e+06
 whitebeam-eco3,bench_cycles,18001
-whitebeam-eco3,bench_cycles_per_set,3.997
+whitebeam-eco3,bench_cycles_per_set,4
 whitebeam-eco3,bench_virus_end_ns,152444
 whitebeam-eco3,bench_virus_start_ns,111573
 whitebeam-eco3,cell_area_um2,712773
@@ -68,7 +68,7 @@ whitebeam-eco3,synth_cells,30199
 whitebeam-eco3,timed_endpoints,54023
 whitebeam-eco3,wire_length_um,2.96502e+06
 whitebeam-f130,bench_cycles,20605
-whitebeam-f130,bench_cycles_per_set,3.997
+whitebeam-f130,bench_cycles_per_set,4
 whitebeam-f130,bench_virus_end_ns,147436
 whitebeam-f130,bench_virus_start_ns,111252
 whitebeam-f130,cell_area_um2,733691
