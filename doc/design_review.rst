@@ -72,7 +72,7 @@ the patched copy of the sources and the ECO's layout.
    * - R6
      - major
      - Each line start idles the read engine for 10 to 14 cycles of header
-       loads, so 126-step lines reach 4.08 to 4.11 cycles per set.
+       loads, so back-to-back lines cannot keep one set per frame.
      - The pending line's headers and first entries are fetched behind the
        running line's end marker, so lines run back to back.
      - ``test=workload``: ``FIGURE cycles_per_set`` at most 4.0
@@ -171,13 +171,14 @@ the patched copy of the sources and the ECO's layout.
      - Reasoning in the specification's window section
    * - R19
      - major
-     - With 4-entry delay FIFOs, back-to-back 125-depth lines with a step at
-       every depth and streamed table writes lose one frame every third
-       line, because the next line's first entries arrive a cycle after the
-       line-begin decision: 4.005 cycles per set.
+     - With 4-entry delay FIFOs, back-to-back lines with a step at every
+       depth and streamed table writes lose a frame whenever the next line's
+       first entries arrive a cycle after the line-begin decision. The
+       workload then measures 4.007 cycles per set (two frames lost in 31
+       lines, on a 4-entry copy of the RTL at commit 9d49ce3).
      - Each channel's FIFO holds five entries, so the refill runs a frame
        ahead, for about 1,550 cells.
-     - ``test=workload``: ``FIGURE cycles_per_set`` 3.997
+     - ``test=workload``: ``FIGURE cycles_per_set`` 4.000 at commit 9d49ce3
    * - E1
      - blocker
      - ``OUTPUT_SHIFT`` at ``0x02``, the first free address, takes the write
