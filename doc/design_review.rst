@@ -175,10 +175,10 @@ the patched copy of the sources and the ECO's layout.
        depth and streamed table writes lose a frame whenever the next line's
        first entries arrive a cycle after the line-begin decision. The
        workload then measures 4.007 cycles per set (two frames lost in 31
-       lines, on a 4-entry copy of the RTL at commit 9d49ce3).
+       lines, on a 4-entry copy of the RTL, run R22).
      - Each channel's FIFO holds five entries, so the refill runs a frame
        ahead, for about 1,550 cells.
-     - ``test=workload``: ``FIGURE cycles_per_set`` 4.000 at commit 9d49ce3
+     - ``test=workload``: ``FIGURE cycles_per_set`` 4.000 (run R22)
    * - E1
      - blocker
      - ``OUTPUT_SHIFT`` at ``0x02``, the first free address, takes the write

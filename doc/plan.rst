@@ -173,9 +173,9 @@ before the line ended. Where a streamed table write then fell on the next
 line's table reads, its first word arrived a cycle after the line-begin
 decision, and the line lost a frame. The fifth entry lets the refill run a
 frame ahead for about 1,550 more cells (R19). The workload measures 4.000
-cycles per set in the bench at commit 9d49ce3. A copy of that commit's RTL
-with four entries and a refill threshold of two loses two frames in the 31
-measured lines and measures 4.007 in the same run.
+cycles per set, and a copy of the RTL with four entries and a refill
+threshold of two loses two frames in the 31 measured lines and measures 4.007
+(run R22).
 
 Read path and latency
 ---------------------

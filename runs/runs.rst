@@ -300,3 +300,15 @@ says otherwise. A dash means the stage did not reach that figure.
      - -
      - -
      - `R21 releases 1.2 to 1.4 after the grade's changes <r21_release_checks_shared.rst>`_
+   * - R22
+     - 9d49ce3
+     - bench of all five levels with the testbench's corrected throughput
+       count, ``--only lock,design,bench --record``: 4.000 core cycles per
+       set on each
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `R22 throughput with the testbench's corrected count <r22_throughput_count.rst>`_

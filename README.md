@@ -69,7 +69,7 @@ at commit 3a088ce, [runs/r20_f130_signoff.rst](runs/r20_f130_signoff.rst)):
 |---|---|---|
 | Core clock | 130 MHz (7.692 ns); setup at least +0.05 ns | +0.483 ns, worst of `func`, `shift` and `mbist` at the slow, typical and fast corners (`gen_channel[2].u_channel.gate` to `gen_pair[1].u_apodization` `partial_even[32]`) |
 | Hold | at least +0.05 ns | +0.121 ns (fast corner) |
-| Throughput | at most 4.0 core cycles per set | 4.000 (the grade's workload at 27 MS/s, bench at commit 9d49ce3) |
+| Throughput | at most 4.0 core cycles per set | 4.000 (the grade's workload at 27 MS/s, run R22) |
 | Read address to output pins | at most 16 core cycles | 9 core cycles, 69.2 ns (`make f130-latency-check`) |
 | Standard cells | placed at most 46,750 (goal) | 29,932 synthesized (sign-off's count); 45,263 placed |
 | Utilization | 56% within one point | 56.32% (`check-utilization`) |
@@ -162,7 +162,7 @@ are R12's. Runs are recorded in [runs/runs.rst](runs/runs.rst).
 |---|---|---|---|
 | Core clock | 115 MHz (8.695 ns) | setup +0.350 ns (goal +0.34 ns), worst of `func`, `shift` and `mbist` at the slow, typical and fast corners | +0.350 ns (goal +0.35 ns; `half_data[0]/RESET_B`) |
 | Hold | clean at both corners | +0.110 ns (goal +0.10 ns) | +0.110 ns |
-| Throughput | at most 4.0 core cycles per set | 4.000 (bench at commit 9d49ce3) | 4.000 (bench at commit 9d49ce3) |
+| Throughput | at most 4.0 core cycles per set | 4.000 (run R22) | 4.000 (run R22) |
 | Read address to output pins | at most 16 core cycles | 9 core cycles (`make eco3-latency-check`, patched RTL) | 9 |
 | Standard cells | about 32,000 (64,000 allowed) | 30,199 synthesized; 42,462 placed (goal 42,462, none added) | 30,126 synthesized; 42,462 placed |
 | Metal-only change | no cell added, removed, moved or resized; Metal5 and above unchanged | 0 cells added, removed, resized or moved; 28 nets routed again (10 of them keep their wiring and gain a branch); 2.87 mm of new wire on Metal2 to Metal4 (run R14's trial, whose layout R17's equals); frozen check 13 of 13 | 229 cells removed, 426 added; 1,366 nets routed again |
