@@ -17,17 +17,21 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_dont_use $dont_use_cells
 read_spef $build/11_repair.spef
 
-# Repair what the repaired routes still miss, against the level's goals, with
-# the test ports free as in the routed repair
+# Repair what the repaired routes still miss, against the level's goals
+# Timing is repaired with the modes' test ports held, because freed they
+# join the scan outputs of other clocks to out_data in func: the repair then
+# chased -9 ns of setup and -2.8 ns of hold there and put delay cells on the
+# functional output path. Slew and load are repaired with the ports free, as
+# in the routed repair.
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 foreach mode $timed_modes {
     set_mode $mode
     unset_case_analysis [get_ports $case_ports]
 }
 set_mode func
-global_route -start_incremental
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
