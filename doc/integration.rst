@@ -438,10 +438,11 @@ reset:
        ``test_bist_en`` is high
 
 The command port is open at the latest at the fifth rising ``cmd_clk`` edge
-after ``rst_n`` rises, provided that ``core_clk`` has made three rising edges
-by the second of those edges. Send no packet before then, because a packet
-that is under way when the port opens is ignored as a whole. Reset does not
-clear the SRAMs, so the delay tables survive a reset in normal operation.
+after ``rst_n`` rises, and takes a packet whose first byte is sampled at that
+edge, provided that ``core_clk`` has made three rising edges by the second of
+those edges. Send no packet before then, because a packet that is under way
+when the port opens is ignored as a whole. Reset does not clear the SRAMs, so
+the delay tables survive a reset in normal operation.
 
 Several chips
 -------------
@@ -453,7 +454,10 @@ count. Chips that leave reset together can release their ADC domains one
 ``adc_clk`` cycle apart. Holding ``adc_frame`` low during reset and for four
 ``adc_clk`` cycles after it makes the same frame set 0 on every chip, so a
 line start with the same base reads the same samples on all four, whenever
-the packet crosses into each core.
+the packet crosses into each core. A line start that arrives as the pending
+line begins, or a line whose lag is at a window limit, can therefore run on
+one chip and give a marker on another. The item counts still align, but leave
+such a line out of the sum.
 
 Each chip sends the beam sum of its own 16 channels, and you add the four
 beams outside the chips. The frames of the four chips need not line up in

@@ -168,9 +168,10 @@ No port takes a transfer while the logic behind it is in reset:
 
 If ``core_clk`` starts late, the command port stays closed and ignores every
 packet until the core domain has left reset. The port is open at the latest
-at the fifth rising ``cmd_clk`` edge after ``rst_n`` rises, provided that
-``core_clk`` has made three rising edges after ``rst_n`` rose by the second of
-those ``cmd_clk`` edges.
+at the fifth rising ``cmd_clk`` edge after ``rst_n`` rises, and takes a packet
+whose first byte is sampled at that edge, provided that ``core_clk`` has made
+three rising edges after ``rst_n`` rose by the second of those ``cmd_clk``
+edges.
 
 ADC port
 --------
@@ -218,6 +219,9 @@ any number of cycles between sets. Inputs change 1.0 ns to 4.5 ns after each
 The chip counts the sets it has written since reset with a 16-bit count that
 wraps. The first set after reset is set 0. Set ``n`` is written to address
 ``n mod 512`` of all eight echo SRAMs, so the chip keeps the last 512 sets.
+The core counts set ``n`` as written at most five core cycles after the third
+rising ``adc_clk`` edge that follows the set's last lanes, so keep ``adc_clk``
+running for those three edges after the last set that a line needs.
 
 Keep ``adc_frame`` low while ``rst_n`` is low and for at least four
 ``adc_clk`` cycles after ``rst_n`` rises. Then every chip that shares
@@ -261,9 +265,11 @@ of the largest delay. In a table write, address bit 10 is the table set, bits
 9:6 the channel and bits 5:0 the word. Bits that the table gives no meaning
 are ignored.
 
-A packet takes effect when its last byte arrives. A packet that ends before
-its last byte is dropped. Bytes after the last byte are ignored until
-``cmd_valid`` falls. A packet of any other type is ignored.
+A packet takes effect in the core two rising ``cmd_clk`` edges and at most six
+core cycles after its last byte is sampled, so keep ``cmd_clk`` running for
+those two edges. A packet that ends before its last byte is dropped. Bytes
+after the last byte are ignored until ``cmd_valid`` falls. A packet of any
+other type is ignored.
 
 Accepted packets pass through an 8-entry FIFO into the core, which takes them
 in order. The core never waits for a line to end before it takes the next
@@ -316,8 +322,8 @@ write to ``0x06`` as they ignore any other free address, and always round with
 ``k`` = 0. You can therefore send the same register writes to every release.
 
 ``EMPTY_MARKER`` exists from release 1.4 on. Releases 1.1 to 1.3 ignore bit 15
-of a write to ``0x00``, and a line of length 0 gives no frame there whatever
-you write.
+of a write to ``0x00``, and a line of length 0 gives no frame there unless the
+window check drops it.
 
 Delay tables
 ------------
@@ -401,10 +407,11 @@ The core holds one running line and at most one pending line.
   line.
 * A line start that arrives while a line is pending is dropped. It is reported
   by a marker frame after the pending line's output.
-* The pending line begins in the frame after the running line's last depth,
-  or at once when no line runs, as soon as the headers and first entries of
-  all 16 channels have been read from its table set. Lines therefore run back
-  to back without an idle frame when the pending line arrives early enough.
+* The pending line begins in the frame after the running line's last depth and
+  the marker frames owed after it, or at once when no line runs, as soon as the
+  headers and first entries of all 16 channels have been read from its table
+  set. Lines therefore run back to back without an idle frame when the pending
+  line arrives early enough.
 
 When a pending line would begin, the core checks it against the buffer window.
 Let ``W`` be the number of sets written, as the core sees it, so that the
@@ -438,25 +445,28 @@ bus thus shows, in the order in which the line starts arrived, either the
 them. Up to 255 marker frames can be owed to the line starts that arrive
 while one line is pending. Further ones are not reported.
 
-A line of length 0 shows nothing on the bus unless its copy of
-``EMPTY_MARKER`` is set. Set ``EMPTY_MARKER`` if you count one output item per
-line start and may send empty lines, such as a skipped scan line. A line
-whose copied length is 0 and whose copied ``EMPTY_MARKER`` is 1 is dropped at
-the point at which it would begin, as the window check drops a line. It gives
-one marker frame, followed by the markers owed to the line starts dropped
-while it was pending, and it never becomes the running line. A line that the
-window check drops gives one marker whatever its ``EMPTY_MARKER``, never two.
-With ``EMPTY_MARKER`` clear, a line of length 0 gives no frame, and a line of
-nonzero length is the same whatever the bit.
+A line of length 0 that the window check passes shows nothing on the bus unless
+its copy of ``EMPTY_MARKER`` is set. Set ``EMPTY_MARKER`` if you count one
+output item per line start and may send empty lines, such as a skipped scan
+line. A line whose copied length is 0 and whose copied ``EMPTY_MARKER`` is 1 is
+dropped at the point at which it would begin, as the window check drops a line.
+It gives one marker frame, followed by the markers owed to the line starts
+dropped while it was pending, and it never becomes the running line. A line
+that the window check drops gives one marker whatever its ``EMPTY_MARKER``,
+never two. With ``EMPTY_MARKER`` clear, a line of length 0 gives no frame
+unless the window check drops it, and a line of nonzero length is the same
+whatever the bit.
 
 Table writes and line starts
 ----------------------------
 
-A table write to the set of the running line or of the pending line is
-dropped. Any other table write is done before the core takes the next packet,
-so a line start that follows table writes uses their data. Table writes and
-the reads that refill the delay lists share the table SRAM. The order between
-them is free, because they never address the same set.
+A table write to the set of the running line or of the pending line is dropped.
+A line counts as running until the frame after its last depth, so a write to
+its set can be done while its last samples and owed markers still leave the
+chip. Any other table write is done before the core takes the next packet, so a
+line start that follows table writes uses their data. Table writes and the
+reads that refill the delay lists share the table SRAM. The order between them
+is free, because they never address the same set.
 
 Output bus
 ----------

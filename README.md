@@ -89,9 +89,9 @@ Release 1.4 lets an empty line ask for a marker. Bit 15 of the register at
 copies it with the length when its line start reaches the core. A line whose
 copied length is 0 and whose copied bit is 1 gives one marker frame at the
 decision at which it would begin, exactly as a line that the window check
-drops, with the owed markers after it. A dropped line gives one marker
-whatever the bit, and with the bit clear a line of length 0 still gives no
-frame, so every earlier run gives the same output. The interface
+drops, with the owed markers after it. A dropped line gives one marker whatever
+the bit, and with the bit clear a line of length 0 that the window check passes
+still gives no frame, so every earlier run gives the same output. The interface
 specification (sections Registers and Line order and the buffer window) gives
 the rule.
 
