@@ -411,7 +411,11 @@ The core holds one running line and at most one pending line.
   the marker frames owed after it, or at once when no line runs, as soon as the
   headers and first entries of all 16 channels have been read from its table
   set. Lines therefore run back to back without an idle frame when the pending
-  line arrives early enough.
+  line's start ends at least 160 core cycles before the running line's last
+  sample leaves the chip, and no table write is taken in the running line's
+  last six frames. Table writes take the table port ahead of the reads of the
+  pending line's first entries, so such a write can delay the pending line by
+  one idle frame however early its start came.
 
 When a pending line would begin, the core checks it against the buffer window.
 Let ``W`` be the number of sets written, as the core sees it, so that the
