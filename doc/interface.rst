@@ -132,13 +132,19 @@ Reset
 -----
 
 ``rst_n`` low clears every register of the chip at once, in all three clock
-domains. When ``rst_n`` rises, each domain leaves reset on its own clock, after
-its second rising clock edge. A domain whose clock does not run stays in
-reset. Keep ``rst_n`` low for at least 80 ns, which is two periods of the
-slowest clock. The chip has no state that needs a clock to be cleared, so this
+domains, except that in release 1.6 the registers that drive the table SRAMs
+clear at the first rising ``core_clk`` edge and the table write data is kept.
+When ``rst_n`` rises, each domain leaves reset on its own clock, after its
+second rising clock edge. A domain whose clock does not run stays in reset.
+Keep ``rst_n`` low for at least 80 ns, which is two periods of the slowest
+clock. No state that the pins can show needs a clock to be cleared, so this
 length leaves wide margin over the reset pad, the reset tree and the minimum
 reset pulse of the registers, and lets a controller derive the reset from any
-of the three clocks with two cycles. SRAM contents are not cleared.
+of the three clocks with two cycles. SRAM contents are not cleared. A table
+write that is under way when ``rst_n`` falls is done or lost as a whole, and
+every other table word keeps its value. Releases 1.1 to 1.4 can instead write
+a partly cleared word into either table set when ``rst_n`` falls during a
+table write.
 
 .. list-table::
    :header-rows: 1
