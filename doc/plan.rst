@@ -572,7 +572,9 @@ own clock after two edges. The minimum low time is 80 ns, two periods of the
 slowest clock. Because every register has an asynchronous reset, no clock has
 to run during reset, and the length only has to cover the reset pad, the reset
 tree and the registers' minimum reset pulse, which it does with wide margin.
-In scan mode ``rst_n`` drives every register's reset directly.
+In scan mode ``rst_n`` drives every register's reset directly. Release 1.6
+gives the registers that drive the table SRAMs a synchronous reset or none
+(section Release 1.6).
 
 Test
 ----
