@@ -30,8 +30,14 @@ and every figure that moves with them are in the interface document, section
 130 MHz grade. Its views come from ``make release-checks-f130`` in
 ``build/handoff_f130``, with the grade's constraints in ``constraints/f130``
 and the spare list of its layout (six columns, every cell unused); its pin
-list equals release 1.4's. Its figures come from run R20, and it is not yet
+list equals release 1.4's. Its figures come from run R24, and it is not yet
 released.
+
+Release 1.6 is release 1.4's part with two RTL fixes, laid out afresh on the
+same die, pad ring and pin order (the README lists both faults of releases
+1.1 to 1.4). Its views come from ``make release-checks-f115`` in
+``build/handoff_f115``, with the release's constraints and the spare list of
+its layout (six columns, every cell unused). Its figures come from run R24.
 
 Pad ring
 --------
@@ -713,6 +719,9 @@ and its 18 own checks). These items stay open:
 * hold buffers and delay cells on 305 of the 344 echo SRAM self-test write
   pins, whose fix lies in the clock tree; the 130 MHz grade keeps one delay
   cell on 74 of them (run R20),
-* for the 130 MHz grade, the clean rebuild, the release run and the tag, and
-  its own clock check, whose ``core_clk`` registers spread 0.318 ns from their
-  mean at the slow corner against the project's bound of 0.30 ns (run R20).
+* for the 130 MHz grade and release 1.6, the clean rebuild, the release run
+  and the tag,
+* in releases 1.1 to 1.4, a line whose lag lies from 32,768 to 32,767 +
+  ``D`` reads old sets at once, so send no such line start to those
+  releases, and a reset during a table write can corrupt a table word
+  (section Reset).

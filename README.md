@@ -6,9 +6,10 @@ SRAMs, reads each channel back at the line depth plus a focusing delay that a
 decompressor rebuilds from compact tables in four single-port SRAMs, weights
 the samples and sums them into one 20-bit beam sample every four cycles of its
 115 MHz core clock. The chip has about 30,000 standard cells, twelve SRAMs and
-a ring of 96 pads, and a 64-element system uses four of them. Release 1.5 is
-a second part from the same die and package, a 130 MHz grade for 27 MS/s
-ADCs, laid out afresh.
+a ring of 96 pads, and a 64-element system uses four of them. Release 1.6 is
+release 1.4's part with two RTL fixes, laid out afresh on the same die and
+pins, and release 1.5 a second part from the same die and package, a 130 MHz
+grade for 27 MS/s ADCs with the same fixes.
 
 | Release | What it is | Commit | Tag |
 |---|---|---|---|
@@ -16,7 +17,8 @@ ADCs, laid out afresh.
 | 1.2 | hold recovery ECO on release 1.1 | cafd366 | `release-1.2` |
 | 1.3 | output shift ECO on release 1.2 | 8b908bb | `release-1.3` |
 | 1.4 | empty-line marker, metal-only ECO on release 1.3 | 8b91df3 | `release-1.4` |
-| 1.5 | 130 MHz grade with release 1.4's function | not released (see Status) | - |
+| 1.5 | 130 MHz grade with release 1.4's function and release 1.6's fixes | not released (see Status) | - |
+| 1.6 | release 1.4's function with two RTL fixes, laid out afresh, 115 MHz | RELEASE16_COMMIT (see Status) | - |
 
 A fresh clone carries no tags, so the table names each release's commit.
 
@@ -29,19 +31,62 @@ four rows of echo and table SRAMs and the routed standard cells between them.
 on the same layout, and [runs/r16_marker.png](runs/r16_marker.png) the
 spares and new wires of release 1.4's metal-only ECO.
 
+## Release 1.6: two RTL fixes
+
+![Routed layout of release 1.6](runs/r24_routed.png)
+
+Release 1.6 carries release 1.4's function, pins, pin order and register map
+with two faults of releases 1.1 to 1.4 fixed, so it drops into release 1.4's
+board:
+
+* A line whose base the window check finds 32,768 to 32,767 + `D` sets ahead
+  of the writer (a lag from 32,768 up) begins and waits for set `B + D`, as
+  the interface specification (section Line order and the buffer window)
+  requires. Releases 1.1 to 1.4 read such a line at once from old sets and
+  mark nothing.
+* A reset leaves every table word as it was, except that a table write under
+  way when `rst_n` falls is done or lost. In releases 1.1 to 1.4 the
+  registers that drive the table SRAMs clear as soon as `rst_n` falls, so a
+  reset during a table write can write a partly cleared word into the set in
+  use.
+
+The fixes are one diff, `fixes/base_ahead_table_reset.patch`, applied after
+both ECO patches to a copy in `build/f115/src` (`make f115-source`). It
+carries the RTL, the reference model (which had the same fault in its window
+rule), five cases of bases ahead of the writer in the `output_shift` run, on
+which release 1.4 fails and release 1.6 passes, and the model tests. The
+structural check `scripts/check_sram_inputs.py` traces every input of the
+table SRAMs back to its registers and fails on one with an asynchronous
+reset or set: `make sram-inputs-fails` sees it fail on release 1.1's netlist
+and name all 76 port registers, and `make f115-sram-inputs` and
+`f115-sram-inputs-final` pass on release 1.6's synthesized and final
+netlists. The fixes add two flip-flops and change the reset of 76, spread
+over the line control and the four table controllers, so release 1.6 is laid
+out afresh from RTL with the release's flow rather than as a metal change
+(the plan, section Release 1.6). Its settings are `f115/settings.tcl`, and
+its level `whitebeam-f115` (`signoff/whitebeam_f115.toml`) has the release's
+locked limits, modes and crossings, a frozen table from release 1.4's final
+DEF that keeps ports, pins, pin order and outline, the kit's extra DRC rules
+and goals committed from its first run before its first whole sign-off. No
+ECO or metal-change script was written for the fixes.
+
+RELEASE16_TABLE
+
 ## Release 1.5: the 130 MHz speed grade
 
 ![Routed layout of the 130 MHz grade](runs/r20_routed.png)
 
 Release 1.5 runs `core_clk` at 130 MHz (7.692 ns) and takes a 27 MS/s ADC
 (`adc_clk` 18.518 ns on both edges), with release 1.4's function, pins, pin
-order and register map, so it drops into the same board. The interface
+order and register map and release 1.6's fixes, so it drops into the same
+board. The interface
 specification (section 130 MHz grade) restates every figure that moves. The
 grade is laid out afresh from RTL on release 1.1's die, outline, pad ring and
 floorplan, in `build/f130`, and releases 1.1 to 1.4 stay as they were.
 
 Its sources are release 1.4's (release 1.1's files with both ECO patches)
-plus one diff, `f130/grade.patch`, which `make f130-source` applies to a copy
+with release 1.6's fixes, plus one diff, `f130/grade.patch`, which
+`make f130-source` applies to a copy
 in `build/f130/src` and which may not touch the locked testbench, cases or
 model. A trial of release 1.4's function at the grade's clocks (run R18)
 showed that none of the rounding, broadcast and register paths that the plan
