@@ -95,7 +95,7 @@ The check stays in the list as a miss.
 Every SRAM's clock pin runs ahead of the mean of its own read capture
 registers, by 0.90 to 1.26 ns at the slow corner and 0.38 to 0.55 ns at the
 fast one. The other checks passed: the scan netlist equal to the grade's RTL
-(eqcheck), shift through all eight chains (847 x 6, 277, 438) with the 704
+(equivalence check), shift through all eight chains (847 x 6, 277, 438) with the 704
 spare cells named and its failure test, no unknown control output after reset
 on the RTL and both netlists, utilization 56.32% (55 to 57% allowed) with its
 two failure tests, read latency 9 core cycles and its failure test (17

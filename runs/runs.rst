@@ -312,3 +312,16 @@ says otherwise. A dash means the stage did not reach that figure.
      - -
      - -
      - `R22 throughput with the testbench's corrected count <r22_throughput_count.rst>`_
+   * - R23
+     - 4d5a64b
+     - layouts of release 1.6 and of the grade with the fixes, judged with
+       ``--only placement,parasitics,slack,power``; the routed ECO stage
+       fixed to repair timing with the test ports held; release 1.1 signed
+       off again (PASS, ``final.def`` byte-equal)
+     - 0.662 (release 1.6, all clocks)
+     - 0
+     - 0.048
+     - 0
+     - 0
+     - 716,270
+     - `R23 layouts of release 1.6 and of the grade with the fixes <r23_fixed_layouts.rst>`_

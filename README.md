@@ -221,54 +221,49 @@ are R12's. Runs are recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Status
 
-Release 1.5, the 130 MHz grade, is laid out and its level `whitebeam-f130`
-signs off in the working build (run R20, SIGNOFF PASS, 30 passed), but it is not
-released: the clean rebuild of all five levels with `make signoff`, the
-release run of `whitebeam-f130` and the `release-1.5` tag are still to be
-done, and one own check misses (below). Release 1.4 is released and tagged
+Release 1.6 and release 1.5, the 130 MHz grade, both with the fixes, are laid
+out and signed off in the working build: STATUS_R24. Neither is released: the
+clean rebuild of all six levels with `make signoff`, the release runs and
+the tags are still to be done. Release 1.4 is released and tagged
 `release-1.4` on commit 8b91df3, which records run R17, in which a clean
 `make signoff` signed off its four levels, its release run passed with the
 record check and `make release-checks-eco3` passed. Release 1.3 is tagged
 `release-1.3` on 8b908bb (run R13) and release 1.2 `release-1.2` on cafd366
-(runs R08 and R09). No item is pending (there is no `signoff/pending` file).
+(runs R08 and R09). Release 1.1 signs off again in run R23 (SIGNOFF PASS, 29
+passed, `final.def` byte-equal). No item is pending (there is no
+`signoff/pending` file).
 
-* Closed for release 1.5: the locked limits copied, the grade's sources as
-  release 1.4's with one checked diff (seen to stop on a change to `tb/`),
-  its constraints, cases at its clocks with a generator check, the bench's
-  twelve runs and the runs beside it, the trial and its record (R18), the
-  layout series (R19), the interface section, the plan's section, the review
-  rows S1 to S5, the level with its goals committed before its first whole
-  sign-off, CI benching the grade's copy (19 passed on a fresh clone of
-  38eff0f), the release checks of releases 1.3, 1.4 and 1.5 from one
-  definition, and the pictures and drop maps. `make signoff` now builds and
-  signs off all five levels, but has not been run on a clean clone yet.
-  Releases 1.2 to 1.4 rebuild byte for byte after the grade's changes, and
-  their release checks through the shared definition give their earlier
-  results (run R21: 17 and 20 passed, the one failure in each a race of the
-  two lists started together, whose check passes alone).
-* Miss: the grade's own clock check (`f130-check-clocks`) finds the
-  `core_clk` registers spread 0.318 ns from their mean at the slow corner,
-  over the project's bound of 0.30 ns; the capture registers of four SRAMs
-  spread among themselves behind their clock gates. The sign-off's clock
-  check passes. `make release-checks-f130` gives 25 passed, 1 failed (R20).
-* Departures from the plan, each argued in the plan's section 130 MHz grade
-  with the runs behind it: no rounding, broadcast or register-path change
-  (the trial showed no miss there); no self-test row registers (tried on
-  both edges in R19, and dropped); the falling-edge registers take a
-  falling-edge third reset stage instead of regional copies of the second
-  (a copy beside the first stage fails the sign-off's synchronizer rule),
-  and leave reset one falling edge later; SRAM advance 0.9 ns instead of
-  0.5 ns; no quad fences (the broadcasts are not registered, and release
-  1.1's fenced runs missed by 3.4 ns).
-* Weakness: 74 of the 344 echo self-test write pins and 35 of the 176 table
-  self-test pins still carry one delay cell each (release 1.2: 305 of the
-  344 behind hold cells; the trial 325, in chains of up to five).
+* Faults of releases 1.1 to 1.4, fixed in releases 1.5 and 1.6: a line whose
+  lag lies from 32,768 to 32,767 + `D` reads old sets at once, and a reset
+  during a table write can write a partly cleared word into the table set in
+  use. The integration notes (sections Reset and Open items) tell you how to
+  use those releases around them.
+* Throughput: the bench counts the last measured sample's own frame and
+  reads 4.000 core cycles per set on every level (run R22). A table write
+  that the core takes in the running line's last six frames can still cost
+  one idle frame between back-to-back lines, however early the pending line's
+  start came (the interface specification, section Line order and the buffer
+  window); the workload runs back to back because of how its writes fall.
+* Release 1.6's worst hold endpoint is one scan input, `read_word[16]` to
+  `table_address[7]` of the fourth table controller, at +0.048 ns, which the
+  flow's routed repair reads above its margin; its hold goal is therefore
+  +0.04 ns, against the grade's +0.05 ns (the plan, section Release 1.6).
+OWN_CHECKS_R24
+* Departures from the plan in the grade, each argued in the plan's section
+  130 MHz grade with the runs behind it: no rounding, broadcast or
+  register-path change; no self-test row registers; a falling-edge third
+  reset stage instead of regional copies of the second; SRAM advance 0.9 ns
+  instead of 0.5 ns; no quad fences.
 * Weakness: the grade's workload case ends with a command stall that catches
   the mutant of the command FIFO's read pointer; the run is 20,605 core
   cycles, past the release generator's own limit of 20,000 for its workload.
-  The grade's new survivor, `half_valid` without reset, is loaded from
-  registers that reset holds at 0 at every falling edge before the core
-  leaves reset, like survivor 92.
+  The grade's survivor `half_valid` without reset is loaded from registers
+  that reset holds at 0 at every falling edge before the core leaves reset,
+  like survivor 92.
+* Weakness: the new cases of bases ahead of the writer pin the lags 32,767,
+  32,768 and 32,818 with the ADC stopped, and lags up to 32,846 while it runs;
+  the other boundaries (`D` = 1 at 32,768 and 32,769, `D` = 495 at 33,262
+  and 33,263) are covered by the model's unit tests alone, not by the bench.
 * Weakness: the branches of release 1.4's marker ECO start at the nearest
   pin, not at the nearest wire (the longest spans 368 um), and release 1.4's
   worst setup endpoint `half_data[0]/RESET_B` stays near its goal.
