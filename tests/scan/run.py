@@ -89,6 +89,48 @@ def read_cells(path):
     return cells
 
 
+# Cells through which a tie cell's level reaches a reset pin, and whether
+# each inverts it
+PASS_CELLS = [(re.compile(r"^sg13g2_(buf|dlygate|dlyb)"), False), (re.compile(r"^sg13g2_inv_"), True)]
+TIE_CELLS = {"sg13g2_tiehi": "1", "sg13g2_tielo": "0"}
+STATEMENT = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*?)\);", re.S | re.M)
+PIN = re.compile(r"\.([A-Za-z0-9_]+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+
+
+def tied_resets(path, flops):
+    """Scan flip-flops whose reset pin a tie cell holds inactive, directly or through buffers and inverters."""
+    drivers = {}
+    reset_nets = {}
+    for master, name, body in STATEMENT.findall(path.read_text()):
+        if master in ("module", "input", "output", "inout", "wire", "assign"):
+            continue
+        pins = {pin: net.strip() for pin, net in PIN.findall(body)}
+        for pin in ("X", "Y", "L_HI", "L_LO"):
+            if pin in pins:
+                drivers[pins[pin]] = (master, pins.get("A"))
+        if plain(name) in flops and "RESET_B" in pins:
+            reset_nets[plain(name)] = pins["RESET_B"]
+
+    # Follow each reset net back to a tie cell
+    def level(net, depth=0):
+        if net in ("1'b1", "1'h1"):
+            return "1"
+        if net in ("1'b0", "1'h0") or depth > 64 or net not in drivers:
+            return None if net not in ("1'b0", "1'h0") else "0"
+        master, source = drivers[net]
+        if master in TIE_CELLS:
+            return TIE_CELLS[master]
+        for kind, inverts in PASS_CELLS:
+            if kind.match(master) and source:
+                value = level(source, depth + 1)
+                if value is None:
+                    return None
+                return {"0": "1", "1": "0"}[value] if inverts else value
+        return None
+
+    return {name for name, net in reset_nets.items() if level(net) == "1"}
+
+
 def scan_flops(cells):
     return {name: master for name, master in cells.items() if master.startswith(SCAN_FLOP_PREFIX)}
 
@@ -245,6 +287,7 @@ def main():
         print(f"scan: reading {arguments.netlist}", flush=True)
         cells = read_cells(arguments.netlist)
         flops = scan_flops(cells)
+        unreset = tied_resets(arguments.netlist, flops)
         masters = set(cells.values())
         kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
         models = model_files(masters, kit)
@@ -253,6 +296,8 @@ def main():
         return 1
     print(f"scan: {len(flops)} scan flip-flops in the netlist, "
           f"{sum(len(rows) for rows in chains.values())} in {len(chains)} chains", flush=True)
+    print(f"scan: {len(unreset)} scan flip-flops have their reset tied inactive, so their contents "
+          f"after reset are not compared", flush=True)
 
     # Check the chain file against the netlist and the interface
     faults, unlisted = static_checks(chains, flops)
@@ -319,6 +364,9 @@ def main():
             resets = []
             for _, name, _, _ in rows:
                 master = flops.get(name, "")
+                if name in unreset:
+                    resets.append("?")
+                    continue
                 resets.append(next((value for kind, value in RESET_VALUES if kind.match(master)), "?"))
             expected = expected_output(edges, inputs[k], resets)
             observed = seen.get(k, "")
