@@ -67,20 +67,37 @@ whitebeam-eco3,setup_slack_ns,0.350393
 whitebeam-eco3,synth_cells,30199
 whitebeam-eco3,timed_endpoints,54023
 whitebeam-eco3,wire_length_um,2.96502e+06
+whitebeam-f115,bench_cycles,18001
+whitebeam-f115,bench_cycles_per_set,4
+whitebeam-f115,bench_virus_end_ns,152444
+whitebeam-f115,bench_virus_start_ns,111573
+whitebeam-f115,cell_area_um2,716265
+whitebeam-f115,core_area_um2,4.00904e+06
+whitebeam-f115,die_area_um2,7.46929e+06
+whitebeam-f115,excepted_endpoints,24188
+whitebeam-f115,exceptions,33
+whitebeam-f115,hold_slack_ns,0.048259
+whitebeam-f115,max_delays_ns,48.695
+whitebeam-f115,period_ns,8.695
+whitebeam-f115,power_mw,112.814
+whitebeam-f115,setup_slack_ns,0.662365
+whitebeam-f115,synth_cells,27946
+whitebeam-f115,timed_endpoints,53838
+whitebeam-f115,wire_length_um,2.94301e+06
 whitebeam-f130,bench_cycles,20605
 whitebeam-f130,bench_cycles_per_set,4
 whitebeam-f130,bench_virus_end_ns,147436
 whitebeam-f130,bench_virus_start_ns,111252
-whitebeam-f130,cell_area_um2,733691
+whitebeam-f130,cell_area_um2,699653
 whitebeam-f130,core_area_um2,4.00904e+06
 whitebeam-f130,die_area_um2,7.46929e+06
-whitebeam-f130,excepted_endpoints,24320
+whitebeam-f130,excepted_endpoints,24200
 whitebeam-f130,exceptions,33
-whitebeam-f130,hold_slack_ns,0.120547
+whitebeam-f130,hold_slack_ns,0.100586
 whitebeam-f130,max_delays_ns,47.692
 whitebeam-f130,period_ns,7.692
-whitebeam-f130,power_mw,124.375
-whitebeam-f130,setup_slack_ns,0.483113
-whitebeam-f130,synth_cells,29932
-whitebeam-f130,timed_endpoints,54033
-whitebeam-f130,wire_length_um,2.95678e+06
+whitebeam-f130,power_mw,123.992
+whitebeam-f130,setup_slack_ns,0.665247
+whitebeam-f130,synth_cells,27846
+whitebeam-f130,timed_endpoints,53843
+whitebeam-f130,wire_length_um,2.80791e+06
