@@ -1432,11 +1432,12 @@ release 1.3 stays.
 
 Release 1.5 is a second part from the same die and package, a faster grade
 for a 27 MS/s ADC. It carries release 1.4's function, the output shift and
-the empty-line marker, and is laid out afresh from RTL with every layer new.
+the empty-line marker, with release 1.6's fixes, and is laid out afresh from
+RTL with every layer new.
 Releases 1.1 to 1.4 stay as they are, and ``make`` still rebuilds each of
 them byte for byte. The grade's sources are a copy in ``build/f130/src``, made by
 ``make f130-source`` from release 1.4's sources with the grade's own RTL change
-applied after the two ECO patches. That change must leave the locked
+applied after the two ECO patches and release 1.6's fixes. That change must leave the locked
 testbench, the cases and the model alone, and ``make f130-patch-paths`` stops
 on one that touches them. The grade's constraints are in ``constraints/f130``.
 
@@ -1626,6 +1627,10 @@ across 16 channels 352 flip-flops (0.56 points).
    * - Grade, final layout (R20)
      - 29,854 synthesized, 45,263 placed (437 delay cells)
      - 56.32% routed
+   * - Grade with release 1.6's fixes, the routed ECO stage timing with the
+       test ports held (R24)
+     - 27,846 synthesized, 42,532 placed
+     - 55.47% routed
 
 No function is cut and the outline stays (S2).
 

@@ -70,11 +70,29 @@ DEF that keeps ports, pins, pin order and outline, the kit's extra DRC rules
 and goals committed from its first run before its first whole sign-off. No
 ECO or metal-change script was written for the fixes.
 
-RELEASE16_TABLE
+Figures from run R24 (whole sign-off of `whitebeam-f115` in the working build
+at commit c0b9296, [runs/r24_fixed_signoff.rst](runs/r24_fixed_signoff.rst)):
+
+| Target | Specification or goal | Release 1.6 (R24) |
+|---|---|---|
+| Core clock | 115 MHz (8.695 ns); setup at least +0.05 ns (goal) | +0.662 ns, worst of `func`, `shift` and `mbist` at the slow, typical and fast corners (`u_core_reset_sync.stage_second` to the falling-edge `half_data[1]`'s reset) |
+| Hold | at least +0.04 ns (goal) | +0.048 ns (fast corner, `read_word[16]` to `table_address[7]`'s scan input) |
+| Throughput | at most 4.0 core cycles per set | 4.000 |
+| Read address to output pins | at most 16 core cycles | 9 core cycles, 78.3 ns (`make f115-latency-check`) |
+| Standard cells | placed at most 44,100 (goal) | 27,946 synthesized (sign-off's count); 43,587 placed |
+| Utilization | 56% within one point | 55.88% |
+| Power of the virus window | at most 114.0 mW (goal) | 112.81 mW at the typical corner |
+| Static IR drop at the virus load | 1.6% per rail | VDD 5.27 mV (0.44%), VSS 4.03 mV, maps `runs/r24_ir_vdd.png`, `runs/r24_ir_vss.png` |
+| Table SRAM input registers | none with an asynchronous reset | 76 traced, none (`f115-sram-inputs` and `-final`); release 1.1: all 76 |
+| Bases ahead of the writer | no sample until set `B + D` is written | the `output_shift` run passes (release 1.4 fails it) |
+| Spare cells | about 60 clusters, every cell within about 180 um | 51 clusters of 408 spare cells and 153 tie cells (561), every cell within 178 um |
+| Pins | release 1.4's | the frozen check (ports, pins, pin order, outline) |
+| Mutants | the sign-off's bars | 26 of 30 and 18 of 20 |
+| DRC, LVS, antennas | none | 0 markers with the kit's extra rules, LVS clean (23 of 23), 0 antenna faults ANTENNA16 |
 
 ## Release 1.5: the 130 MHz speed grade
 
-![Routed layout of the 130 MHz grade](runs/r20_routed.png)
+![Routed layout of the 130 MHz grade](runs/r24_f130_routed.png)
 
 Release 1.5 runs `core_clk` at 130 MHz (7.692 ns) and takes a 27 MS/s ADC
 (`adc_clk` 18.518 ns on both edges), with release 1.4's function, pins, pin
@@ -104,28 +122,33 @@ clocks `f130/cases/`, and its level `whitebeam-f130`
 (`signoff/whitebeam_f130.toml`), with its own locked limits, a frozen table
 from release 1.4's final DEF that keeps ports, pins, pin order and outline,
 the kit's extra DRC rules and goals committed from the plan before its first
-whole sign-off. [runs/r20_spares.png](runs/r20_spares.png) marks its spare
+whole sign-off. [runs/r24_f130_spares.png](runs/r24_f130_spares.png) marks its spare
 clusters.
 
-Figures from run R20 (whole sign-off of `whitebeam-f130` in the working build
-at commit 3a088ce, [runs/r20_f130_signoff.rst](runs/r20_f130_signoff.rst)):
+Figures from run R24 (whole sign-off of `whitebeam-f130` in the working build
+at commit af379f1, with release 1.6's fixes,
+[runs/r24_fixed_signoff.rst](runs/r24_fixed_signoff.rst)). The sign-off
+fails one check, `constrained`: three scan inputs of the table write data
+registers and three of the self-test address registers follow a register of
+the other's clock gate in their chain, and the two gates never run in one
+mode's view.
 
-| Target | Specification or goal | Release 1.5 (R20) |
+| Target | Specification or goal | Release 1.5 (R24) |
 |---|---|---|
-| Core clock | 130 MHz (7.692 ns); setup at least +0.05 ns | +0.483 ns, worst of `func`, `shift` and `mbist` at the slow, typical and fast corners (`gen_channel[2].u_channel.gate` to `gen_pair[1].u_apodization` `partial_even[32]`) |
-| Hold | at least +0.05 ns | +0.121 ns (fast corner) |
-| Throughput | at most 4.0 core cycles per set | 4.000 (the grade's workload at 27 MS/s, run R22) |
+| Core clock | 130 MHz (7.692 ns); setup at least +0.05 ns | +0.665 ns, worst of `func`, `shift` and `mbist` at the slow, typical and fast corners (`gen_pair[1].u_echo_reader` `sample_odd[3]` to `gen_pair[1].u_apodization` `partial_odd[33]`) |
+| Hold | at least +0.05 ns | +0.101 ns (fast corner) |
+| Throughput | at most 4.0 core cycles per set | 4.000 (the grade's workload at 27 MS/s) |
 | Read address to output pins | at most 16 core cycles | 9 core cycles, 69.2 ns (`make f130-latency-check`) |
-| Standard cells | placed at most 46,750 (goal) | 29,932 synthesized (sign-off's count); 45,263 placed |
-| Utilization | 56% within one point | 56.32% (`check-utilization`) |
-| Power of the virus window | at most 125.0 mW (goal) | 124.38 mW at the typical corner |
-| Static IR drop at the virus load | 1.6% per rail | VDD 5.42 mV (0.45%), VSS 4.32 mV, maps `runs/r20_ir_vdd.png`, `runs/r20_ir_vss.png` |
-| SRAM clock advance over the read captures | the plan's 0.9 ns at the slow corner | 0.90 to 1.26 ns slow, 0.38 to 0.55 ns fast, every SRAM |
-| Delay cells on SRAM pins | none in chains | at most one on a pin; 74 of the 344 echo self-test write pins (release 1.2: 305 behind hold cells) |
-| Spare cells | about 60 clusters, every cell within about 180 um | 64 clusters of 512 spare cells and 192 tie cells (704), every cell within 181 um |
-| Pins | release 1.4's | 96 of 96 equal (`f130-pin-compare`) and the frozen check |
+| Standard cells | placed at most 46,750 (goal) | 27,846 synthesized (sign-off's count); 42,532 placed |
+| Utilization | 56% within one point | 55.47% (`check-utilization`) |
+| Power of the virus window | at most 125.0 mW (goal) | 123.99 mW at the typical corner |
+| Static IR drop at the virus load | 1.6% per rail | VDD 5.32 mV (0.44%), VSS 4.27 mV |
+| SRAM clock advance over the read captures | the plan's 0.9 ns at the slow corner | 1.02 to 1.38 ns slow, 0.44 to 0.55 ns fast, every SRAM |
+| `core_clk` spread from the mean | at most 0.30 ns (own check) | 0.499 ns at the slow corner (missed), 0.254 ns fast |
+| Spare cells | about 60 clusters, every cell within about 180 um | 58 clusters of 464 spare cells and 174 tie cells (638), every cell within 177 um |
+| Pins | release 1.4's | PINS130 |
 | Mutants | the sign-off's bars | 26 of 30 and 18 of 20 |
-| DRC, LVS, antennas | none | 0 markers with the kit's extra rules, LVS clean (23 of 23), 0 antenna faults (the strict SRAM antenna deck: 0 markers) |
+| DRC, LVS, antennas | none | 0 markers with the kit's extra rules, LVS clean (23 of 23), 0 antenna faults ANTENNA130 |
 
 ## Release 1.4: empty-line marker
 
@@ -222,7 +245,9 @@ are R12's. Runs are recorded in [runs/runs.rst](runs/runs.rst).
 ## Status
 
 Release 1.6 and release 1.5, the 130 MHz grade, both with the fixes, are laid
-out and signed off in the working build: STATUS_R24. Neither is released: the
+out in the working build and signed off there in run R24: `whitebeam-f115`
+gives SIGNOFF PASS (30 passed), and `whitebeam-f130` 29 passed with one check
+failed, `constrained`, which `signoff/pending` lists. Neither is released: the
 clean rebuild of all six levels with `make signoff`, the release runs and
 the tags are still to be done. Release 1.4 is released and tagged
 `release-1.4` on commit 8b91df3, which records run R17, in which a clean
@@ -230,8 +255,8 @@ the tags are still to be done. Release 1.4 is released and tagged
 record check and `make release-checks-eco3` passed. Release 1.3 is tagged
 `release-1.3` on 8b908bb (run R13) and release 1.2 `release-1.2` on cafd366
 (runs R08 and R09). Release 1.1 signs off again in run R23 (SIGNOFF PASS, 29
-passed, `final.def` byte-equal). No item is pending (there is no
-`signoff/pending` file).
+passed, `final.def` byte-equal). `signoff/pending` lists the grade's
+`constrained` check and the two clock spread misses below.
 
 * Faults of releases 1.1 to 1.4, fixed in releases 1.5 and 1.6: a line whose
   lag lies from 32,768 to 32,767 + `D` reads old sets at once, and a reset
@@ -284,8 +309,10 @@ OWN_CHECKS_R24
 | `flow/` | the layout flow: staged Tcl scripts and their settings |
 | `eco/` | the hold recovery ECO; `eco/shift/` the output shift ECO and `eco/marker/` the empty marker ECO: their patches, stages, settings and checks |
 | `f130/` | the 130 MHz grade: its RTL diff, layout settings, cases at its clocks with their generator, and its make rules and release checks |
+| `fixes/` | release 1.6's RTL, model and test diff, which the grade applies too |
+| `f115/` | release 1.6: its make rules, layout settings and release checks |
 | `scripts/` | the floorplan check, the layout picture and the check runner |
-| `signoff/` | the sign-off configurations of release 1.1, of the three ECOs and of the 130 MHz grade, their shared settings and the specification's locked limits |
+| `signoff/` | the sign-off configurations of release 1.1, of the three ECOs, of the 130 MHz grade and of release 1.6, their shared settings, the specification's locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 
@@ -293,9 +320,9 @@ The test command is `bash .ci/run`, which installs what the checks use and
 runs `make ci`. Other targets: `make synth`, `make layout THREADS=8`,
 `make route THREADS=8` (clock tree, routing, fill, seal ring and GDS of
 release 1.1), `make signoff` (the whole sign-off of release 1.1 while the
-130 MHz grade is laid out, then the three ECO layouts in turn and the whole
-sign-offs of the ECOs and the grade side by side, two at a time unless
-`SIGNOFF_SIDE_BY_SIDE` says otherwise),
+130 MHz grade and release 1.6 are laid out, then the three ECO layouts in
+turn and the whole sign-offs of the ECOs, the grade and release 1.6 side by
+side, two at a time unless `SIGNOFF_SIDE_BY_SIDE` says otherwise),
 `make eco THREADS=8` (the ECO alone, once release 1.1 is signed off),
 `make eco-signoff SIGNOFF_FLAGS=--release ECO_SIGNOFF_OUT=build/signoff/eco_release`
 (a release run of the ECO),
@@ -312,7 +339,12 @@ at the grade's clocks on release 1.1's floorplan), `make f130-route THREADS=8`
 `make f130-bench-beside`, `make f130-gatesim-beside`, `make f130-case-check`,
 `make f130-latency-check`, `make f130-patch-paths-fails`,
 `make f130-spares-picture` and `make release-checks-f130` (every own check of
-release 1.5). `make signoff` now signs off all five levels.
+release 1.5). For release 1.6: `make f115-route THREADS=8` (its layout to
+GDS), `make f115-signoff`, `make f115-bench`, `make f115-model-tests`,
+`make f115-case-check`, `make f115-sram-inputs`, `make sram-inputs-fails`,
+`make f115-latency-check`, `make f115-spares-picture` and
+`make release-checks-f115` (every own check of release 1.6). `make signoff`
+lays out and signs off all six levels.
 Every result is rebuilt under `build/`, which is never committed.
 
 The project needs the installed `signoff` command, which is its sign-off,
