@@ -146,9 +146,9 @@ mode's view.
 | SRAM clock advance over the read captures | the plan's 0.9 ns at the slow corner | 1.02 to 1.38 ns slow, 0.44 to 0.55 ns fast, every SRAM |
 | `core_clk` spread from the mean | at most 0.30 ns (own check) | 0.499 ns at the slow corner (missed), 0.254 ns fast |
 | Spare cells | about 60 clusters, every cell within about 180 um | 58 clusters of 464 spare cells and 174 tie cells (638), every cell within 177 um |
-| Pins | release 1.4's | PINS130 |
+| Pins | release 1.4's | 96 of 96 equal (`f130-pin-compare`) and the frozen check |
 | Mutants | the sign-off's bars | 26 of 30 and 18 of 20 |
-| DRC, LVS, antennas | none | 0 markers with the kit's extra rules, LVS clean (23 of 23), 0 antenna faults ANTENNA130 |
+| DRC, LVS, antennas | none | 0 markers with the kit's extra rules, LVS clean (23 of 23), 0 antenna faults (the strict SRAM antenna deck: 0 markers) |
 
 ## Release 1.4: empty-line marker
 
