@@ -325,3 +325,16 @@ says otherwise. A dash means the stage did not reach that figure.
      - 0
      - 716,270
      - `R23 layouts of release 1.6 and of the grade with the fixes <r23_fixed_layouts.rst>`_
+   * - R24
+     - c0b9296
+     - whole sign-offs with ``--record`` in the working build:
+       ``whitebeam-f115`` (release 1.6) PASS, 30 passed, and its release run
+       PASS, 31 passed; ``whitebeam-f130`` (the grade with the fixes) 29
+       passed, ``constrained`` failed; release checks 25/1 and 26/2
+     - 0.662 (release 1.6, all clocks)
+     - 0
+     - 0.048
+     - 0
+     - 0
+     - 716,265
+     - `R24 whole sign-offs of release 1.6 and of the grade with the fixes <r24_fixed_signoff.rst>`_

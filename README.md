@@ -18,7 +18,7 @@ grade for 27 MS/s ADCs with the same fixes.
 | 1.3 | output shift ECO on release 1.2 | 8b908bb | `release-1.3` |
 | 1.4 | empty-line marker, metal-only ECO on release 1.3 | 8b91df3 | `release-1.4` |
 | 1.5 | 130 MHz grade with release 1.4's function and release 1.6's fixes | not released (see Status) | - |
-| 1.6 | release 1.4's function with two RTL fixes, laid out afresh, 115 MHz | RELEASE16_COMMIT (see Status) | - |
+| 1.6 | release 1.4's function with two RTL fixes, laid out afresh, 115 MHz | c0b9296, run R24 (not released, see Status) | - |
 
 A fresh clone carries no tags, so the table names each release's commit.
 
@@ -88,7 +88,7 @@ at commit c0b9296, [runs/r24_fixed_signoff.rst](runs/r24_fixed_signoff.rst)):
 | Spare cells | about 60 clusters, every cell within about 180 um | 51 clusters of 408 spare cells and 153 tie cells (561), every cell within 178 um |
 | Pins | release 1.4's | the frozen check (ports, pins, pin order, outline) |
 | Mutants | the sign-off's bars | 26 of 30 and 18 of 20 |
-| DRC, LVS, antennas | none | 0 markers with the kit's extra rules, LVS clean (23 of 23), 0 antenna faults ANTENNA16 |
+| DRC, LVS, antennas | none | 0 markers with the kit's extra rules, LVS clean (23 of 23), 0 antenna faults (the strict SRAM antenna deck: 0 markers) |
 
 ## Release 1.5: the 130 MHz speed grade
 
@@ -273,7 +273,22 @@ passed, `final.def` byte-equal). `signoff/pending` lists the grade's
   `table_address[7]` of the fourth table controller, at +0.048 ns, which the
   flow's routed repair reads above its margin; its hold goal is therefore
   +0.04 ns, against the grade's +0.05 ns (the plan, section Release 1.6).
-OWN_CHECKS_R24
+* Own checks (run R24): `make release-checks-f115` gives 25 passed and 1
+  failed, and `make release-checks-f130` 26 passed and 2 failed. The grade's
+  scan test failed first, because the fixes leave the table port registers
+  without an asynchronous reset; the test now leaves their reset contents
+  out and passes alone. `signoff run signoff/whitebeam_f115.toml --release`
+  on the same build gives SIGNOFF PASS (31 passed, record 19 of 19).
+* Miss: the project's own clock check finds the `core_clk` registers spread
+  0.422 ns (release 1.6) and 0.499 ns (the grade) from their mean at the slow
+  corner, over its bound of 0.30 ns; registers behind the table
+  controllers' and channels' clock gates lie farthest. The sign-off's clock
+  check passes on both.
+* Miss: the grade's `constrained` check. Its placement-ordered chains join
+  three write data registers of the command dispatch to self-test registers
+  and three self-test address registers to write data registers, whose
+  clock gates no mode's view opens together. The stitcher should keep them
+  apart; that changes a stage of release 1.1's flow and was not made.
 * Departures from the plan in the grade, each argued in the plan's section
   130 MHz grade with the runs behind it: no rounding, broadcast or
   register-path change; no self-test row registers; a falling-edge third
