@@ -145,3 +145,21 @@ check passes.
 
 Pictures: ``r24_routed.png`` and ``r24_spares.png`` (release 1.6),
 ``r24_f130_routed.png`` and ``r24_f130_spares.png`` (the grade).
+
+``flow/report_sram_pins.tcl`` on both finished layouts counts the delay cells
+that drive the SRAM input pins:
+
+.. code-block:: text
+
+   release 1.6
+   sram pins: echo  self-test read     88 pins,    7 behind    9 delay cells, at most 2 in a chain
+   sram pins: echo  self-test write   344 pins,    5 behind    6 delay cells, at most 2 in a chain
+   sram pins: table read and write    176 pins,    4 behind    4 delay cells, at most 1 in a chain
+   the grade
+   sram pins: echo  read               96 pins,    8 behind    8 delay cells, at most 1 in a chain
+   sram pins: echo  self-test read     88 pins,    9 behind   10 delay cells, at most 2 in a chain
+   sram pins: echo  self-test write   344 pins,    4 behind    4 delay cells, at most 1 in a chain
+   sram pins: table read and write    176 pins,    5 behind    5 delay cells, at most 1 in a chain
+
+The other classes have none. R20's grade layout had 74 of the 344 echo
+self-test write pins behind one delay cell each.

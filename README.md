@@ -83,6 +83,7 @@ at commit c0b9296, [runs/r24_fixed_signoff.rst](runs/r24_fixed_signoff.rst)):
 | Utilization | 56% within one point | 55.88% |
 | Power of the virus window | at most 114.0 mW (goal) | 112.81 mW at the typical corner |
 | Static IR drop at the virus load | 1.6% per rail | VDD 5.27 mV (0.44%), VSS 4.03 mV, maps `runs/r24_ir_vdd.png`, `runs/r24_ir_vss.png` |
+| Delay cells on SRAM pins | none in chains | 5 of the 344 echo self-test write pins and 7 of the 88 self-test read pins, at most two in a chain, and 4 table pins behind one each (`flow/report_sram_pins.tcl`) |
 | Table SRAM input registers | none with an asynchronous reset | 76 traced, none (`f115-sram-inputs` and `-final`); release 1.1: all 76 |
 | Bases ahead of the writer | no sample until set `B + D` is written | the `output_shift` run passes (release 1.4 fails it) |
 | Spare cells | about 60 clusters, every cell within about 180 um | 51 clusters of 408 spare cells and 153 tie cells (561), every cell within 178 um |
@@ -145,6 +146,7 @@ mode's view.
 | Static IR drop at the virus load | 1.6% per rail | VDD 5.32 mV (0.44%), VSS 4.27 mV |
 | SRAM clock advance over the read captures | the plan's 0.9 ns at the slow corner | 1.02 to 1.38 ns slow, 0.44 to 0.55 ns fast, every SRAM |
 | `core_clk` spread from the mean | at most 0.30 ns (own check) | 0.499 ns at the slow corner (missed), 0.254 ns fast |
+| Delay cells on SRAM pins | none in chains | 4 of the 344 echo self-test write pins, 9 of the 88 self-test read pins (two in a chain on one), 8 echo read and 5 table pins behind one each (`flow/report_sram_pins.tcl`) |
 | Spare cells | about 60 clusters, every cell within about 180 um | 58 clusters of 464 spare cells and 174 tie cells (638), every cell within 177 um |
 | Pins | release 1.4's | 96 of 96 equal (`f130-pin-compare`) and the frozen check |
 | Mutants | the sign-off's bars | 26 of 30 and 18 of 20 |
