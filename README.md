@@ -39,11 +39,11 @@ Release 1.6 carries release 1.4's function, pins, pin order and register map
 with two faults of releases 1.1 to 1.4 fixed, so it drops into release 1.4's
 board:
 
-* A line whose base the window check finds 32,768 to 32,767 + `D` sets ahead
-  of the writer (a lag from 32,768 up) begins and waits for set `B + D`, as
-  the interface specification (section Line order and the buffer window)
-  requires. Releases 1.1 to 1.4 read such a line at once from old sets and
-  mark nothing.
+* A line whose lag lies from 32,768 to 32,767 + `D`, so that the window
+  check finds its base ahead of the writer, begins and waits for set
+  `B + D`, as the interface specification (section Line order and the
+  buffer window) requires. Releases 1.1 to 1.4 read such a line at once from
+  old sets and mark nothing.
 * A reset leaves every table word as it was, except that a table write under
   way when `rst_n` falls is done or lost. In releases 1.1 to 1.4 the
   registers that drive the table SRAMs clear as soon as `rst_n` falls, so a
