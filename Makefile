@@ -83,10 +83,9 @@ sram-inputs-fails: $(SYNTH_NETLIST)
 	fi
 	@tail -3 $(SRAM_INPUTS_BROKEN)/release_1.1.log
 	@for register in table_address table_enable table_write table_write_data; do \
-	    grep -qE "FAIL, \S*\.$$register(\[[0-9]+\])?\\$$" $(SRAM_INPUTS_BROKEN)/release_1.1.log \
-	        || { echo "sram-inputs-fails: the check did not name $$register"; exit 1; }; \
-	    echo "sram-inputs-fails: named $$(grep -cE "FAIL, \S*\.$$register(\[[0-9]+\])?\\$$" \
-	        $(SRAM_INPUTS_BROKEN)/release_1.1.log) $$register registers"; \
+	    named=$$(grep -cE "FAIL, \S*\.$$register(\[[0-9]+\])?\\$$" $(SRAM_INPUTS_BROKEN)/release_1.1.log); \
+	    test "$$named" -gt 0 || { echo "sram-inputs-fails: the check did not name $$register"; exit 1; }; \
+	    echo "sram-inputs-fails: named $$named $$register registers"; \
 	done
 	@echo "sram-inputs-fails: the check failed and named the table registers, as it must"
 

@@ -25,5 +25,3 @@ f115-signoff-run:
 
 # Picture of the routed layout with the spare clusters marked
 f115-spares-picture: $(F115_LAYOUT_DIR)/spares.png
-$(F115_LAYOUT_DIR)/spares.png: $(F115_LAYOUT_DIR)/whitebeam.gds $(F115_LAYOUT_DIR)/spares.tsv scripts/spare_picture.py
-	$(PYTHON_EXE) scripts/spare_picture.py $(F115_LAYOUT_DIR)/whitebeam.gds $(F115_LAYOUT_DIR)/spares.tsv $@

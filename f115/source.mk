@@ -14,15 +14,12 @@ F115_EQ_LAYOUT_NETLIST = $(F115_DIR)/eq/layout.v
 F115_SOURCE_VARS = ECO3_DIR=$(F115_DIR) ECO3_PATCHES="$(F115_PATCHES)" \
     ECO3_EQ_LAYOUT_DB=$(F115_LAYOUT_DIR)/12_finish.odb
 
-.PHONY: f115-source f115-synth f115-equivalence f115-equivalence-scan f115-layout-netlist
+.PHONY: f115-source f115-synth f115-equivalence f115-equivalence-scan
 .PHONY: f115-latency-check f115-latency-check-fails f115-bist-stuck
 
 f115-source f115-synth f115-equivalence f115-equivalence-scan f115-latency-check f115-latency-check-fails \
     f115-bist-stuck:
 	$(MAKE) --no-print-directory $(F115_SOURCE_VARS) $(@:f115-%=eco3-%)
-
-f115-layout-netlist:
-	$(MAKE) --no-print-directory $(F115_SOURCE_VARS) $(F115_EQ_LAYOUT_NETLIST)
 
 # Bench of the copy: release 1.4's twelve runs with the fixes' cases in the
 # twelfth, no synthesis needed

@@ -44,5 +44,3 @@ f130-signoff-run:
 
 # Picture of the routed layout with the spare clusters marked
 f130-spares-picture: $(F130_LAYOUT_DIR)/spares.png
-$(F130_LAYOUT_DIR)/spares.png: $(F130_LAYOUT_DIR)/whitebeam.gds $(F130_LAYOUT_DIR)/spares.tsv scripts/spare_picture.py
-	$(PYTHON_EXE) scripts/spare_picture.py $(F130_LAYOUT_DIR)/whitebeam.gds $(F130_LAYOUT_DIR)/spares.tsv $@

@@ -117,6 +117,11 @@ $(LAYOUT_DIR)/route.png: $(LAYOUT_DIR)/gds_picture.sum
 	$(PYTHON_EXE) scripts/gds_picture.py $(LAYOUT_DIR)/whitebeam.gds $@
 	@echo "route: picture in $@"
 
+# Mark the spare clusters on a picture of a finished layout, in any folder
+# with a spare list
+%/spares.png: %/whitebeam.gds %/spares.tsv scripts/spare_picture.py
+	$(PYTHON_EXE) scripts/spare_picture.py $*/whitebeam.gds $*/spares.tsv $@
+
 # Run the whole sign-off of every level: release 1.1's on its routed layout
 # while the 130 MHz grade and release 1.6 are laid out beside it, then the
 # hold recovery ECO on release 1.1's extracted parasitics, the output shift

@@ -51,10 +51,6 @@ eco2: $(ECO2_DIR)/5_check.done $(ECO2_DIR)/final_cones.done
 	    $(ECO2_DIR)/route.png
 	$(MAKE) --no-print-directory $(ECO2_DIR)/spares.png
 
-# Mark the spare clusters on a picture of the finished layout
-$(ECO2_DIR)/spares.png: $(ECO2_DIR)/whitebeam.gds $(ECO2_DIR)/spares.tsv scripts/spare_picture.py
-	$(PYTHON_EXE) scripts/spare_picture.py $(ECO2_DIR)/whitebeam.gds $(ECO2_DIR)/spares.tsv $@
-
 # Compare the new netlist with the released one, register by register
 $(ECO2_DIR)/cones.json $(ECO2_DIR)/cones.tcl &: $(ECO2_DIR)/cones.sum
 	@mkdir -p $(ECO2_DIR)/logs

@@ -93,6 +93,7 @@ def read_cells(path):
 # each inverts it
 PASS_CELLS = [(re.compile(r"^sg13g2_(buf|dlygate|dlyb)"), False), (re.compile(r"^sg13g2_inv_"), True)]
 TIE_CELLS = {"sg13g2_tiehi": "1", "sg13g2_tielo": "0"}
+LITERALS = {"1'b1": "1", "1'h1": "1", "1'b0": "0", "1'h0": "0"}
 STATEMENT = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.([A-Za-z0-9_]+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 
@@ -113,10 +114,10 @@ def tied_resets(path, flops):
 
     # Follow each reset net back to a tie cell
     def level(net, depth=0):
-        if net in ("1'b1", "1'h1"):
-            return "1"
-        if net in ("1'b0", "1'h0") or depth > 64 or net not in drivers:
-            return None if net not in ("1'b0", "1'h0") else "0"
+        if net in LITERALS:
+            return LITERALS[net]
+        if depth > 64 or net not in drivers:
+            return None
         master, source = drivers[net]
         if master in TIE_CELLS:
             return TIE_CELLS[master]
