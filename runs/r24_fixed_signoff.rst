@@ -58,6 +58,14 @@ figures to the last digit.
      - 12 runs, 4.000
      - 12 runs, 3.997 (old count)
 
+The verdict lines of the three runs:
+
+.. code-block:: text
+
+   SIGNOFF PASS whitebeam-f115: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF FAIL whitebeam-f130 (not signed off): 29 passed; failed: constrained; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS whitebeam-f115: 31 passed; not applicable: rebuilt, levels, faults   (--release)
+
 Both levels pass their goals (6 of 6) and the mutant bars (26 of 30 and 18
 of 20). Release 1.6's survivors are release 1.4's: 3, 17, 20, 26, 92 and 94.
 
