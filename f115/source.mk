@@ -1,9 +1,9 @@
-# Sources of release 1.6: release 1.4's with the fixes for a base far ahead
-# and for the reset of the table SRAMs' inputs
+# Sources of release 1.6: release 1.4's with the fixes for a base far ahead,
+# the reset of the table SRAMs' inputs and a table write at a line's end
 
 F115_DIR ?= build/f115
 F115_SRC = $(F115_DIR)/src
-F115_FIXES = fixes/base_ahead_table_reset.patch
+F115_FIXES = fixes/base_ahead_table_reset.patch fixes/table_write_hold.patch
 F115_PATCHES = eco/shift/output_shift.patch eco/marker/empty_marker.patch $(F115_FIXES)
 F115_LAYOUT_DIR ?= $(F115_DIR)/layout
 F115_SYNTH_NETLIST = $(F115_DIR)/synth/whitebeam.v
@@ -35,3 +35,15 @@ f115-model-tests: f115-source
 
 f115-case-check: f115-source
 	cd $(F115_SRC) && python3 tests/generate_cases.py --check
+
+# Release 1.6's sources before the table port's reset and write hold were
+# mended, which the failure tests of the SRAM input check and the line gap
+# check read
+F115_BEFORE_DIR ?= build/f115_before
+F115_BEFORE_VARS = ECO3_DIR=$(F115_BEFORE_DIR) \
+    ECO3_PATCHES="eco/shift/output_shift.patch eco/marker/empty_marker.patch fixes/base_ahead_table_reset.patch"
+F115_BEFORE_NETLIST = $(F115_BEFORE_DIR)/synth/whitebeam.v
+
+.PHONY: f115-before-source f115-before-synth
+f115-before-source f115-before-synth:
+	$(MAKE) --no-print-directory $(F115_BEFORE_VARS) $(@:f115-before-%=eco3-%)

@@ -9,6 +9,7 @@ F130_SRC = $(F130_DIR)/src
 # does.
 F130_GRADE_PATCH ?= f130/grade.patch
 F130_PATCHES = eco/shift/output_shift.patch eco/marker/empty_marker.patch fixes/base_ahead_table_reset.patch \
+    fixes/table_write_hold.patch \
     $(F130_GRADE_PATCH)
 F130_COPIED = rtl tb model tests design.json
 # Paths that the grade's change must leave alone: the locked testbench and
