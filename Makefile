@@ -65,29 +65,42 @@ xcheck: $(SYNTH_NETLIST) $(EQ_LAYOUT_NETLIST)
 	python3 tests/xcheck/run.py --netlist $(SYNTH_NETLIST)
 	python3 tests/xcheck/run.py --no-rtl --netlist $(EQ_LAYOUT_NETLIST) --work build/tb/xcheck_layout
 
-# No register with an asynchronous reset or set drives a table SRAM input
+# Table SRAM inputs: the registers behind the enables are cleared
+# asynchronously, and those behind every other input have no reset
 # Releases 1.6 and 1.5 run the check on their netlists.
 SRAM_INPUTS_FLAGS = $(addprefix --lib ,$(CONE_LIBS)) $(addprefix --physical ,$(PAD_RING_CELLS))
 SRAM_INPUTS_BROKEN = build/sram_inputs
 sram_inputs = python3 scripts/check_sram_inputs.py --netlist $(1) $(SRAM_INPUTS_FLAGS)
 .PHONY: sram-inputs-fails
 
-# Release 1.1 resets its table registers asynchronously, so the check must
-# fail on its netlist and name each of them
-sram-inputs-fails: $(SYNTH_NETLIST)
+# Run the check on a netlist that breaks the rule, and pass only if it fails
+# and names each register group with its fault (underscores stand for spaces)
+define sram_inputs_broken
 	@mkdir -p $(SRAM_INPUTS_BROKEN)
-	@echo "sram-inputs-fails: checking release 1.1's netlist $(SYNTH_NETLIST)"
-	@if $(call sram_inputs,$(SYNTH_NETLIST)) > $(SRAM_INPUTS_BROKEN)/release_1.1.log 2>&1; then \
-	    cat $(SRAM_INPUTS_BROKEN)/release_1.1.log; \
-	    echo "sram-inputs-fails: the check passed release 1.1's netlist"; exit 1; \
+	@echo "sram-inputs-fails: checking the netlist $(2) of $(1)"
+	@if $(call sram_inputs,$(2)) > $(SRAM_INPUTS_BROKEN)/$(1).log 2>&1; then \
+	    cat $(SRAM_INPUTS_BROKEN)/$(1).log; \
+	    echo "sram-inputs-fails: the check passed $(1)"; exit 1; \
 	fi
-	@tail -3 $(SRAM_INPUTS_BROKEN)/release_1.1.log
-	@for register in table_address table_enable table_write table_write_data; do \
-	    named=$$(grep -cE "FAIL, \S*\.$$register(\[[0-9]+\])?\\$$" $(SRAM_INPUTS_BROKEN)/release_1.1.log); \
-	    test "$$named" -gt 0 || { echo "sram-inputs-fails: the check did not name $$register"; exit 1; }; \
-	    echo "sram-inputs-fails: named $$named $$register registers"; \
+	@tail -2 $(SRAM_INPUTS_BROKEN)/$(1).log
+	@for fault in $(3); do \
+	    register=$${fault%%:*}; reason=$$(echo "$${fault#*:}" | tr _ ' '); \
+	    named=$$(grep -cE "FAIL, \S*\.$$register(\[[0-9]+\])?\\$$\S* .*$$reason" $(SRAM_INPUTS_BROKEN)/$(1).log); \
+	    test "$$named" -gt 0 || { echo "sram-inputs-fails: the check did not name $$register ($$reason)"; exit 1; }; \
+	    echo "sram-inputs-fails: named $$named $$register registers ($$reason)"; \
 	done
-	@echo "sram-inputs-fails: the check failed and named the table registers, as it must"
+endef
+
+# Release 1.1 clears its address and write data registers asynchronously.
+# Release 1.6's sources before the table port was mended reset the address
+# synchronously and leave the enables without an asynchronous clear.
+sram-inputs-fails: $(SYNTH_NETLIST) f115-before-synth
+	$(call sram_inputs_broken,release_1.1,$(SYNTH_NETLIST),\
+	    table_address:asynchronous_clear_[A-Z] table_write_data:asynchronous_clear_[A-Z])
+	$(call sram_inputs_broken,release_1.6_before,$(F115_BEFORE_NETLIST),\
+	    table_address:synchronous_reset_from table_enable:no_asynchronous_clear \
+	    table_write:no_asynchronous_clear)
+	@echo "sram-inputs-fails: the check failed on both netlists and named the table registers, as it must"
 
 # Shift through every chain of the placed netlist
 scan-test: $(EQ_LAYOUT_NETLIST)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# SRAM input registers without asynchronous reset
+# Reset of the table SRAMs' input registers
 
 import argparse
 import fnmatch
@@ -9,6 +9,7 @@ from pathlib import Path
 
 TABLE_SRAM = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 SELF_TEST_PINS = "?_BIST_*"
+ENABLE_PINS = "?_MEN ?_WEN ?_REN"
 
 
 class CheckError(Exception):
@@ -87,7 +88,13 @@ def read_cell(group, types):
                 cell["pins"][f"{arguments[0]}[{bit}]"] = {"direction": attributes["direction"], "function": None,
                                                          "clock": clock}
         elif kind in ("ff", "latch", "ff_bank", "latch_bank"):
-            cell["register"] = {"clear": attributes.get("clear"), "preset": attributes.get("preset")}
+            cell["register"] = {"clear": attributes.get("clear"), "preset": attributes.get("preset"),
+                                "next_state": attributes.get("next_state") or attributes.get("data_in")}
+        elif kind == "test_cell":
+            # Take the functional next state of a scan flip-flop, without its scan mux
+            for inner in child[3]:
+                if inner[0] in ("ff", "latch") and inner[2].get("next_state"):
+                    cell["functional_next_state"] = inner[2]["next_state"]
         elif kind == "statetable" or "clock_gating_integrated_cell" in group[2]:
             cell["other_state"] = True
     return cell
@@ -371,10 +378,10 @@ def constant(netlist, net, visiting=None):
     return evaluate(node, values)
 
 
-def trace(netlist, net):
+def trace(netlist, net, seen=None):
     """Registers, ports, macros and cells in the combinational cone that drives a net."""
     found = {"registers": set(), "sources": set(), "cells": set()}
-    pending, seen = [net], set()
+    pending, seen = [net], seen if seen is not None else set()
     while pending:
         net = pending.pop()
         if net in seen or net.startswith("const:"):
@@ -411,19 +418,53 @@ def trace(netlist, net):
 
 def asynchronous_faults(netlist, name):
     """Why a register's clear or preset is not held inactive, one text each."""
+    return [f"{role} {pin} on net {net or 'nothing'}" if pin else f"{role} held active by a constant"
+            for role, pin, net in live_pins(netlist, name, ("clear", "preset"))]
+
+
+def live_pins(netlist, name, roles):
+    """Pins of a register's clear or preset that no constant holds inactive, as (role, pin, net)."""
     master, pins = netlist.instances[name]
     register = netlist.cells[master]["register"]
-    faults = []
-    for role in ("clear", "preset"):
+    live = []
+    for role in roles:
         if not register[role]:
             continue
         node = parse_function(register[role])
         values = {pin: constant(netlist, pins[pin]) if pins.get(pin) else None for pin in function_pins(node)}
         if evaluate(node, values) == 0:
             continue
-        live = [f"{pin} on net {pins.get(pin, 'nothing')}" for pin in sorted(values) if values[pin] is None]
-        faults += live or [f"{role} {register[role]} held active by a constant"]
-    return faults
+        live += [(role, pin, pins.get(pin)) for pin in sorted(values) if values[pin] is None]
+        if all(values[pin] is not None for pin in values):
+            live.append((role, None, None))
+    return live
+
+
+def reset_nets(netlist):
+    """Every net in the cones that drive a live clear or preset of any register."""
+    seen = set()
+    for name, (master, _) in netlist.instances.items():
+        if not netlist.cells[master]["register"]:
+            continue
+        for _, _, net in live_pins(netlist, name, ("clear", "preset")):
+            if net:
+                trace(netlist, net, seen)
+    return seen
+
+
+def synchronous_faults(netlist, name, resets):
+    """Reset nets that reach a register's functional data input."""
+    master, pins = netlist.instances[name]
+    cell = netlist.cells[master]
+    function = cell.get("functional_next_state") or cell["register"]["next_state"]
+    if not function:
+        raise CheckError(f"{name} ({master}) has no next state in its Liberty view")
+    seen = set()
+    for pin in sorted(function_pins(parse_function(function))):
+        if pin not in pins:
+            raise CheckError(f"{name} ({master}) leaves its data input {pin} open")
+        trace(netlist, pins[pin], seen)
+    return sorted(seen & resets)
 
 
 def ranges(pins):
@@ -440,8 +481,9 @@ def ranges(pins):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Fail where a register with an asynchronous reset or set "
-                                     "drives an input of an SRAM through combinational cells.")
+    parser = argparse.ArgumentParser(description="Fail where a register that drives an SRAM's enable through "
+                                     "combinational cells has no asynchronous clear, or one that drives any other "
+                                     "SRAM input has a reset or set of any kind.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lib", action="append", required=True, help="Liberty file, repeated")
     parser.add_argument("--macro", default=TABLE_SRAM, help=f"SRAM cell to check (default {TABLE_SRAM})")
@@ -468,6 +510,11 @@ def main():
         print(f"sram inputs: {args.macro} pins traced: {ranges(traced)}")
         print(f"sram inputs: pins left out: clocks {ranges(clocks)}"
               + ("" if args.self_test else f", self-test {ranges(self_test)}"))
+        enables = [pin for pin in traced if any(fnmatch.fnmatch(pin, pattern) for pattern in ENABLE_PINS.split())]
+        if not enables:
+            raise CheckError(f"{args.macro} has no enable pin ({ENABLE_PINS})")
+        print(f"sram inputs: enables {ranges(enables)}, to be cleared asynchronously; every other pin traced, "
+              f"to have no reset")
 
         # Trace each pin of each instance back to its registers
         srams = sorted(name for name, (master, _) in netlist.instances.items() if master == args.macro)
@@ -490,24 +537,41 @@ def main():
                     registers.setdefault(register, []).append(f"{sram}/{pin}")
             print(f"sram inputs: {sram}: {len(traced)} pins, {len(own)} registers, {len(cone_cells)} logic cells"
                   + (f", also from {', '.join(sorted(sources))}" if sources else ""), flush=True)
+        resets = reset_nets(netlist)
+        print(f"sram inputs: {len(resets)} nets drive a live clear or preset", flush=True)
+
+        # Judge each register by the pins it reaches
+        failed = 0
+        cleared = 0
+        for register in sorted(registers):
+            master = netlist.instances[register][0]
+            reached = registers[register]
+            enable = [pin for pin in reached if pin.split("/")[-1] in enables]
+            other = [pin for pin in reached if pin not in enable]
+            faults = []
+            if other:
+                faults += [f"asynchronous {fault}" for fault in asynchronous_faults(netlist, register)]
+                synchronous = synchronous_faults(netlist, register, resets)
+                if synchronous:
+                    faults.append(f"synchronous reset from {', '.join(synchronous[:3])}"
+                                  + (f" and {len(synchronous) - 3} more nets" if len(synchronous) > 3 else ""))
+            if enable:
+                clears = [pin for role, pin, _ in live_pins(netlist, register, ("clear",)) if pin]
+                if clears:
+                    cleared += 1
+                else:
+                    faults.append("no asynchronous clear on a register that drives an enable")
+            if faults:
+                failed += 1
+                print(f"sram inputs: FAIL, {register} ({master}) drives {reached[0]}"
+                      + (f" and {len(reached) - 1} more pins" if len(reached) > 1 else "")
+                      + f", {'; '.join(faults)}")
     except (CheckError, OSError, KeyError, ValueError) as error:
         print(f"sram inputs: FAIL, {error}")
         return 1
-
-    # Judge each register's clear and preset
-    failed = 0
-    for register in sorted(registers):
-        faults = asynchronous_faults(netlist, register)
-        if faults:
-            failed += 1
-            master = netlist.instances[register][0]
-            reached = registers[register]
-            print(f"sram inputs: FAIL, {register} ({master}) drives {reached[0]}"
-                  + (f" and {len(reached) - 1} more pins" if len(reached) > 1 else "")
-                  + f", asynchronous {', '.join(faults)}")
     total_pins = len(srams) * len(traced)
     print(f"sram inputs: {len(srams)} SRAMs, {total_pins} pins, {len(registers)} registers traced, "
-          f"{failed} with an asynchronous reset or set")
+          f"{cleared} enable registers cleared asynchronously, {failed} failed")
     if failed:
         print("sram inputs: FAIL")
         return 1
