@@ -18,3 +18,6 @@ export ACTIVITY_SIMULATOR = poppy sim --threads 3 -f {files} --top {top} --times
 
 # RTL runs of the latency bench, four threads
 export LATENCY_SIMULATOR = poppy sim --threads 4 --build-threads 4 -f {files} --top {top} --seed 1 {plusargs}
+
+# RTL runs of the line boundary case, four threads
+export LINE_GAP_SIMULATOR = poppy sim --threads 4 --build-threads 4 -f {files} --top {top} --seed 1 {plusargs}
