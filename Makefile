@@ -29,6 +29,7 @@ include tools/synthesis.mk
 -include flow/congestion.mk
 -include tests/activity/activity.mk
 -include tests/latency/latency.mk
+-include tests/line_gap/line_gap.mk
 
 synth: $(SYNTH_NETLIST)
 
