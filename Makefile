@@ -110,7 +110,7 @@ scan-test: $(EQ_LAYOUT_NETLIST)
 # Checks of every landing, counted by scripts/run_checks.sh
 CI_CHECKS = model-tests case-check function-checks synth layout check-floorplan-fails \
     equivalence equivalence-scan early bist-stuck xcheck scan-test sram-inputs-fails eco2-bench \
-    eco3-bench f115-bench f115-model-tests f115-case-check f115-sram-inputs \
+    eco3-bench f115-bench f115-model-tests f115-case-check f115-sram-inputs f115-line-gap f115-line-gap-fails \
     f130-patch-paths f130-patch-paths-fails f130-case-check f130-bench f130-bench-beside
 
 .PHONY: equivalence-scan

@@ -14,7 +14,7 @@ F115_SCAN_DROP = shift_late
 F115_CHECKS = f115-equivalence-scan f115-scan-test f115-scan-test-fails f115-xcheck \
     f115-sram-inputs f115-sram-inputs-final sram-inputs-fails \
     check-utilization check-utilization-fails check-utilization-low-fails check-clocks check-clocks-fails \
-    f115-latency-check f115-latency-check-fails f115-bist-stuck \
+    f115-latency-check f115-latency-check-fails f115-line-gap f115-line-gap-fails f115-bist-stuck \
     activity activity-items activity-items-fails ir-maps antenna-strict antenna-strict-fails \
     handoff handoff-checks handoff-checks-fails f115-handoff-spares f115-handoff-spares-fails
 RELEASES += f115:F115

@@ -47,3 +47,16 @@ F115_BEFORE_NETLIST = $(F115_BEFORE_DIR)/synth/whitebeam.v
 .PHONY: f115-before-source f115-before-synth
 f115-before-source f115-before-synth:
 	$(MAKE) --no-print-directory $(F115_BEFORE_VARS) $(@:f115-before-%=eco3-%)
+
+# Back-to-back lines with table writes at every lead before each line's end,
+# on the copy, and the same case on the sources before the mend, which must
+# fail with idle frames. The bench runs from the copy's root, so the work
+# folders are absolute.
+.PHONY: f115-line-gap f115-line-gap-fails
+f115-line-gap: f115-source
+	$(MAKE) --no-print-directory -C $(F115_SRC) -f tests/line_gap/line_gap.mk line-gap-check \
+	    LINE_GAP_DIR=$(abspath $(F115_DIR)/line_gap)
+
+f115-line-gap-fails: f115-before-source
+	$(MAKE) --no-print-directory -C $(F115_BEFORE_DIR)/src -f tests/line_gap/line_gap.mk line-gap-check-fails \
+	    LINE_GAP_DIR=$(abspath $(F115_BEFORE_DIR)/line_gap)
