@@ -409,10 +409,9 @@ Reset
 
 One reset pin, ``rst_n``, clears every register of all three clock domains at
 once. No clock has to run while ``rst_n`` is low, because every register has
-an asynchronous reset, apart from the table SRAMs' port registers of release
-1.6 and the 130 MHz grade, which clear at the first ``core_clk`` edge and
-need not clear earlier. Follow this sequence at power-up and at every later
-reset:
+an asynchronous reset, apart from the table port's address and write data
+registers of release 1.6 and the 130 MHz grade, which have none and need
+none. Follow this sequence at power-up and at every later reset:
 
 #. Drive ``rst_n`` low for at least 80 ns.
 #. Set ``test_mode`` and ``test_bist_en`` for the mode you want while
@@ -451,9 +450,12 @@ edge, provided that ``core_clk`` has made three rising edges by the second of
 those edges. Send no packet before then, because a packet that is under way
 when the port opens is ignored as a whole. Reset does not clear the SRAMs, so
 the delay tables survive a reset in normal operation. In releases 1.1 to 1.4
-a reset that falls during a table write can write a partly cleared word into
-either table set, so write the tables again after such a reset. Release 1.6
-and the 130 MHz grade finish or drop that write and keep every other word.
+a reset that falls during a table access can write a partly cleared word into
+either table set, so write the tables again after such a reset. In release
+1.6 and the 130 MHz grade a falling reset only lowers the table SRAMs'
+enables. Every table word keeps its value, except the word of a table write
+under way, which may be written, kept or left corrupt, so write that word
+again if a reset can fall while you write the tables.
 
 Several chips
 -------------

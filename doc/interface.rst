@@ -132,19 +132,21 @@ Reset
 -----
 
 ``rst_n`` low clears every register of the chip at once, in all three clock
-domains, except that in release 1.6 the registers that drive the table SRAMs
-clear at the first rising ``core_clk`` edge and the table write data is kept.
+domains, except that in release 1.6 the table port's address and write data
+registers have no reset.
 When ``rst_n`` rises, each domain leaves reset on its own clock, after its
 second rising clock edge. A domain whose clock does not run stays in reset.
 Keep ``rst_n`` low for at least 80 ns, which is two periods of the slowest
 clock. No state that the pins can show needs a clock to be cleared, so this
 length leaves wide margin over the reset pad, the reset tree and the minimum
 reset pulse of the registers, and lets a controller derive the reset from any
-of the three clocks with two cycles. SRAM contents are not cleared. A table
-write that is under way when ``rst_n`` falls is done or lost as a whole, and
-every other table word keeps its value. Releases 1.1 to 1.4 can instead write
-a partly cleared word into either table set when ``rst_n`` falls during a
-table write.
+of the three clocks with two cycles. SRAM contents are not cleared. In
+release 1.6 a falling ``rst_n`` can only lower the enables of a table SRAM, so
+every table word keeps its value except the word of a table write that is
+under way. That word may be written, left as it was or, where ``rst_n`` falls
+inside the SRAM's setup or hold window, left corrupt. Releases 1.1 to 1.4
+clear the address and write data as well, and can write a partly cleared word
+into either table set when ``rst_n`` falls during a table access.
 
 .. list-table::
    :header-rows: 1
@@ -272,15 +274,18 @@ of the largest delay. In a table write, address bit 10 is the table set, bits
 are ignored.
 
 A packet takes effect in the core two rising ``cmd_clk`` edges and at most six
-core cycles after its last byte is sampled, so keep ``cmd_clk`` running for
-those two edges. A packet that ends before its last byte is dropped. Bytes
+core cycles after its last byte is sampled, unless it waits in the FIFO as
+described below, so keep ``cmd_clk`` running for those two edges. A packet that ends before its last byte is dropped. Bytes
 after the last byte are ignored until ``cmd_valid`` falls. A packet of any
 other type is ignored.
 
 Accepted packets pass through an 8-entry FIFO into the core, which takes them
 in order. The core never waits for a line to end before it takes the next
-packet, and takes a packet within 12 core cycles, so the FIFO cannot fill at
-the fastest packet rate of the port (one packet per five ``cmd_clk`` cycles).
+packet, and takes a packet within 12 core cycles. In release 1.6 a packet
+behind a table write that waits for the table port (section Table writes and
+line starts) can wait up to 48 core cycles more. Either way the FIFO cannot
+fill at the fastest packet rate of the port (one packet per five ``cmd_clk``
+cycles).
 
 Registers
 ---------
@@ -418,10 +423,10 @@ The core holds one running line and at most one pending line.
   headers and first entries of all 16 channels have been read from its table
   set. Lines therefore run back to back without an idle frame when the pending
   line's start ends at least 160 core cycles before the running line's last
-  sample leaves the chip, and no table write is taken in the running line's
-  last six frames. Table writes take the table port ahead of the reads of the
-  pending line's first entries, so such a write can delay the pending line by
-  one idle frame however early its start came.
+  sample leaves the chip, with or without table writes. Releases 1.1 to 1.4
+  take a table write ahead of the pending line's table reads, so there a
+  write taken in the running line's last six frames can cost one idle frame
+  however early the start came.
 
 When a pending line would begin, the core checks it against the buffer window.
 Let ``W`` be the number of sets written, as the core sees it, so that the
@@ -475,8 +480,10 @@ A line counts as running until the frame after its last depth, so a write to
 its set can be done while its last samples and owed markers still leave the
 chip. Any other table write is done before the core takes the next packet, so a
 line start that follows table writes uses their data. Table writes and the
-reads that refill the delay lists share the table SRAM. The order between them
-is free, because they never address the same set.
+reads that refill the delay lists share the table SRAM, and they never address
+the same set. In release 1.6 a table write that the core takes while a line is
+pending waits for a cycle in which the pending or running line has no table
+read to make, and the core takes no packet until the write is done.
 
 Output bus
 ----------

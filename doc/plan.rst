@@ -167,6 +167,22 @@ line's headers and first entries and the table writes. The headers and first
 entries of the pending line are fetched while the running line still runs, so
 lines follow each other without idle frames.
 
+A pending line can begin only once every running list has been read to its
+end and every channel holds its header and the first word of its new list.
+With steps at every depth these reads fall in the running line's last frames.
+Releases 1.1 to 1.4 grant a table write ahead of every read, and a write taken
+13 to 21 core cycles before the running line's last sample leaves pushes the
+last first word past the begin decision, which costs one idle frame. In
+release 1.6 a write taken while a line is pending waits in a holding register
+of its table controller for a cycle in which no list or header read is
+requested, and the command dispatch takes no packet while any write waits,
+so the write data register keeps the word. The wait is bounded by the delay
+FIFOs. While a line is pending, each channel reads at most one header and
+ends at most two lists, every other read brings two entries, its FIFO holds
+five and it pops at most one entry a frame. Four channels therefore make at
+most 24 + T / 2 reads in any T core cycles, and a write waits at most 48
+core cycles.
+
 Each channel's delay FIFO holds five entries, one more than first planned.
 With four, the refill read the last word of a running list only three depths
 before the line ended. Where a streamed table write then fell on the next
@@ -573,7 +589,7 @@ slowest clock. Because every register has an asynchronous reset, no clock has
 to run during reset, and the length only has to cover the reset pad, the reset
 tree and the registers' minimum reset pulse, which it does with wide margin.
 In scan mode ``rst_n`` drives every register's reset directly. Release 1.6
-gives the registers that drive the table SRAMs a synchronous reset or none
+leaves the table port's address and write data registers without reset
 (section Release 1.6).
 
 Test
@@ -1714,13 +1730,15 @@ kit's extra DRC rules are on.
 Release 1.6
 -----------
 
-Release 1.6 is release 1.4's part with two RTL fixes, laid out afresh from
+Release 1.6 is release 1.4's part with three RTL fixes, laid out afresh from
 RTL on release 1.1's die, outline, pad ring, pin order and floorplan, so that
-it drops into release 1.4's board. The fixes are one diff,
-``fixes/base_ahead_table_reset.patch``, which make applies after the two ECO
-patches to a copy of the sources in ``build/f115/src`` (``make f115-source``).
-The 130 MHz grade applies the same diff before its own. Releases 1.1 to 1.4
-keep both faults, and the README lists them.
+it drops into release 1.4's board. The fixes are two diffs, which make
+applies after the two ECO patches to a copy of the sources in
+``build/f115/src`` (``make f115-source``):
+``fixes/base_ahead_table_reset.patch`` (a base far ahead, with the model and
+the cases) and ``fixes/table_write_hold.patch`` (the table port's reset and
+write order). The 130 MHz grade applies both before its own diff. Releases
+1.1 to 1.4 keep the faults, and the README lists them.
 
 Base far ahead
 ~~~~~~~~~~~~~~
@@ -1747,22 +1765,31 @@ Table port reset
 ~~~~~~~~~~~~~~~~
 
 A reset must leave the delay tables as they were (interface specification,
-Reset), and an SRAM input that changes between clock edges can break that. In
-release 1.4 the table port's address, enable and write registers and the
-write data register clear at once when ``rst_n`` falls. Inside a write's setup
-or hold window the SRAM can then see the enables still high with the set bit
-or some word or data bits already cleared, and write a partly cleared word into
-the set in use.
+Reset), and ``rst_n`` falls at any phase of ``core_clk``. In release 1.4 the
+table port's address, enable and write registers and the write data register
+all clear at once when ``rst_n`` falls. Inside a write's setup or hold window
+the SRAM can then see the enables still high with the set bit or some word or
+data bits already cleared, and write a partly cleared word into the set in
+use. A reset synchronous to ``core_clk`` does not cure this. Its term comes
+from ``core_rst_n``, which the reset synchronizer clears at once, so the
+falling edge reaches the D inputs of the port flip-flops at any phase, and
+flip-flops that sample one asynchronous edge can split. With the address
+taking the reset and the enables not, the SRAM writes the word at address 0,
+in the set in use.
 
-In release 1.6 the address, enable and write registers of each table
-controller have a reset synchronous to ``core_clk``, and the write data
-register has none, because the SRAMs take it only with a write. Every input
-of a table SRAM then changes only at a clock edge, so a write that is under way
-when ``rst_n`` falls is done or lost as a whole. The registers clear at the
-first ``core_clk`` edge within the reset, before the core leaves reset at the
-second. ``make f115-sram-inputs`` traces every input of the four table SRAMs
-back to its flip-flops in the synthesized and the final netlist and fails on
-one with an asynchronous reset or set.
+In release 1.6 only the registers behind the enables take the reset, and they
+take it asynchronously, as in release 1.4: ``table_enable`` and
+``table_write`` of each table controller. The address register and the write
+data register have no reset. A falling ``rst_n`` can then only lower a table
+SRAM's enables. A write that is under way is done, not done, or, where the
+enable falls inside the SRAM's setup or hold window, leaves its one word
+corrupt. Every other word keeps its value, because the address and data that
+the SRAM samples with its enable high never change between clock edges.
+``make f115-sram-inputs`` traces every input of the four table SRAMs back to
+its flip-flops in the synthesized and the final netlist. It fails where a
+flip-flop behind an enable has no asynchronous clear, or where a flip-flop
+behind any other input has an asynchronous reset or set or a net of the reset
+tree in its data cone.
 
 The other SRAM inputs keep their asynchronous resets.
 
@@ -1788,13 +1815,14 @@ The other SRAM inputs keep their asynchronous resets.
 Layout
 ~~~~~~
 
-The fixes add two flip-flops and their gates to the line control, put a
-reset gate before each of the 44 port flip-flops of the four table
-controllers and take the reset off the 32 write data flip-flops. In metal
-alone this would take most of release 1.3's 60 spare clusters, each with one
-flip-flop and one AND gate, and a hand-mapped netlist. Release 1.6 is laid
-out afresh instead, with the release's flow (``make f115-route``), so that its
-netlist is the synthesis of the fixed RTL. The layout works in
+The fixes add two flip-flops and their gates to the line control, a holding
+register of ten flip-flops with its grant logic to each of the four table
+controllers and a stall term to the command dispatch, and they take the reset
+off the 36 address and 32 write data flip-flops. In metal alone this would
+take more than release 1.3's 60 spare clusters, each with one flip-flop and
+one AND gate, and a hand-mapped netlist. Release 1.6 is laid out afresh
+instead, with the release's flow (``make f115-route``), so that its netlist is
+the synthesis of the fixed RTL. The layout works in
 ``build/f115/layout``. Its settings, ``f115/settings.tcl``, add one item to
 release 1.1's: hold into the SRAM inputs is repaired on the routed taps, as
 in the grade. Spare clusters are placed after detailed placement, as in the

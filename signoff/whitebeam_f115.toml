@@ -20,7 +20,7 @@ gds = "$layout/whitebeam.gds"
 [frozen]
 start = "build/eco3/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.6 carries two RTL fixes into release 1.4's part, laid out afresh on the same die and package, and must drop into the board of release 1.4 with the same pad ring and pin order"
+reason = "release 1.6 carries three RTL fixes into release 1.4's part, laid out afresh on the same die and package, and must drop into the board of release 1.4 with the same pad ring and pin order"
 
 # Check the GDS with the kit's extra rules too
 [decks]
