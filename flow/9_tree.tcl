@@ -337,21 +337,24 @@ proc branch_sinks {net} {
     return [list $pins $inverted]
 }
 
-# Find the clock roots and the registers' mean arrival of each clock
-set clock_roots [dict create core_clk $core_clock adc_clk [pad_core_net adc_clk]]
-set register_means {}
-foreach clock_name [dict keys $clock_roots] {
-    set clock [get_clocks $clock_name]
-    set half_period($clock_name) [expr {[get_property $clock period] / 2.0}]
-    set rising [all_registers -rise_clock $clock -clock_pins]
+# Mean arrival of a clock's rising-edge registers, without the SRAMs
+proc register_mean {clock_name} {
     set register_pins {}
-    foreach pin $rising {
+    foreach pin [all_registers -rise_clock [get_clocks $clock_name] -clock_pins] {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         if {![[$inst getMaster] isBlock]} {
             lappend register_pins $pin
         }
     }
-    dict set register_means $clock_name [mean_arrival $register_pins 0.0]
+    return [mean_arrival $register_pins 0.0]
+}
+
+# Find the clock roots and the registers' mean arrival of each clock
+set clock_roots [dict create core_clk $core_clock adc_clk [pad_core_net adc_clk]]
+set register_means {}
+foreach clock_name [dict keys $clock_roots] {
+    set half_period($clock_name) [expr {[get_property [get_clocks $clock_name] period] / 2.0}]
+    dict set register_means $clock_name [register_mean $clock_name]
     puts [format "clock tree: %s rising-edge registers arrive at %.3f ns on average" $clock_name \
         [dict get $register_means $clock_name]]
 }
@@ -533,6 +536,11 @@ foreach clock_name [dict keys $clock_roots] {
         }
     }
     set target [dict get $register_means $clock_name]
+    if {$gate_target_after_taps} {
+        set target [register_mean $clock_name]
+        puts [format "clock tree: %s rising-edge registers arrive at %.3f ns on average once the other taps are in\
+            place" $clock_name $target]
+    }
     set moved 0
     dict for {name iterm} $gates {
         lassign [branch_sinks [[[$block findInst $name] findITerm GCLK] getNet]] sinks inverted

@@ -48,6 +48,10 @@ set tap_tolerance 0.06
 # tap on a leaf of two sg13g2_buf_1 slowed a gate behind it by 0.2 ns.
 set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set gate_branch_tolerance 0.1
+# With this set to 1 the clock gates aim at the registers' mean as it stands
+# once the other taps are in place, not as the tree builder left it. The
+# SRAM taps load the upper tree and can delay every register by 0.3 ns.
+set gate_target_after_taps 0
 set setup_margin 0.0
 set hold_margin 0.1
 # Hold into the SRAM input pins is repaired on the clock tree's estimated
