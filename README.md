@@ -297,8 +297,9 @@ passed, `final.def` byte-equal). `signoff/pending` lists the grade's
   reset stage instead of regional copies of the second; SRAM advance 0.9 ns
   instead of 0.5 ns; no quad fences.
 * Weakness: the grade's workload case ends with a command stall that catches
-  the mutant of the command FIFO's read pointer; the run is 20,605 core
-  cycles, past the release generator's own limit of 20,000 for its workload.
+  the mutant of the command FIFO's read pointer and a table write burst
+  behind a pending line; the run is 24,409 core cycles, past the release
+  generator's own limit of 20,000 for its workload.
   The grade's survivor `half_valid` without reset is loaded from registers
   that reset holds at 0 at every falling edge before the core leaves reset,
   like survivor 92.
