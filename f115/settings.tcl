@@ -9,3 +9,9 @@ set sram_hold_after_route 1
 # the mean from before them took taps from the upper tree, about 1 mm away,
 # whose wires cost 2.4 mW.
 set gate_target_after_taps 1
+# List each net's routed paths in the final DEF so that every path starts on
+# a point of an earlier one. The sign-off reads the DEF with a reader that
+# joins paths at their start points, and in the second layout it cut one
+# spare tie net's branch to a buffer input off, which the router's own
+# extraction and LVS see connected.
+set def_path_order 1

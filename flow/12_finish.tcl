@@ -71,6 +71,11 @@ puts "finish: $moved signal ports pinned on $max_signal_layer over their pads"
 # Save before any extraction, which drops the router's patches
 write_db $build/12_finish.odb
 write_def $build/12_finish.def
-file copy -force $build/12_finish.def $build/final.def
+if {$def_path_order} {
+    exec python3 [file join [file dirname [info script]] .. scripts def_path_order.py] \
+        $build/12_finish.def --out $build/final.def >@ stdout
+} else {
+    file copy -force $build/12_finish.def $build/final.def
+}
 write_verilog $build/final.v
 puts "finish: final layout in $build/final.def, netlist in $build/final.v"

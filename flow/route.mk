@@ -20,7 +20,7 @@ LAYOUT_ROUTED_STAGE ?= 11_repair
 export LAYOUT_ROUTED_STAGE
 LAYOUT_INPUTS_11_eco = flow/11_eco.tcl flow/11_eco_extract.tcl $(ROUTE_COMMON) $(LAYOUT_DIR)/11_repair.odb \
     $(LAYOUT_CONSTRAINTS)
-LAYOUT_INPUTS_12_finish = flow/12_finish.tcl $(ROUTE_COMMON) $(LAYOUT_DIR)/$(LAYOUT_ROUTED_STAGE).odb
+LAYOUT_INPUTS_12_finish = flow/12_finish.tcl scripts/def_path_order.py $(ROUTE_COMMON) $(LAYOUT_DIR)/$(LAYOUT_ROUTED_STAGE).odb
 LAYOUT_INPUTS_report_route = flow/report_route.tcl flow/report_clocks.tcl $(ROUTE_COMMON) $(LAYOUT_DIR)/12_finish.odb \
     $(LAYOUT_CONSTRAINTS)
 LAYOUT_INPUTS_gds_merge = scripts/gds_merge.py $(LAYOUT_DIR)/12_finish.odb

@@ -92,6 +92,10 @@ set eco_hold_margin 0.1
 
 # Finish
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# With this set to 1 the final DEF lists each net's routed paths so that every
+# path starts on a point of an earlier one. A reader that joins paths only at
+# their start points can otherwise cut a branch off a net.
+set def_path_order 0
 
 # Read each mode's constraints, the first time with the fast libraries and
 # a scene at the slow corner named MODE_slow. Behind a built tree the clocks are propagated.
