@@ -30,14 +30,14 @@ and every figure that moves with them are in the interface document, section
 130 MHz grade. Its views come from ``make release-checks-f130`` in
 ``build/handoff_f130``, with the grade's constraints in ``constraints/f130``
 and the spare list of its layout (six columns, every cell unused); its pin
-list equals release 1.4's. Its figures come from run R24, and it is not yet
+list equals release 1.4's. Its figures come from run R25, and it is not yet
 released.
 
-Release 1.6 is release 1.4's part with two RTL fixes, laid out afresh on the
-same die, pad ring and pin order (the README lists both faults of releases
+Release 1.6 is release 1.4's part with three RTL fixes, laid out afresh on
+the same die, pad ring and pin order (the README lists the faults of releases
 1.1 to 1.4). Its views come from ``make release-checks-f115`` in
 ``build/handoff_f115``, with the release's constraints and the spare list of
-its layout (six columns, every cell unused). Its figures come from run R24.
+its layout (six columns, every cell unused). Its figures come from run R25.
 
 Pad ring
 --------
@@ -725,5 +725,6 @@ and its 18 own checks). These items stay open:
   and the tag,
 * in releases 1.1 to 1.4, a line whose lag lies from 32,768 to 32,767 +
   ``D`` reads old sets at once, so send no such line start to those
-  releases, and a reset during a table write can corrupt a table word
-  (section Reset).
+  releases, a reset during a table access can corrupt a table word (section
+  Reset), and a table write taken in the running line's last six frames can
+  cost an idle frame before the next line.

@@ -1823,10 +1823,19 @@ take more than release 1.3's 60 spare clusters, each with one flip-flop and
 one AND gate, and a hand-mapped netlist. Release 1.6 is laid out afresh
 instead, with the release's flow (``make f115-route``), so that its netlist is
 the synthesis of the fixed RTL. The layout works in
-``build/f115/layout``. Its settings, ``f115/settings.tcl``, add one item to
-release 1.1's: hold into the SRAM inputs is repaired on the routed taps, as
-in the grade. Spare clusters are placed after detailed placement, as in the
-grade.
+``build/f115/layout``. Its settings, ``f115/settings.tcl``, add three items
+to release 1.1's. Hold into the SRAM inputs is repaired on the routed taps, as
+in the grade. The clock gates aim at the registers' mean arrival as it stands
+once the SRAM taps are in place, because those taps load the upper tree and
+delay every register by about 0.34 ns. Aimed at the mean from before them,
+every gate read 0.44 ns late and took a tap from the few upper tree nets
+about 1 mm away, whose wires cost 2.4 mW (run R25). Aimed at the present
+mean, no gate moves, since the tree builder balanced the gated branches
+within 0.1 ns. The final DEF lists each net's routed paths so that every path
+starts on a point of an earlier one, because the sign-off reads the DEF with a
+reader that joins paths only there, and in the second layout it cut the
+branch of one spare tie net to a buffer input off (run R25). Spare clusters
+are placed after detailed placement, as in the grade.
 
 Sign-off level and goals
 ~~~~~~~~~~~~~~~~~~~~~~~~
