@@ -275,9 +275,9 @@ are ignored.
 
 A packet takes effect in the core two rising ``cmd_clk`` edges and at most six
 core cycles after its last byte is sampled, unless it waits in the FIFO as
-described below, so keep ``cmd_clk`` running for those two edges. A packet that ends before its last byte is dropped. Bytes
-after the last byte are ignored until ``cmd_valid`` falls. A packet of any
-other type is ignored.
+described below, so keep ``cmd_clk`` running for those two edges. A packet
+that ends before its last byte is dropped. Bytes after the last byte are
+ignored until ``cmd_valid`` falls. A packet of any other type is ignored.
 
 Accepted packets pass through an 8-entry FIFO into the core, which takes them
 in order. The core never waits for a line to end before it takes the next

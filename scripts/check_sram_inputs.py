@@ -538,6 +538,8 @@ def main():
             print(f"sram inputs: {sram}: {len(traced)} pins, {len(own)} registers, {len(cone_cells)} logic cells"
                   + (f", also from {', '.join(sorted(sources))}" if sources else ""), flush=True)
         resets = reset_nets(netlist)
+        if not resets:
+            raise CheckError("no net drives a live clear or preset, so no reset tree can be traced")
         print(f"sram inputs: {len(resets)} nets drive a live clear or preset", flush=True)
 
         # Judge each register by the pins it reaches
