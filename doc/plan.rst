@@ -1853,7 +1853,9 @@ gate to ``table_address[7]`` of the fourth table controller, at the fast
 corner. The routed ECO stage reads that path above its hold margin of
 0.1 ns. A margin of 0.12 ns added 1,125 delay cells and left it at +0.048
 ns, and 0.15 ns added 2,019, so the hold goal keeps the first run's figure
-less 8 ps rather than the 0.05 ns of the 130 MHz grade.
+less 8 ps rather than the 0.05 ns of the 130 MHz grade. The layout with the
+table port mend is held to the same goals (run R25: setup +0.658 ns, hold
++0.127 ns, 109.52 mW, 42,268 placed cells).
 
 .. list-table::
    :header-rows: 1

@@ -338,3 +338,16 @@ says otherwise. A dash means the stage did not reach that figure.
      - 0
      - 716,265
      - `R24 whole sign-offs of release 1.6 and of the grade with the fixes <r24_fixed_signoff.rst>`_
+   * - R25
+     - 25e8d0f
+     - table port mend; release 1.6 laid out three times (clock gate aim,
+       DEF path order) and signed off with ``--record``: PASS, 30 passed;
+       the grade laid out once and signed off with ``--record``: PASS, 30
+       passed; release checks 28/0 and 27/1
+     - 0.658 (release 1.6, all clocks)
+     - 0
+     - 0.127
+     - 0
+     - 0
+     - 699,976
+     - `R25 table port mend: release 1.6 and the grade laid out and signed off again <r25_table_port.rst>`_

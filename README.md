@@ -7,7 +7,7 @@ decompressor rebuilds from compact tables in four single-port SRAMs, weights
 the samples and sums them into one 20-bit beam sample every four cycles of its
 115 MHz core clock. The chip has about 30,000 standard cells, twelve SRAMs and
 a ring of 96 pads, and a 64-element system uses four of them. Release 1.6 is
-release 1.4's part with two RTL fixes, laid out afresh on the same die and
+release 1.4's part with three RTL fixes, laid out afresh on the same die and
 pins, and release 1.5 a second part from the same die and package, a 130 MHz
 grade for 27 MS/s ADCs with the same fixes.
 
@@ -17,8 +17,8 @@ grade for 27 MS/s ADCs with the same fixes.
 | 1.2 | hold recovery ECO on release 1.1 | cafd366 | `release-1.2` |
 | 1.3 | output shift ECO on release 1.2 | 8b908bb | `release-1.3` |
 | 1.4 | empty-line marker, metal-only ECO on release 1.3 | 8b91df3 | `release-1.4` |
-| 1.5 | 130 MHz grade with release 1.4's function and release 1.6's fixes | not released (see Status) | - |
-| 1.6 | release 1.4's function with two RTL fixes, laid out afresh, 115 MHz | c0b9296, run R24 (not released, see Status) | - |
+| 1.5 | 130 MHz grade with release 1.4's function and release 1.6's fixes | cc76289, run R25 (not released, see Status) | - |
+| 1.6 | release 1.4's function with three RTL fixes, laid out afresh, 115 MHz | 25e8d0f, run R25 (not released, see Status) | - |
 
 A fresh clone carries no tags, so the table names each release's commit.
 
@@ -31,12 +31,12 @@ four rows of echo and table SRAMs and the routed standard cells between them.
 on the same layout, and [runs/r16_marker.png](runs/r16_marker.png) the
 spares and new wires of release 1.4's metal-only ECO.
 
-## Release 1.6: two RTL fixes
+## Release 1.6: three RTL fixes
 
-![Routed layout of release 1.6](runs/r24_routed.png)
+![Routed layout of release 1.6](runs/r25_routed.png)
 
 Release 1.6 carries release 1.4's function, pins, pin order and register map
-with two faults of releases 1.1 to 1.4 fixed, so it drops into release 1.4's
+with three faults of releases 1.1 to 1.4 fixed, so it drops into release 1.4's
 board:
 
 * A line whose lag lies from 32,768 to 32,767 + `D`, so that the window
@@ -44,56 +44,79 @@ board:
   `B + D`, as the interface specification (section Line order and the
   buffer window) requires. Releases 1.1 to 1.4 read such a line at once from
   old sets and mark nothing.
-* A reset leaves every table word as it was, except that a table write under
-  way when `rst_n` falls is done or lost. In releases 1.1 to 1.4 the
-  registers that drive the table SRAMs clear as soon as `rst_n` falls, so a
-  reset during a table write can write a partly cleared word into the set in
-  use.
+* A falling `rst_n` can only lower the table SRAMs' enables, so every table
+  word keeps its value except the word of a table write under way, which is
+  written, kept or, where the reset falls inside the SRAM's setup or hold
+  window, left corrupt. In releases 1.1 to 1.4 the address and write data
+  registers clear as soon as `rst_n` falls, so a reset during a table access
+  can write a partly cleared word into the set in use.
+* Lines run back to back whenever the pending line's start ends at least 160
+  core cycles before the running line's last sample leaves, with table writes
+  streaming or not. Releases 1.1 to 1.4 take a table write ahead of the
+  pending line's table reads, and one taken 13 to 21 core cycles before the
+  running line's end costs an idle frame.
 
-The fixes are one diff, `fixes/base_ahead_table_reset.patch`, applied after
-both ECO patches to a copy in `build/f115/src` (`make f115-source`). It
-carries the RTL, the reference model (which had the same fault in its window
-rule), five cases of bases ahead of the writer in the `output_shift` run, on
-which release 1.4 fails and release 1.6 passes, and the model tests. The
-structural check `scripts/check_sram_inputs.py` traces every input of the
-table SRAMs back to its registers and fails on one with an asynchronous
-reset or set: `make sram-inputs-fails` sees it fail on release 1.1's netlist
-and name all 76 port registers, and `make f115-sram-inputs` and
+The fixes are two diffs, applied after both ECO patches to a copy in
+`build/f115/src` (`make f115-source`). `fixes/base_ahead_table_reset.patch`
+carries the window fix, the reference model (which had the same fault in its
+window rule), five cases of bases ahead of the writer in the `output_shift`
+run, on which release 1.4 fails and release 1.6 passes, and the model tests.
+`fixes/table_write_hold.patch` carries the table port: the enable registers
+keep their asynchronous reset, the address and write data registers have
+none, and while a line is pending a table write waits in a holding register
+for a cycle without table reads, with the command dispatch holding the next
+packet meanwhile. The structural check `scripts/check_sram_inputs.py` traces
+every input of the table SRAMs back to its registers and fails where a
+register behind an enable has no asynchronous clear, or a register behind any
+other input has a reset of any kind, synchronous ones included: `make
+sram-inputs-fails` sees it fail on release 1.1's netlist and on release
+1.6's sources before the table port mend, and `make f115-sram-inputs` and
 `f115-sram-inputs-final` pass on release 1.6's synthesized and final
-netlists. The fixes add two flip-flops and change the reset of 76, spread
-over the line control and the four table controllers, so release 1.6 is laid
-out afresh from RTL with the release's flow rather than as a metal change
-(the plan, section Release 1.6). Its settings are `f115/settings.tcl`, and
-its level `whitebeam-f115` (`signoff/whitebeam_f115.toml`) has the release's
-locked limits, modes and crossings, a frozen table from release 1.4's final
-DEF that keeps ports, pins, pin order and outline, the kit's extra DRC rules
-and goals committed from its first run before its first whole sign-off. No
-ECO or metal-change script was written for the fixes.
+netlists. The line boundary case (`tests/line_gap/`) runs 95 back-to-back
+lines with a step at every depth and table writes at every lead before each
+line's end: `make f115-line-gap` passes with no idle frame, and `make
+f115-line-gap-fails` sees it fail on the sources before the mend. The fixes
+add flip-flops and change resets across the line control, the four table
+controllers and the command dispatch, so release 1.6 is laid out afresh from
+RTL with the release's flow rather than as a metal change (the plan, section
+Release 1.6). Its settings are `f115/settings.tcl`: hold into the SRAM
+inputs is repaired on the routed taps, the clock gates aim at the registers'
+mean once the SRAM taps are in place, and the final DEF lists each net's
+paths in an order that the sign-off's reader joins (run R25). Its level
+`whitebeam-f115` (`signoff/whitebeam_f115.toml`) has the release's locked
+limits, modes and crossings, a frozen table from release 1.4's final DEF that
+keeps ports, pins, pin order and outline, the kit's extra DRC rules and goals
+committed from its first run before its first whole sign-off. No ECO or
+metal-change script was written for the fixes, so none is kept outside the
+build.
 
-Figures from run R24 (whole sign-off of `whitebeam-f115` in the working build
-at commit c0b9296, [runs/r24_fixed_signoff.rst](runs/r24_fixed_signoff.rst)):
+Figures from run R25 (whole sign-off of `whitebeam-f115` in the working build
+at commit 25e8d0f, SIGNOFF PASS with 30 checks passed,
+[runs/r25_table_port.rst](runs/r25_table_port.rst));
+[runs/r25_spares.png](runs/r25_spares.png) marks its spare clusters:
 
-| Target | Specification or goal | Release 1.6 (R24) |
+| Target | Specification or goal | Release 1.6 (R25) |
 |---|---|---|
-| Core clock | 115 MHz (8.695 ns); setup at least +0.05 ns (goal) | +0.662 ns, worst of `func`, `shift` and `mbist` at the slow, typical and fast corners (`u_core_reset_sync.stage_second` to the falling-edge `half_data[1]`'s reset) |
-| Hold | at least +0.04 ns (goal) | +0.048 ns (fast corner, `read_word[16]` to `table_address[7]`'s scan input) |
-| Throughput | at most 4.0 core cycles per set | 4.000 |
+| Core clock | 115 MHz (8.695 ns); setup at least +0.05 ns (goal) | +0.658 ns, worst of `func`, `shift` and `mbist` at the slow, typical and fast corners (`u_core_reset_sync.stage_second` to the falling-edge `half_data[9]`'s reset) |
+| Hold | at least +0.04 ns (goal) | +0.127 ns (fast corner) |
+| Throughput | at most 4.0 core cycles per set | 4.000; the line boundary case 4.000 with no idle frame (`make f115-line-gap`) |
 | Read address to output pins | at most 16 core cycles | 9 core cycles, 78.3 ns (`make f115-latency-check`) |
-| Standard cells | placed at most 44,100 (goal) | 27,946 synthesized (sign-off's count); 43,587 placed |
-| Utilization | 56% within one point | 55.88% |
-| Power of the virus window | at most 114.0 mW (goal) | 112.81 mW at the typical corner |
-| Static IR drop at the virus load | 1.6% per rail | VDD 5.27 mV (0.44%), VSS 4.03 mV, maps `runs/r24_ir_vdd.png`, `runs/r24_ir_vss.png` |
+| Standard cells | placed at most 44,100 (goal) | 27,995 synthesized (sign-off's count); 42,268 placed |
+| Utilization | 56% within one point | 55.48% |
+| Power of the virus window | at most 114.0 mW (goal) | 109.52 mW at the typical corner |
+| Static IR drop at the virus load | 1.6% per rail | VDD 4.57 mV (0.38%), VSS 3.77 mV, maps `runs/r25_ir_vdd.png`, `runs/r25_ir_vss.png` |
+| `core_clk` spread from the mean | at most 0.30 ns (own check) | 0.261 ns at the slow corner, 0.096 ns fast |
 | Delay cells on SRAM pins | none in chains | 5 of the 344 echo self-test write pins and 7 of the 88 self-test read pins, at most two in a chain, and 4 table pins behind one each (`flow/report_sram_pins.tcl`) |
-| Table SRAM input registers | none with an asynchronous reset | 76 traced, none (`f115-sram-inputs` and `-final`); release 1.1: all 76 |
+| Table SRAM input registers | enables cleared asynchronously, every other input without reset | 76 traced, 8 enable registers cleared, none failed (`f115-sram-inputs` and `-final`); release 1.1: 68 failed, release 1.6 before the mend: 44 |
 | Bases ahead of the writer | no sample until set `B + D` is written | the `output_shift` run passes (release 1.4 fails it) |
-| Spare cells | about 60 clusters, every cell within about 180 um | 51 clusters of 408 spare cells and 153 tie cells (561), every cell within 178 um |
+| Spare cells | about 60 clusters, every cell within about 180 um | 58 clusters, 638 cells with their tie cells, every cell within 179 um |
 | Pins | release 1.4's | the frozen check (ports, pins, pin order, outline) |
-| Mutants | the sign-off's bars | 26 of 30 and 18 of 20 |
+| Mutants | the sign-off's bars | 26 of 30 and 17 of 20 |
 | DRC, LVS, antennas | none | 0 markers with the kit's extra rules, LVS clean (23 of 23), 0 antenna faults (the strict SRAM antenna deck: 0 markers) |
 
 ## Release 1.5: the 130 MHz speed grade
 
-![Routed layout of the 130 MHz grade](runs/r24_f130_routed.png)
+![Routed layout of the 130 MHz grade](runs/r25_f130_routed.png)
 
 Release 1.5 runs `core_clk` at 130 MHz (7.692 ns) and takes a 27 MS/s ADC
 (`adc_clk` 18.518 ns on both edges), with release 1.4's function, pins, pin
@@ -123,33 +146,34 @@ clocks `f130/cases/`, and its level `whitebeam-f130`
 (`signoff/whitebeam_f130.toml`), with its own locked limits, a frozen table
 from release 1.4's final DEF that keeps ports, pins, pin order and outline,
 the kit's extra DRC rules and goals committed from the plan before its first
-whole sign-off. [runs/r24_f130_spares.png](runs/r24_f130_spares.png) marks its spare
+whole sign-off. [runs/r25_f130_spares.png](runs/r25_f130_spares.png) marks its spare
 clusters.
 
-Figures from run R24 (whole sign-off of `whitebeam-f130` in the working build
-at commit af379f1, with release 1.6's fixes,
-[runs/r24_fixed_signoff.rst](runs/r24_fixed_signoff.rst)). The sign-off
-fails one check, `constrained`: three scan inputs of the table write data
-registers and three of the self-test address registers follow a register of
-the other's clock gate in their chain, and the two gates never run in one
-mode's view.
+Figures from run R25 (whole sign-off of `whitebeam-f130` in the working build
+at commit 5580fc5, with release 1.6's fixes and the table port mend,
+[runs/r25_table_port.rst](runs/r25_table_port.rst)). The
+first whole run, before the grade's workload gained the burst item, passed
+28 checks and failed `mutants` (25 of 30), `constrained` (only on its pending
+row, which no endpoint needs any more) and `record` (not recorded). The
+second, with `--record` at commit cc76289 and the pending list of 5e27b34,
+gives SIGNOFF PASS with 30 checks passed and the figures below.
 
-| Target | Specification or goal | Release 1.5 (R24) |
+| Target | Specification or goal | Release 1.5 (R25) |
 |---|---|---|
-| Core clock | 130 MHz (7.692 ns); setup at least +0.05 ns | +0.665 ns, worst of `func`, `shift` and `mbist` at the slow, typical and fast corners (`gen_pair[1].u_echo_reader` `sample_odd[3]` to `gen_pair[1].u_apodization` `partial_odd[33]`) |
-| Hold | at least +0.05 ns | +0.101 ns (fast corner) |
+| Core clock | 130 MHz (7.692 ns); setup at least +0.05 ns | +0.856 ns, worst of `func`, `shift` and `mbist` at the slow, typical and fast corners (`u_core_reset_sync.stage_second` to the reset of `gen_pair[6].u_echo_reader` `sample_odd[0]`) |
+| Hold | at least +0.05 ns | +0.115 ns (fast corner) |
 | Throughput | at most 4.0 core cycles per set | 4.000 (the grade's workload at 27 MS/s) |
 | Read address to output pins | at most 16 core cycles | 9 core cycles, 69.2 ns (`make f130-latency-check`) |
-| Standard cells | placed at most 46,750 (goal) | 27,846 synthesized (sign-off's count); 42,532 placed |
-| Utilization | 56% within one point | 55.47% (`check-utilization`) |
-| Power of the virus window | at most 125.0 mW (goal) | 123.99 mW at the typical corner |
-| Static IR drop at the virus load | 1.6% per rail | VDD 5.32 mV (0.44%), VSS 4.27 mV |
-| SRAM clock advance over the read captures | the plan's 0.9 ns at the slow corner | 1.02 to 1.38 ns slow, 0.44 to 0.55 ns fast, every SRAM |
-| `core_clk` spread from the mean | at most 0.30 ns (own check) | 0.499 ns at the slow corner (missed), 0.254 ns fast |
+| Standard cells | placed at most 46,750 (goal) | 28,027 synthesized (sign-off's count); 42,696 placed |
+| Utilization | 56% within one point | 55.70% |
+| Power of the virus window | at most 125.0 mW (goal) | 124.48 mW at the typical corner |
+| Static IR drop at the virus load | 1.6% per rail | VDD 5.15 mV (0.43%), VSS 4.18 mV |
+| SRAM clock advance over the read captures | the plan's 0.9 ns at the slow corner | 0.94 to 1.33 ns slow, 0.37 to 0.55 ns fast, every SRAM |
+| `core_clk` spread from the mean | at most 0.30 ns (own check) | 0.414 ns at the slow corner (missed), 0.204 ns fast |
 | Delay cells on SRAM pins | none in chains | 4 of the 344 echo self-test write pins, 9 of the 88 self-test read pins (two in a chain on one), 8 echo read and 5 table pins behind one each (`flow/report_sram_pins.tcl`) |
-| Spare cells | about 60 clusters, every cell within about 180 um | 58 clusters of 464 spare cells and 174 tie cells (638), every cell within 177 um |
+| Spare cells | about 60 clusters, every cell within about 180 um | 63 clusters, 693 cells with their tie cells, every cell within 176 um |
 | Pins | release 1.4's | 96 of 96 equal (`f130-pin-compare`) and the frozen check |
-| Mutants | the sign-off's bars | 26 of 30 and 18 of 20 |
+| Mutants | the sign-off's bars | 26 of 30 and 16 of 20 (with the grade's new workload item) |
 | DRC, LVS, antennas | none | 0 markers with the kit's extra rules, LVS clean (23 of 23), 0 antenna faults (the strict SRAM antenna deck: 0 markers) |
 
 ## Release 1.4: empty-line marker
@@ -246,51 +270,55 @@ are R12's. Runs are recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Status
 
-Release 1.6 and release 1.5, the 130 MHz grade, both with the fixes, are laid
-out in the working build and signed off there in run R24: `whitebeam-f115`
-gives SIGNOFF PASS (30 passed), and `whitebeam-f130` 29 passed with one check
-failed, `constrained`, which `signoff/pending` lists. Neither is released: the
-clean rebuild of all six levels with `make signoff`, the release runs and
-the tags are still to be done. Release 1.4 is released and tagged
-`release-1.4` on commit 8b91df3, which records run R17, in which a clean
-`make signoff` signed off its four levels, its release run passed with the
-record check and `make release-checks-eco3` passed. Release 1.3 is tagged
-`release-1.3` on 8b908bb (run R13) and release 1.2 `release-1.2` on cafd366
-(runs R08 and R09). Release 1.1 signs off again in run R23 (SIGNOFF PASS, 29
-passed, `final.def` byte-equal). `signoff/pending` lists the grade's
-`constrained` check and the two clock spread misses below.
+Release 1.6 and release 1.5, the 130 MHz grade, carry the table port mend and
+are laid out again in the working build in run R25. `whitebeam-f115` and
+`whitebeam-f130` each give SIGNOFF PASS with 30 checks passed, recorded in
+`runs/signoff.csv`. Neither is released: the clean rebuild of all six levels
+with `make signoff`, the release runs and the tags are still to be done. Release 1.4 is released and tagged `release-1.4`
+on commit 8b91df3, which records run R17, in which a clean `make signoff`
+signed off its four levels, its release run passed with the record check and
+`make release-checks-eco3` passed. Release 1.3 is tagged `release-1.3` on
+8b908bb (run R13) and release 1.2 `release-1.2` on cafd366 (runs R08 and
+R09). Release 1.1 signs off again in run R23 (SIGNOFF PASS, 29 passed,
+`final.def` byte-equal). `signoff/pending` lists the grade's clock spread
+miss below.
 
 * Faults of releases 1.1 to 1.4, fixed in releases 1.5 and 1.6: a line whose
-  lag lies from 32,768 to 32,767 + `D` reads old sets at once, and a reset
-  during a table write can write a partly cleared word into the table set in
-  use. The integration notes (sections Reset and Open items) tell you how to
-  use those releases around them.
+  lag lies from 32,768 to 32,767 + `D` reads old sets at once, a reset during
+  a table access can write a partly cleared word into the table set in use,
+  and a table write taken in the running line's last frames can cost an idle
+  frame between back-to-back lines. The integration notes (sections Reset
+  and Open items) tell you how to use those releases around them.
 * Throughput: the bench counts the last measured sample's own frame and
-  reads 4.000 core cycles per set on every level (run R22). A table write
-  that the core takes in the running line's last six frames can still cost
-  one idle frame between back-to-back lines, however early the pending line's
-  start came (the interface specification, section Line order and the buffer
-  window); the workload runs back to back because of how its writes fall.
-* Release 1.6's worst hold endpoint is one scan input, `read_word[16]` to
-  `table_address[7]` of the fourth table controller, at +0.048 ns, which the
-  flow's routed repair reads above its margin; its hold goal is therefore
-  +0.04 ns, against the grade's +0.05 ns (the plan, section Release 1.6).
-* Own checks (run R24): `make release-checks-f115` gives 25 passed and 1
-  failed, and `make release-checks-f130` 26 passed and 2 failed. The grade's
-  scan test failed first, because the fixes leave the table port registers
-  without an asynchronous reset; the test now leaves their reset contents
-  out and passes alone. `signoff run signoff/whitebeam_f115.toml --release`
-  on the same build gives SIGNOFF PASS (31 passed, record 19 of 19).
-* Miss: the project's own clock check finds the `core_clk` registers spread
-  0.422 ns (release 1.6) and 0.499 ns (the grade) from their mean at the slow
-  corner, over its bound of 0.30 ns; registers behind the table
-  controllers' and channels' clock gates lie farthest. The sign-off's clock
-  check passes on both.
-* Miss: the grade's `constrained` check. Its placement-ordered chains join
-  three write data registers of the command dispatch to self-test registers
-  and three self-test address registers to write data registers, whose
-  clock gates no mode's view opens together. The stitcher should keep them
-  apart; that changes a stage of release 1.1's flow and was not made.
+  reads 4.000 core cycles per set on every level (run R22). The line
+  boundary case reads 4.000 with no idle frame on release 1.6 and 4.007 with
+  11 idle frames on release 1.1 and on release 1.6's sources before the
+  table port mend (run R25).
+* Own checks (run R25): `make release-checks-f115` gives 28 passed and 0 failed, and
+  `make release-checks-f130` 27 passed and 1 failed (`f130-check-clocks`, the clock spread below).
+* Miss: the project's own clock check finds the grade's `core_clk` registers
+  spread 0.414 ns from their mean at the slow corner, over its bound of 0.30
+  ns (run R25; 0.499 ns in run R24). Release 1.6 now passes it at 0.261 ns,
+  since its clock gates aim at the registers' mean once the SRAM taps are in
+  place. The grade keeps the old aim, and the new one has not been tried on
+  its layout. The sign-off's clock check passes on both.
+* Weakness: the grade's `constrained` check failed in run R24 because the
+  placement-ordered scan chains joined registers of two clock gates that no
+  mode's view opens together. Run R25's placement joins none, so the check
+  passes, but the stitcher still does not keep those registers apart.
+* Weakness: the mutant that lets the command dispatch take a packet while a
+  table write waits (`!write_held` stuck at 1, control survivor 103 of both
+  levels) needs a packet waiting in the FIFO during a hold. Packets come at
+  least 23 core cycles apart and no run held a write longer than 4 cycles, so
+  no bench item catches it. The grade's control survivor 106, a holding
+  address loaded on every cycle but a write's, is caught by the line
+  boundary case, which the sign-off does not run.
+* Weakness: the line boundary case is built for release 1.6's clocks and runs
+  on release 1.6 alone; the grade carries the same RTL diff.
+* Weakness: the chip testbench reads each clock's start time in hex, while
+  the case builder writes it in decimal, so the locked cases start
+  `core_clk` at 12.288 ns rather than 3 ns. They pass either way. The line
+  boundary case writes its start times in hex.
 * Departures from the plan in the grade, each argued in the plan's section
   130 MHz grade with the runs behind it: no rounding, broadcast or
   register-path change; no self-test row registers; a falling-edge third
@@ -322,12 +350,12 @@ passed, `final.def` byte-equal). `signoff/pending` lists the grade's
 | `rtl/` | SystemVerilog RTL, one module per file, top `whitebeam` |
 | `tb/` | the self-checking chip testbench |
 | `model/` | the bit-exact reference model in Python |
-| `tests/` | generated test cases, the case generator, model unit tests, the stuck-cell self-test run |
+| `tests/` | generated test cases, the case generator, model unit tests, the stuck-cell self-test run, the line boundary case |
 | `constraints/` | one SDC file per mode; `constraints/f130/` those of the 130 MHz grade |
 | `flow/` | the layout flow: staged Tcl scripts and their settings |
 | `eco/` | the hold recovery ECO; `eco/shift/` the output shift ECO and `eco/marker/` the empty marker ECO: their patches, stages, settings and checks |
 | `f130/` | the 130 MHz grade: its RTL diff, layout settings, cases at its clocks with their generator, and its make rules and release checks |
-| `fixes/` | release 1.6's RTL, model and test diff, which the grade applies too |
+| `fixes/` | release 1.6's two RTL, model and test diffs, which the grade applies too |
 | `f115/` | release 1.6: its make rules, layout settings and release checks |
 | `scripts/` | the floorplan check, the layout picture and the check runner |
 | `signoff/` | the sign-off configurations of release 1.1, of the three ECOs, of the 130 MHz grade and of release 1.6, their shared settings, the specification's locked limits and the pending list |
@@ -360,6 +388,7 @@ at the grade's clocks on release 1.1's floorplan), `make f130-route THREADS=8`
 release 1.5). For release 1.6: `make f115-route THREADS=8` (its layout to
 GDS), `make f115-signoff`, `make f115-bench`, `make f115-model-tests`,
 `make f115-case-check`, `make f115-sram-inputs`, `make sram-inputs-fails`,
+`make f115-line-gap`, `make f115-line-gap-fails`,
 `make f115-latency-check`, `make f115-spares-picture` and
 `make release-checks-f115` (every own check of release 1.6). `make signoff`
 lays out and signs off all six levels.
