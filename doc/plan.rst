@@ -1832,10 +1832,10 @@ every gate read 0.44 ns late and took a tap from the few upper tree nets
 about 1 mm away, whose wires cost 2.4 mW (run R25). Aimed at the present
 mean, no gate moves, since the tree builder balanced the gated branches
 within 0.1 ns. The final DEF lists each net's routed paths so that every path
-starts on a point of an earlier one, because the sign-off reads the DEF with a
-reader that joins paths only there, and in the second layout it cut the
-branch of one spare tie net to a buffer input off (run R25). Spare clusters
-are placed after detailed placement, as in the grade.
+starts on a point of an earlier one, because in the second layout the
+sign-off's DEF reader cut the branch of one spare tie net to a buffer input
+off, and in that order the net reads back whole (run R25). Spare clusters are
+placed after detailed placement, as in the grade.
 
 Sign-off level and goals
 ~~~~~~~~~~~~~~~~~~~~~~~~

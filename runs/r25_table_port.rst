@@ -100,17 +100,20 @@ stopped:
    FAIL  parasitics   0 of 3 items passed
      fail slow_1p08V_125C: 1 of 38412 loaded nets have no or partial parasitics (unrouted or open?): spare_38_tie0_net
 
-The net's routes are whole. Its Metal2 branch to ``spare_38_buf_1/A`` is
+The net's routes are whole, and the router's own extraction of the same
+routes holds all seven pins. Its Metal2 branch to ``spare_38_buf_1/A`` is
 listed in the DEF before the path that reaches the branch's start point, and
-the reader that the sign-off uses joins a path to its net only where it starts
-on a point already read, so the extraction left the buffer's input on a
-floating piece. The router's own extraction of the same routes holds all
-seven pins. The finish stage now runs ``scripts/def_path_order.py`` when
-``def_path_order`` is set, which rewrites the paths of each net whose order
-breaks that rule and leaves the others as written. Release 1.6 sets it (35,238
-nets reordered, geometry unchanged); release 1.1 and the grade do not, and
-their final DEFs stay as they were. The third layout equals the second up to
-the finish stage, with the same routed ECO figures.
+the sign-off's extraction left the buffer's input on a floating piece. An
+extraction of the DEF with that net's paths listed so that each starts on a
+point of an earlier one found the net whole, and so did one with every net
+listed that way. The order is enough for this net, but it is not the reader's
+whole rule: 35,238 nets of the same DEF break it and read back whole. The
+finish stage now runs ``scripts/def_path_order.py`` when ``def_path_order``
+is set, which rewrites the paths of each net whose order breaks the rule and
+leaves the others as written. Release 1.6 sets it (35,238 nets reordered,
+geometry unchanged); release 1.1 and the grade do not, and their final DEFs
+stay as they were. The third layout equals the second up to the finish stage,
+with the same routed ECO figures, and its parasitics check passes.
 
 Mutants
 -------

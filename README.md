@@ -149,14 +149,17 @@ the kit's extra DRC rules and goals committed from the plan before its first
 whole sign-off. [runs/r25_f130_spares.png](runs/r25_f130_spares.png) marks its spare
 clusters.
 
-Figures from run R25 (whole sign-off of `whitebeam-f130` in the working build
-at commit 5580fc5, with release 1.6's fixes and the table port mend,
+Figures from run R25 (whole sign-offs of `whitebeam-f130` in the working
+build, with release 1.6's fixes and the table port mend,
 [runs/r25_table_port.rst](runs/r25_table_port.rst)). The
-first whole run, before the grade's workload gained the burst item, passed
+first whole run, at commit 5580fc5 and before the grade's workload gained
+the burst item, passed
 28 checks and failed `mutants` (25 of 30), `constrained` (only on its pending
 row, which no endpoint needs any more) and `record` (not recorded). The
 second, with `--record` at commit cc76289 and the pending list of 5e27b34,
-gives SIGNOFF PASS with 30 checks passed and the figures below.
+on the same layout, gives SIGNOFF PASS with 30 checks passed and the figures
+below, which `runs/signoff.csv` records; the first gave the same timing,
+power, drop and cell figures.
 
 | Target | Specification or goal | Release 1.5 (R25) |
 |---|---|---|
