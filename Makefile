@@ -26,6 +26,7 @@ include tools/synthesis.mk
 -include flow/handoff.mk
 -include flow/handoff_checks.mk
 -include flow/antenna.mk
+-include flow/wide_space.mk
 -include flow/congestion.mk
 -include tests/activity/activity.mk
 -include tests/latency/latency.mk
@@ -111,7 +112,7 @@ scan-test: $(EQ_LAYOUT_NETLIST)
 CI_CHECKS = model-tests case-check function-checks synth layout check-floorplan-fails \
     equivalence equivalence-scan early bist-stuck xcheck scan-test sram-inputs-fails eco2-bench \
     eco3-bench f115-bench f115-model-tests f115-case-check f115-sram-inputs f115-line-gap f115-line-gap-fails \
-    f130-patch-paths f130-patch-paths-fails f130-case-check f130-bench f130-bench-beside
+    f130-patch-paths f130-patch-paths-fails f130-case-check f130-bench f130-bench-beside wide-space-fails
 
 .PHONY: equivalence-scan
 equivalence-scan:

@@ -104,7 +104,7 @@ F130_CHECKS = f130-equivalence-scan f130-scan-test f130-scan-test-fails f130-xch
     f130-latency-check f130-latency-check-fails f130-gatesim-beside \
     activity activity-items activity-items-fails ir-maps antenna-strict antenna-strict-fails \
     handoff handoff-checks handoff-checks-fails f130-handoff-spares f130-handoff-spares-fails \
-    f130-pin-compare f130-pin-compare-fails f130-sram-inputs f130-sram-inputs-final
+    f130-pin-compare f130-pin-compare-fails f130-sram-inputs f130-sram-inputs-final wide-space wide-space-fails
 RELEASES += f130:F130
 
 # No register with an asynchronous reset or set drives a table SRAM input, in
