@@ -30,3 +30,12 @@ set sram_hold_after_route 1
 # 130 MHz the 94 taps of sg13g2_buf_8 drew 1.8 mW of the virus window's power
 # (release 1.1: 19 taps, 0.5 mW), so the grade uses the smaller buffer.
 set clock_tap_cell sg13g2_buf_4
+
+# Core ring
+# The two supply rings are 10 um wide and run side by side around the core,
+# on TopMetal2 along the north and south sides. The kit's rule TM2.bR wants
+# 5.0 um between TopMetal2 lines where one is wider than 5.0 um over a run
+# of more than 50 um, so the rings stand 5 um apart (the flow's default
+# leaves 2 um). The outer ring lies 3 um nearer the pads, still 13.4 um
+# inside the pad ring's inner edge.
+set ring_space 5
