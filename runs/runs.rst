@@ -351,3 +351,15 @@ says otherwise. A dash means the stage did not reach that figure.
      - 0
      - 699,976
      - `R25 table port mend: release 1.6 and the grade laid out and signed off again <r25_table_port.rst>`_
+   * - R26
+     - f4f307f
+     - every layout rebuilt in an empty build; the grade laid out again with
+       its core rings 5 um apart (TM2.bR) and signed off with ``--record``:
+       PASS, 30 passed; release checks 29/1
+     - 0.414 (the grade, all clocks)
+     - 0
+     - 0.106
+     - 0
+     - 0
+     - 708,013
+     - `R26 core ring space: the grade laid out again with its rings 5 um apart <r26_wide_space.rst>`_

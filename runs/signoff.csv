@@ -88,16 +88,16 @@ whitebeam-f130,bench_cycles,24409
 whitebeam-f130,bench_cycles_per_set,4
 whitebeam-f130,bench_virus_end_ns,147436
 whitebeam-f130,bench_virus_start_ns,111252
-whitebeam-f130,cell_area_um2,708774
+whitebeam-f130,cell_area_um2,708013
 whitebeam-f130,core_area_um2,4.00904e+06
 whitebeam-f130,die_area_um2,7.46929e+06
 whitebeam-f130,excepted_endpoints,24072
 whitebeam-f130,exceptions,33
-whitebeam-f130,hold_slack_ns,0.114919
+whitebeam-f130,hold_slack_ns,0.106493
 whitebeam-f130,max_delays_ns,47.692
 whitebeam-f130,period_ns,7.692
-whitebeam-f130,power_mw,124.477
-whitebeam-f130,setup_slack_ns,0.856372
+whitebeam-f130,power_mw,124.511
+whitebeam-f130,setup_slack_ns,0.414012
 whitebeam-f130,synth_cells,28027
 whitebeam-f130,timed_endpoints,54137
-whitebeam-f130,wire_length_um,3.13866e+06
+whitebeam-f130,wire_length_um,3.13185e+06
