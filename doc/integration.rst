@@ -30,8 +30,9 @@ and every figure that moves with them are in the interface document, section
 130 MHz grade. Its views come from ``make release-checks-f130`` in
 ``build/handoff_f130``, with the grade's constraints in ``constraints/f130``
 and the spare list of its layout (six columns, every cell unused); its pin
-list equals release 1.4's. Its figures come from run R25, and it is not yet
-released.
+list equals release 1.4's. Its two core supply rings stand 5 um apart, so
+its TopMetal2 keeps the kit's rule TM2.bR. Its figures come from run R26, and
+it is not yet released.
 
 Release 1.6 is release 1.4's part with three RTL fixes, laid out afresh on
 the same die, pad ring and pin order (the README lists the faults of releases
@@ -727,4 +728,9 @@ and its 18 own checks). These items stay open:
   ``D`` reads old sets at once, so send no such line start to those
   releases, a reset during a table access can corrupt a table word (section
   Reset), and a table write taken in the running line's last six frames can
-  cost an idle frame before the next line.
+  cost an idle frame before the next line,
+* in releases 1.1 to 1.4 and 1.6, the two 10 um core supply rings stand 2 um
+  apart on TopMetal2 along the north and south sides, where the kit's
+  recommended rule TM2.bR asks 5.0 um beside a line wider than 5.0 um over a
+  run of more than 50 um (two markers each, ``make wide-space``, run R26);
+  the kit's DRC deck and so the sign-off do not report it.

@@ -571,7 +571,12 @@ Power
 
 The grid has a core ring and stripes on TopMetal1 (vertical) and TopMetal2
 (horizontal), fed by the six core supply pairs, Metal1 rails along the rows,
-and Metal5 stripes over each SRAM that cross its Metal4 supply pins. The east
+and Metal5 stripes over each SRAM that cross its Metal4 supply pins. The VDD
+and VSS rings are 10 um wide, 4.5 um outside the core, and stand 2 um apart in
+releases 1.1 to 1.4 and 1.6, which breaks the kit's recommended rule TM2.bR
+(5.0 um beside a TopMetal2 line wider than 5.0 um over a run of more than
+50 um) along the north and south sides; the 130 MHz grade's stand 5 um apart
+(section 130 MHz grade, Floorplan). The east
 side carries half of the core supply pads, facing the centre band where the
 multipliers, the adder tree and the clock tree's trunk draw the most current.
 Hot spots are cleared in the grid and the clock tree, never by moving pads,
@@ -1659,6 +1664,16 @@ clusters of release 1.3's eight spare cells and their tie cells, chosen on a
 50 um grid until every standard cell lies within 175 um of one. The placer
 stays unfenced: the broadcasts are not registered in each quad, and release
 1.1's fenced runs missed by 3.4 ns on them (run P03).
+
+The two core rings stand 5 um apart (``f130/settings.tcl``), where release
+1.1's stand 2 um apart: along the north and south sides they are 10 um wide
+TopMetal2 lines running side by side over 2,039 um, and the kit's rule
+TM2.bR asks 5.0 um between them. The outer ring lies 3 um nearer the pads,
+13.4 um inside the pad ring. The kit's DRC deck runs TM2.bR as a separation
+between all of TopMetal2 and its wide part, which finds nothing where both
+lines are wide, so ``make wide-space`` (``scripts/check_wide_space.py``)
+measures the space between the TopMetal2 shapes themselves; on release 1.1's
+ring it names the two markers (run R26).
 
 Power and test
 ~~~~~~~~~~~~~~

@@ -17,7 +17,7 @@ grade for 27 MS/s ADCs with the same fixes.
 | 1.2 | hold recovery ECO on release 1.1 | cafd366 | `release-1.2` |
 | 1.3 | output shift ECO on release 1.2 | 8b908bb | `release-1.3` |
 | 1.4 | empty-line marker, metal-only ECO on release 1.3 | 8b91df3 | `release-1.4` |
-| 1.5 | 130 MHz grade with release 1.4's function and release 1.6's fixes | cc76289, run R25 (not released, see Status) | - |
+| 1.5 | 130 MHz grade with release 1.4's function and release 1.6's fixes | f4f307f, run R26 (not released, see Status) | - |
 | 1.6 | release 1.4's function with three RTL fixes, laid out afresh, 115 MHz | 25e8d0f, run R25 (not released, see Status) | - |
 
 A fresh clone carries no tags, so the table names each release's commit.
@@ -116,7 +116,7 @@ at commit 25e8d0f, SIGNOFF PASS with 30 checks passed,
 
 ## Release 1.5: the 130 MHz speed grade
 
-![Routed layout of the 130 MHz grade](runs/r25_f130_routed.png)
+![Routed layout of the 130 MHz grade](runs/r26_f130_routed.png)
 
 Release 1.5 runs `core_clk` at 130 MHz (7.692 ns) and takes a 27 MS/s ADC
 (`adc_clk` 18.518 ns on both edges), with release 1.4's function, pins, pin
@@ -139,45 +139,43 @@ delay cells, and the flow's answer lies in layout (the plan, section 130 MHz
 grade, and run R19): hold into the SRAM inputs is repaired only on the routed
 taps, each SRAM's clock is tapped 0.9 ns ahead of its own read capture
 registers, spare clusters are placed after detailed placement, clock gates
-take smaller tap buffers, and a routed ECO stage repairs what the extraction
-of the repaired routes still misses. The grade's settings are
+take smaller tap buffers, a routed ECO stage repairs what the extraction
+of the repaired routes still misses, and the two core supply rings stand
+5 um apart, so that their 10 um TopMetal2 sides keep the kit's rule TM2.bR
+(`make wide-space`; releases 1.1 to 1.4 and 1.6 keep 2 um, see Known
+issues). The grade's settings are
 `f130/settings.tcl`, its constraints `constraints/f130/`, its cases at its
 clocks `f130/cases/`, and its level `whitebeam-f130`
 (`signoff/whitebeam_f130.toml`), with its own locked limits, a frozen table
 from release 1.4's final DEF that keeps ports, pins, pin order and outline,
 the kit's extra DRC rules and goals committed from the plan before its first
-whole sign-off. [runs/r25_f130_spares.png](runs/r25_f130_spares.png) marks its spare
+whole sign-off. [runs/r26_f130_spares.png](runs/r26_f130_spares.png) marks its spare
 clusters.
 
-Figures from run R25 (whole sign-offs of `whitebeam-f130` in the working
-build, with release 1.6's fixes and the table port mend,
-[runs/r25_table_port.rst](runs/r25_table_port.rst)). The
-first whole run, at commit 5580fc5 and before the grade's workload gained
-the burst item, passed
-28 checks and failed `mutants` (25 of 30), `constrained` (only on its pending
-row, which no endpoint needs any more) and `record` (not recorded). The
-second, with `--record` at commit cc76289 and the pending list of 5e27b34,
-on the same layout, gives SIGNOFF PASS with 30 checks passed and the figures
-below, which `runs/signoff.csv` records; the first gave the same timing,
-power, drop and cell figures.
+Figures from run R26 (whole sign-off of `whitebeam-f130` with `--record` in
+the working build at commit f4f307f, on the layout with the rings 5 um
+apart: SIGNOFF PASS with 30 checks passed, which `runs/signoff.csv` records,
+and `make release-checks-f130`,
+[runs/r26_wide_space.rst](runs/r26_wide_space.rst)):
 
-| Target | Specification or goal | Release 1.5 (R25) |
+| Target | Specification or goal | Release 1.5 (R26) |
 |---|---|---|
-| Core clock | 130 MHz (7.692 ns); setup at least +0.05 ns | +0.856 ns, worst of `func`, `shift` and `mbist` at the slow, typical and fast corners (`u_core_reset_sync.stage_second` to the reset of `gen_pair[6].u_echo_reader` `sample_odd[0]`) |
-| Hold | at least +0.05 ns | +0.115 ns (fast corner) |
+| Core clock | 130 MHz (7.692 ns); setup at least +0.05 ns | +0.414 ns, worst of `func`, `shift` and `mbist` at the slow, typical and fast corners (`u_core_reset_sync.stage_second` to the reset of `gen_pair[7].u_echo_reader` `read_address[3]`) |
+| Hold | at least +0.05 ns | +0.106 ns (fast corner) |
 | Throughput | at most 4.0 core cycles per set | 4.000 (the grade's workload at 27 MS/s) |
 | Read address to output pins | at most 16 core cycles | 9 core cycles, 69.2 ns (`make f130-latency-check`) |
-| Standard cells | placed at most 46,750 (goal) | 28,027 synthesized (sign-off's count); 42,696 placed |
-| Utilization | 56% within one point | 55.70% |
-| Power of the virus window | at most 125.0 mW (goal) | 124.48 mW at the typical corner |
-| Static IR drop at the virus load | 1.6% per rail | VDD 5.15 mV (0.43%), VSS 4.18 mV |
-| SRAM clock advance over the read captures | the plan's 0.9 ns at the slow corner | 0.94 to 1.33 ns slow, 0.37 to 0.55 ns fast, every SRAM |
-| `core_clk` spread from the mean | at most 0.30 ns (own check) | 0.414 ns at the slow corner (missed), 0.204 ns fast |
-| Delay cells on SRAM pins | none in chains | 4 of the 344 echo self-test write pins, 9 of the 88 self-test read pins (two in a chain on one), 8 echo read and 5 table pins behind one each (`flow/report_sram_pins.tcl`) |
+| Standard cells | placed at most 46,750 (goal) | 28,027 synthesized (sign-off's count); 42,753 placed |
+| Utilization | 56% within one point | 55.68% |
+| Power of the virus window | at most 125.0 mW (goal) | 124.51 mW at the typical corner |
+| Static IR drop at the virus load | 1.6% per rail | VDD 5.22 mV (0.43%), VSS 4.19 mV |
+| SRAM clock advance over the read captures | the plan's 0.9 ns at the slow corner | 0.94 to 1.31 ns slow, 0.38 to 0.56 ns fast, every SRAM |
+| `core_clk` spread from the mean | at most 0.30 ns (own check) | 0.407 ns at the slow corner (missed), 0.199 ns fast |
+| Delay cells on SRAM pins | none in chains | 207 of the 344 echo self-test write pins and 29 of the 88 self-test read pins (two in a chain on one of each), 70 of the 176 table self-test pins, 19 table and 2 echo read pins behind one each (`flow/report_sram_pins.tcl`; run R25's layout: 57, 9, 0, 19 and 7) |
 | Spare cells | about 60 clusters, every cell within about 180 um | 63 clusters, 693 cells with their tie cells, every cell within 176 um |
 | Pins | release 1.4's | 96 of 96 equal (`f130-pin-compare`) and the frozen check |
-| Mutants | the sign-off's bars | 26 of 30 and 16 of 20 (with the grade's new workload item) |
+| Mutants | the sign-off's bars | 26 of 30 and 16 of 20 |
 | DRC, LVS, antennas | none | 0 markers with the kit's extra rules, LVS clean (23 of 23), 0 antenna faults (the strict SRAM antenna deck: 0 markers) |
+| TopMetal2 space beside wide lines (the kit's TM2.bR) | 5.0 um beside a line wider than 5.0 um over more than 50 um | 0 markers (`make wide-space`); the sign-off's deck does not measure it (see Known issues) |
 
 ## Release 1.4: empty-line marker
 
@@ -273,10 +271,11 @@ are R12's. Runs are recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Status
 
-Release 1.6 and release 1.5, the 130 MHz grade, carry the table port mend and
-are laid out again in the working build in run R25. `whitebeam-f115` and
-`whitebeam-f130` each give SIGNOFF PASS with 30 checks passed, recorded in
-`runs/signoff.csv`. Neither is released: the clean rebuild of all six levels
+Release 1.6 and release 1.5, the 130 MHz grade, carry the table port mend.
+Release 1.6 is laid out and signed off in the working build in run R25, and
+the grade, with its core rings 5 um apart, in run R26. `whitebeam-f115` (R25)
+and `whitebeam-f130` (R26) each give SIGNOFF PASS with 30 checks passed,
+recorded in `runs/signoff.csv`. Neither is released: the clean rebuild of all six levels
 with `make signoff`, the release runs and the tags are still to be done. Release 1.4 is released and tagged `release-1.4`
 on commit 8b91df3, which records run R17, in which a clean `make signoff`
 signed off its four levels, its release run passed with the record check and
@@ -284,7 +283,8 @@ signed off its four levels, its release run passed with the record check and
 8b908bb (run R13) and release 1.2 `release-1.2` on cafd366 (runs R08 and
 R09). Release 1.1 signs off again in run R23 (SIGNOFF PASS, 29 passed,
 `final.def` byte-equal). `signoff/pending` lists the grade's clock spread
-miss below.
+miss below, and the section Known issues the rule that the sign-off's deck
+does not measure.
 
 * Faults of releases 1.1 to 1.4, fixed in releases 1.5 and 1.6: a line whose
   lag lies from 32,768 to 32,767 + `D` reads old sets at once, a reset during
@@ -297,18 +297,19 @@ miss below.
   boundary case reads 4.000 with no idle frame on release 1.6 and 4.007 with
   11 idle frames on release 1.1 and on release 1.6's sources before the
   table port mend (run R25).
-* Own checks (run R25): `make release-checks-f115` gives 28 passed and 0 failed, and
-  `make release-checks-f130` 27 passed and 1 failed (`f130-check-clocks`, the clock spread below).
+* Own checks: `make release-checks-f115` gives 28 passed and 0 failed (run
+  R25), and `make release-checks-f130` 29 passed and 1 failed
+  (`f130-check-clocks`, the clock spread below; run R26).
 * Miss: the project's own clock check finds the grade's `core_clk` registers
-  spread 0.414 ns from their mean at the slow corner, over its bound of 0.30
-  ns (run R25; 0.499 ns in run R24). Release 1.6 now passes it at 0.261 ns,
+  spread 0.407 ns from their mean at the slow corner, over its bound of 0.30
+  ns (run R26; 0.414 ns in run R25, 0.499 ns in run R24). Release 1.6 now passes it at 0.261 ns,
   since its clock gates aim at the registers' mean once the SRAM taps are in
   place. The grade keeps the old aim, and the new one has not been tried on
   its layout. The sign-off's clock check passes on both.
 * Weakness: the grade's `constrained` check failed in run R24 because the
   placement-ordered scan chains joined registers of two clock gates that no
-  mode's view opens together. Run R25's placement joins none, so the check
-  passes, but the stitcher still does not keep those registers apart.
+  mode's view opens together. The placements of runs R25 and R26 join none,
+  so the check passes, but the stitcher still does not keep those registers apart.
 * Weakness: the mutant that lets the command dispatch take a packet while a
   table write waits (`!write_held` stuck at 1, control survivor 103 of both
   levels) needs a packet waiting in the FIFO during a hold. Packets come at
@@ -344,6 +345,37 @@ miss below.
 * Still open from earlier releases: the baseline stage's own arrival listing
   beside the flow's per-corner clock table, and RC resistance corners (the
   sign-off scales capacitance only, by 1.12 and 0.88).
+
+### Known issues
+
+* Miss: `whitebeam:drc:rule/TM2.bR`, `whitebeam-eco:drc:rule/TM2.bR`,
+  `whitebeam-eco2:drc:rule/TM2.bR`, `whitebeam-eco3:drc:rule/TM2.bR` and
+  `whitebeam-f115:drc:rule/TM2.bR`. Releases 1.1 to 1.4 and release 1.6
+  stand their two 10 um core supply rings 2 um apart, and along the north
+  and south sides the rings are TopMetal2, where the kit's recommended rule
+  TM2.bR asks 5.0 um beside a line wider than 5.0 um over a run of more
+  than 50 um. `scripts/check_wide_space.py` finds 2 markers on each of
+  those layouts, at (1363.44, 347.38) and (1363.44, 2381.78), space 2.00 um
+  over 2,039.29 um (run R26). Releases 1.2 to 1.4 are changes of release
+  1.1 that keep its TopMetal2, so they can't mend it alone. Release 1.6
+  would need the grade's ring setting and a new layout and sign-off, which
+  it has not had.
+* `whitebeam-f130:drc:rule/TM2.bR` is met: the grade's rings stand 5 um
+  apart, and `make wide-space` finds no marker on its layout (run R26;
+  2 markers on its layout with the rings 2 um apart).
+* The sign-off's `drc` check passes all six levels because the kit's DRC
+  deck does not measure this rule where the wide line is part of the
+  checked layer: it gave 0 markers on the grade's layout with the rings 2 um
+  apart and on a sample of two 10 um lines 2 um apart (run R26). `make
+  wide-space` measures it instead; it is in `make release-checks-f130`, and
+  its failure test `make wide-space-fails` is in CI.
+* Weakness: run R26's layout of the grade has delay cells on 207 of the 344
+  echo self-test write pins, 29 of the 88 self-test read pins and 70 of the
+  176 table self-test pins, against 57, 9 and 0 in run R25's. The hold
+  repair on the routed taps puts most of them in (144 of the 207 on the
+  write pins and all 70 on the table pins; in run R25's layout it added 4). Hold is met
+  (+0.106 ns) and the virus window measures 124.51 mW against the 125.0 mW
+  goal; the cause in the new clock tree has not been looked into.
 
 ## Using the repository
 
@@ -388,7 +420,10 @@ at the grade's clocks on release 1.1's floorplan), `make f130-route THREADS=8`
 `make f130-bench-beside`, `make f130-gatesim-beside`, `make f130-case-check`,
 `make f130-latency-check`, `make f130-patch-paths-fails`,
 `make f130-spares-picture` and `make release-checks-f130` (every own check of
-release 1.5). For release 1.6: `make f115-route THREADS=8` (its layout to
+release 1.5, `make wide-space` on the grade's GDS among them).
+`make wide-space WIDE_SPACE_GDS=FILE` checks the TopMetal2 space beside wide
+lines on any GDS (on release 1.1's without it), and `make wide-space-fails`
+sees that check fail on a bad sample. For release 1.6: `make f115-route THREADS=8` (its layout to
 GDS), `make f115-signoff`, `make f115-bench`, `make f115-model-tests`,
 `make f115-case-check`, `make f115-sram-inputs`, `make sram-inputs-fails`,
 `make f115-line-gap`, `make f115-line-gap-fails`,
