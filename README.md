@@ -356,16 +356,16 @@ does not measure.
   TM2.bR asks 5.0 um beside a line wider than 5.0 um over a run of more
   than 50 um. `scripts/check_wide_space.py` finds 2 markers on each of
   those layouts, at (1363.44, 347.38) and (1363.44, 2381.78), space 2.00 um
-  over 2,039.29 um (run R26). Releases 1.2 to 1.4 are changes of release
-  1.1 that keep its TopMetal2, so they can't mend it alone. Release 1.6
+  over 2,039.29 um (run R26). Releases 1.2 to 1.4 are ECOs on release
+  1.1's layout and keep its rings. Release 1.6
   would need the grade's ring setting and a new layout and sign-off, which
   it has not had.
 * `whitebeam-f130:drc:rule/TM2.bR` is met: the grade's rings stand 5 um
   apart, and `make wide-space` finds no marker on its layout (run R26;
   2 markers on its layout with the rings 2 um apart).
-* The sign-off's `drc` check passes all six levels because the kit's DRC
-  deck does not measure this rule where the wide line is part of the
-  checked layer: it gave 0 markers on the grade's layout with the rings 2 um
+* The sign-off's `drc` check does not report this rule, because the kit's
+  DRC deck does not measure it where the wide line is part of the checked
+  layer: it gave 0 markers on the grade's layout with the rings 2 um
   apart and on a sample of two 10 um lines 2 um apart (run R26). `make
   wide-space` measures it instead; it is in `make release-checks-f130`, and
   its failure test `make wide-space-fails` is in CI.
@@ -373,8 +373,8 @@ does not measure.
   echo self-test write pins, 29 of the 88 self-test read pins and 70 of the
   176 table self-test pins, against 57, 9 and 0 in run R25's. The hold
   repair on the routed taps puts most of them in (144 of the 207 on the
-  write pins and all 70 on the table pins; in run R25's layout it added 4). Hold is met
-  (+0.106 ns) and the virus window measures 124.51 mW against the 125.0 mW
+  write pins and all 70 on the table pins; in run R25's layout it added
+  4). Hold is met (+0.106 ns) and the virus window measures 124.51 mW against the 125.0 mW
   goal; the cause in the new clock tree has not been looked into.
 
 ## Using the repository
