@@ -30,5 +30,7 @@ wide-space-fails:
 	done
 	@grep -qF "FAIL rule/TM2.bR at (100.00, 11.00), space 2.00 um" $(WIDE_SPACE_FAILS_DIR)/close.txt \
 	    || { echo "wide-space-fails: the check missed the 2 um space"; exit 1; }
-	@$(wide_space) $(WIDE_SPACE_FAILS_DIR)/apart.gds | tail -1
+	@$(wide_space) $(WIDE_SPACE_FAILS_DIR)/apart.gds > $(WIDE_SPACE_FAILS_DIR)/apart.txt 2>&1 \
+	    || { cat $(WIDE_SPACE_FAILS_DIR)/apart.txt; echo "wide-space-fails: the check failed the lines 5 um apart"; exit 1; }
+	@tail -1 $(WIDE_SPACE_FAILS_DIR)/apart.txt
 	@echo "wide-space-fails: the check failed on every broken input and passed the lines 5 um apart, as it must"

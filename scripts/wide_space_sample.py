@@ -10,7 +10,7 @@ import argparse
 
 import klayout.db as db
 
-TOPMETAL2 = (134, 0)
+from check_wide_space import TOPMETAL2
 
 
 def main():
