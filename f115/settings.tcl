@@ -15,3 +15,12 @@ set gate_target_after_taps 1
 # spare tie net's branch to a buffer input off, which the router's own
 # extraction and LVS see connected.
 set def_path_order 1
+
+# Core ring
+# The two supply rings are 10 um wide and run side by side around the core,
+# on TopMetal2 along the north and south sides. The kit's rule TM2.bR wants
+# 5.0 um between TopMetal2 lines where one is wider than 5.0 um over a run
+# of more than 50 um, so the rings stand 5 um apart (the flow's default
+# leaves 2 um). The outer ring lies 3 um nearer the pads, still 13.4 um
+# inside the pad ring's inner edge.
+set ring_space 5
