@@ -16,7 +16,8 @@ F115_CHECKS = f115-equivalence-scan f115-scan-test f115-scan-test-fails f115-xch
     check-utilization check-utilization-fails check-utilization-low-fails check-clocks check-clocks-fails \
     f115-latency-check f115-latency-check-fails f115-line-gap f115-line-gap-fails f115-bist-stuck \
     activity activity-items activity-items-fails ir-maps antenna-strict antenna-strict-fails \
-    handoff handoff-checks handoff-checks-fails f115-handoff-spares f115-handoff-spares-fails
+    handoff handoff-checks handoff-checks-fails f115-handoff-spares f115-handoff-spares-fails \
+    wide-space wide-space-fails
 RELEASES += f115:F115
 
 # No register with an asynchronous reset or set drives a table SRAM input, in

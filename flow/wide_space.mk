@@ -13,9 +13,9 @@ wide-space: $(WIDE_SPACE_GDS)
 	@mkdir -p $(WIDE_SPACE_DIR)
 	$(wide_space) $(WIDE_SPACE_GDS) | tee $(WIDE_SPACE_DIR)/summary.txt; exit $${PIPESTATUS[0]}
 
-# See the check fail on two 10 um lines 2 um apart, as the core rings stood
-# before the grade widened their space, and on a GDS without the top cell
-# and a missing one; and pass on the same lines 5 um apart
+# See the check fail on two 10 um lines 2 um apart, as release 1.1's core
+# rings stand, and on a GDS without the top cell and a missing one; and pass
+# on the same lines 5 um apart, as release 1.6's and the grade's stand
 wide-space-fails:
 	@mkdir -p $(WIDE_SPACE_FAILS_DIR)
 	@$(PYTHON_EXE) scripts/wide_space_sample.py --top $(WIDE_SPACE_TOP) --space 2 $(WIDE_SPACE_FAILS_DIR)/close.gds
