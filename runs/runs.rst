@@ -363,3 +363,15 @@ says otherwise. A dash means the stage did not reach that figure.
      - 0
      - 708,013
      - `R26 core ring space: the grade laid out again with its rings 5 um apart <r26_wide_space.rst>`_
+   * - R27
+     - 5e30fac
+     - release 1.6 laid out again with its core rings 5 um apart (TM2.bR)
+       and signed off with ``--record``: PASS, 30 passed; release checks
+       30/0
+     - 0.630 (release 1.6, all clocks)
+     - 0
+     - 0.119
+     - 0
+     - 0
+     - 699,511
+     - `R27 core ring space: release 1.6 laid out again with its rings 5 um apart <r27_f115_rings.rst>`_

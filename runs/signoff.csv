@@ -71,19 +71,19 @@ whitebeam-f115,bench_cycles,18001
 whitebeam-f115,bench_cycles_per_set,4
 whitebeam-f115,bench_virus_end_ns,152444
 whitebeam-f115,bench_virus_start_ns,111573
-whitebeam-f115,cell_area_um2,699976
+whitebeam-f115,cell_area_um2,699511
 whitebeam-f115,core_area_um2,4.00904e+06
 whitebeam-f115,die_area_um2,7.46929e+06
 whitebeam-f115,excepted_endpoints,24060
 whitebeam-f115,exceptions,33
-whitebeam-f115,hold_slack_ns,0.127365
+whitebeam-f115,hold_slack_ns,0.119235
 whitebeam-f115,max_delays_ns,48.695
 whitebeam-f115,period_ns,8.695
-whitebeam-f115,power_mw,109.521
-whitebeam-f115,setup_slack_ns,0.658404
+whitebeam-f115,power_mw,109.535
+whitebeam-f115,setup_slack_ns,0.629896
 whitebeam-f115,synth_cells,27995
 whitebeam-f115,timed_endpoints,54129
-whitebeam-f115,wire_length_um,2.74023e+06
+whitebeam-f115,wire_length_um,2.80217e+06
 whitebeam-f130,bench_cycles,24409
 whitebeam-f130,bench_cycles_per_set,4
 whitebeam-f130,bench_virus_end_ns,147436
