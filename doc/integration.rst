@@ -38,7 +38,9 @@ Release 1.6 is release 1.4's part with three RTL fixes, laid out afresh on
 the same die, pad ring and pin order (the README lists the faults of releases
 1.1 to 1.4). Its views come from ``make release-checks-f115`` in
 ``build/handoff_f115``, with the release's constraints and the spare list of
-its layout (six columns, every cell unused). Its figures come from run R25.
+its layout (six columns, every cell unused). Its two core supply rings stand
+5 um apart, so its TopMetal2 keeps the kit's rule TM2.bR. Its figures come
+from run R27.
 
 Pad ring
 --------
@@ -720,8 +722,8 @@ and its 18 own checks). These items stay open:
 * parasitics and timing models at the maximum and minimum RC corners, which
   the layout flow's single set of extraction rules cannot give,
 * hold buffers and delay cells on 305 of the 344 echo SRAM self-test write
-  pins, whose fix lies in the clock tree; the 130 MHz grade keeps one delay
-  cell on 74 of them (run R20),
+  pins, whose fix lies in the clock tree; release 1.6 keeps one delay cell on
+  261 of them (run R27) and the 130 MHz grade one or two on 207 (run R26),
 * for the 130 MHz grade and release 1.6, the clean rebuild, the release run
   and the tag,
 * in releases 1.1 to 1.4, a line whose lag lies from 32,768 to 32,767 +
@@ -729,7 +731,7 @@ and its 18 own checks). These items stay open:
   releases, a reset during a table access can corrupt a table word (section
   Reset), and a table write taken in the running line's last six frames can
   cost an idle frame before the next line,
-* in releases 1.1 to 1.4 and 1.6, the two 10 um core supply rings stand 2 um
+* in releases 1.1 to 1.4, the two 10 um core supply rings stand 2 um
   apart on TopMetal2 along the north and south sides, where the kit's
   recommended rule TM2.bR asks 5.0 um beside a line wider than 5.0 um over a
   run of more than 50 um (two markers each, ``make wide-space``, run R26);

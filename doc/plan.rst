@@ -572,11 +572,12 @@ Power
 The grid has a core ring and stripes on TopMetal1 (vertical) and TopMetal2
 (horizontal), fed by the six core supply pairs, Metal1 rails along the rows,
 and Metal5 stripes over each SRAM that cross its Metal4 supply pins. The VDD
-and VSS rings are 10 um wide, 4.5 um outside the core, and stand 2 um apart in
-releases 1.1 to 1.4 and 1.6, which breaks the kit's recommended rule TM2.bR
+and VSS rings are 10 um wide and 4.5 um outside the core. They stand 5 um
+apart in release 1.6 and the 130 MHz grade, so that along the north and south
+sides, where both are TopMetal2, they keep the kit's recommended rule TM2.bR
 (5.0 um beside a TopMetal2 line wider than 5.0 um over a run of more than
-50 um) along the north and south sides; the 130 MHz grade's stand 5 um apart
-(section 130 MHz grade, Floorplan). The east
+50 um; section 130 MHz grade, Floorplan). Releases 1.1 to 1.4 stand them 2 um
+apart and break that rule. The east
 side carries half of the core supply pads, facing the centre band where the
 multipliers, the adder tree and the clock tree's trunk draw the most current.
 Hot spots are cleared in the grid and the clock tree, never by moving pads,
@@ -1838,7 +1839,7 @@ take more than release 1.3's 60 spare clusters, each with one flip-flop and
 one AND gate, and a hand-mapped netlist. Release 1.6 is laid out afresh
 instead, with the release's flow (``make f115-route``), so that its netlist is
 the synthesis of the fixed RTL. The layout works in
-``build/f115/layout``. Its settings, ``f115/settings.tcl``, add three items
+``build/f115/layout``. Its settings, ``f115/settings.tcl``, add four items
 to release 1.1's. Hold into the SRAM inputs is repaired on the routed taps, as
 in the grade. The clock gates aim at the registers' mean arrival as it stands
 once the SRAM taps are in place, because those taps load the upper tree and
@@ -1849,8 +1850,10 @@ mean, no gate moves, since the tree builder balanced the gated branches
 within 0.1 ns. The final DEF lists each net's routed paths so that every path
 starts on a point of an earlier one, because in the second layout the
 sign-off's DEF reader cut the branch of one spare tie net to a buffer input
-off, and in that order the net reads back whole (run R25). Spare clusters are
-placed after detailed placement, as in the grade.
+off, and in that order the net reads back whole (run R25). The two core rings
+stand 5 um apart, as in the grade (section 130 MHz grade, Floorplan), and
+``make wide-space`` finds no marker on the layout (run R27). Spare clusters
+are placed after detailed placement, as in the grade.
 
 Sign-off level and goals
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1868,9 +1871,10 @@ gate to ``table_address[7]`` of the fourth table controller, at the fast
 corner. The routed ECO stage reads that path above its hold margin of
 0.1 ns. A margin of 0.12 ns added 1,125 delay cells and left it at +0.048
 ns, and 0.15 ns added 2,019, so the hold goal keeps the first run's figure
-less 8 ps rather than the 0.05 ns of the 130 MHz grade. The layout with the
-table port mend is held to the same goals (run R25: setup +0.658 ns, hold
-+0.127 ns, 109.52 mW, 42,268 placed cells).
+less 8 ps rather than the 0.05 ns of the 130 MHz grade. The present layout,
+with the table port mend and the core rings 5 um apart, is held to the same
+goals (run R27: setup +0.630 ns, hold +0.119 ns, 109.54 mW, 42,236 placed
+cells).
 
 .. list-table::
    :header-rows: 1

@@ -18,7 +18,7 @@ grade for 27 MS/s ADCs with the same fixes.
 | 1.3 | output shift ECO on release 1.2 | 8b908bb | `release-1.3` |
 | 1.4 | empty-line marker, metal-only ECO on release 1.3 | 8b91df3 | `release-1.4` |
 | 1.5 | 130 MHz grade with release 1.4's function and release 1.6's fixes | f4f307f, run R26 (not released, see Status) | - |
-| 1.6 | release 1.4's function with three RTL fixes, laid out afresh, 115 MHz | 25e8d0f, run R25 (not released, see Status) | - |
+| 1.6 | release 1.4's function with three RTL fixes, laid out afresh, 115 MHz | 5e30fac, run R27 (not released, see Status) | - |
 
 A fresh clone carries no tags, so the table names each release's commit.
 
@@ -33,7 +33,7 @@ spares and new wires of release 1.4's metal-only ECO.
 
 ## Release 1.6: three RTL fixes
 
-![Routed layout of release 1.6](runs/r25_routed.png)
+![Routed layout of release 1.6](runs/r27_routed.png)
 
 Release 1.6 carries release 1.4's function, pins, pin order and register map
 with three faults of releases 1.1 to 1.4 fixed, so it drops into release 1.4's
@@ -81,38 +81,43 @@ controllers and the command dispatch, so release 1.6 is laid out afresh from
 RTL with the release's flow rather than as a metal change (the plan, section
 Release 1.6). Its settings are `f115/settings.tcl`: hold into the SRAM
 inputs is repaired on the routed taps, the clock gates aim at the registers'
-mean once the SRAM taps are in place, and the final DEF lists each net's
-paths in an order that the sign-off's reader joins (run R25). Its level
+mean once the SRAM taps are in place, the final DEF lists each net's
+paths in an order that the sign-off's reader joins (run R25), and the two
+core supply rings stand 5 um apart, as the grade's, so that their 10 um
+TopMetal2 sides keep the kit's rule TM2.bR (`make wide-space`). Its level
 `whitebeam-f115` (`signoff/whitebeam_f115.toml`) has the release's locked
 limits, modes and crossings, a frozen table from release 1.4's final DEF that
 keeps ports, pins, pin order and outline, the kit's extra DRC rules and goals
 committed from its first run before its first whole sign-off. No ECO or
-metal-change script was written for the fixes, so none is kept outside the
-build.
+metal-change script was written for the fixes or for the ring space, each of
+which took a new layout, so none is kept outside the build.
 
-Figures from run R25 (whole sign-off of `whitebeam-f115` in the working build
-at commit 25e8d0f, SIGNOFF PASS with 30 checks passed,
-[runs/r25_table_port.rst](runs/r25_table_port.rst));
-[runs/r25_spares.png](runs/r25_spares.png) marks its spare clusters:
+Figures from run R27 (whole sign-off of `whitebeam-f115` with `--record` in
+the working build at commit 5e30fac, on the layout with the rings 5 um
+apart: SIGNOFF PASS with 30 checks passed, which `runs/signoff.csv` records,
+and `make release-checks-f115`,
+[runs/r27_f115_rings.rst](runs/r27_f115_rings.rst));
+[runs/r27_spares.png](runs/r27_spares.png) marks its spare clusters:
 
-| Target | Specification or goal | Release 1.6 (R25) |
+| Target | Specification or goal | Release 1.6 (R27) |
 |---|---|---|
-| Core clock | 115 MHz (8.695 ns); setup at least +0.05 ns (goal) | +0.658 ns, worst of `func`, `shift` and `mbist` at the slow, typical and fast corners (`u_core_reset_sync.stage_second` to the falling-edge `half_data[9]`'s reset) |
-| Hold | at least +0.04 ns (goal) | +0.127 ns (fast corner) |
+| Core clock | 115 MHz (8.695 ns); setup at least +0.05 ns (goal) | +0.630 ns, worst of `func`, `shift` and `mbist` at the slow, typical and fast corners (`u_core_reset_sync.stage_second` to the falling-edge `half_data[9]`'s reset) |
+| Hold | at least +0.04 ns (goal) | +0.119 ns (fast corner, `mbist`: `u_bist.data_even` to `u_echo_3` `A_BIST_DIN[14]`) |
 | Throughput | at most 4.0 core cycles per set | 4.000; the line boundary case 4.000 with no idle frame (`make f115-line-gap`) |
 | Read address to output pins | at most 16 core cycles | 9 core cycles, 78.3 ns (`make f115-latency-check`) |
-| Standard cells | placed at most 44,100 (goal) | 27,995 synthesized (sign-off's count); 42,268 placed |
-| Utilization | 56% within one point | 55.48% |
-| Power of the virus window | at most 114.0 mW (goal) | 109.52 mW at the typical corner |
-| Static IR drop at the virus load | 1.6% per rail | VDD 4.57 mV (0.38%), VSS 3.77 mV, maps `runs/r25_ir_vdd.png`, `runs/r25_ir_vss.png` |
-| `core_clk` spread from the mean | at most 0.30 ns (own check) | 0.261 ns at the slow corner, 0.096 ns fast |
-| Delay cells on SRAM pins | none in chains | 5 of the 344 echo self-test write pins and 7 of the 88 self-test read pins, at most two in a chain, and 4 table pins behind one each (`flow/report_sram_pins.tcl`) |
+| Standard cells | placed at most 44,100 (goal) | 27,995 synthesized (sign-off's count); 42,236 placed |
+| Utilization | 56% within one point | 55.46% |
+| Power of the virus window | at most 114.0 mW (goal) | 109.54 mW at the typical corner |
+| Static IR drop at the virus load | 1.6% per rail | VDD 4.62 mV (0.39%), VSS 3.77 mV, maps `runs/r27_ir_vdd.png`, `runs/r27_ir_vss.png` |
+| `core_clk` spread from the mean | at most 0.30 ns (own check) | 0.260 ns at the slow corner, 0.161 ns fast |
+| Delay cells on SRAM pins | none in chains | 261 of the 344 echo self-test write pins, 9 of the 88 self-test read pins, 116 of the 176 table self-test pins and 5 table read and write pins, behind one each (`flow/report_sram_pins.tcl`; run R25's layout as rebuilt in run R26: 202, 9, 100 and 5, see Known issues) |
 | Table SRAM input registers | enables cleared asynchronously, every other input without reset | 76 traced, 8 enable registers cleared, none failed (`f115-sram-inputs` and `-final`); release 1.1: 68 failed, release 1.6 before the mend: 44 |
 | Bases ahead of the writer | no sample until set `B + D` is written | the `output_shift` run passes (release 1.4 fails it) |
 | Spare cells | about 60 clusters, every cell within about 180 um | 58 clusters, 638 cells with their tie cells, every cell within 179 um |
 | Pins | release 1.4's | the frozen check (ports, pins, pin order, outline) |
 | Mutants | the sign-off's bars | 26 of 30 and 17 of 20 |
 | DRC, LVS, antennas | none | 0 markers with the kit's extra rules, LVS clean (23 of 23), 0 antenna faults (the strict SRAM antenna deck: 0 markers) |
+| TopMetal2 space beside wide lines (the kit's TM2.bR) | 5.0 um beside a line wider than 5.0 um over more than 50 um | 0 markers (`make wide-space`; run R25's layout: 2); the sign-off's deck does not measure it (see Known issues) |
 
 ## Release 1.5: the 130 MHz speed grade
 
@@ -142,8 +147,8 @@ registers, spare clusters are placed after detailed placement, clock gates
 take smaller tap buffers, a routed ECO stage repairs what the extraction
 of the repaired routes still misses, and the two core supply rings stand
 5 um apart, so that their 10 um TopMetal2 sides keep the kit's rule TM2.bR
-(`make wide-space`; releases 1.1 to 1.4 and 1.6 keep 2 um, see Known
-issues). The grade's settings are
+(`make wide-space`), as in release 1.6; releases 1.1 to 1.4 keep 2 um
+(see Known issues). The grade's settings are
 `f130/settings.tcl`, its constraints `constraints/f130/`, its cases at its
 clocks `f130/cases/`, and its level `whitebeam-f130`
 (`signoff/whitebeam_f130.toml`), with its own locked limits, a frozen table
@@ -271,11 +276,11 @@ are R12's. Runs are recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Status
 
-Release 1.6 and release 1.5, the 130 MHz grade, carry the table port mend.
-Release 1.6 is laid out and signed off in the working build in run R25, and
-the grade, with its core rings 5 um apart, in run R26. `whitebeam-f115` (R25)
-and `whitebeam-f130` (R26) each give SIGNOFF PASS with 30 checks passed,
-recorded in `runs/signoff.csv`. Neither is released: the clean rebuild of all six levels
+Release 1.6 and release 1.5, the 130 MHz grade, carry the table port mend
+and stand their core rings 5 um apart. Release 1.6 is laid out and signed
+off in the working build in run R27, and the grade in run R26.
+`whitebeam-f115` (R27) and `whitebeam-f130` (R26) each give SIGNOFF PASS
+with 30 checks passed, recorded in `runs/signoff.csv`. Neither is released: the clean rebuild of all six levels
 with `make signoff`, the release runs and the tags are still to be done. Release 1.4 is released and tagged `release-1.4`
 on commit 8b91df3, which records run R17, in which a clean `make signoff`
 signed off its four levels, its release run passed with the record check and
@@ -284,7 +289,7 @@ signed off its four levels, its release run passed with the record check and
 R09). Release 1.1 signs off again in run R23 (SIGNOFF PASS, 29 passed,
 `final.def` byte-equal). `signoff/pending` lists the grade's clock spread
 miss below, and the section Known issues the rule that the sign-off's deck
-does not measure.
+does not measure, which releases 1.1 to 1.4 break.
 
 * Faults of releases 1.1 to 1.4, fixed in releases 1.5 and 1.6: a line whose
   lag lies from 32,768 to 32,767 + `D` reads old sets at once, a reset during
@@ -297,12 +302,12 @@ does not measure.
   boundary case reads 4.000 with no idle frame on release 1.6 and 4.007 with
   11 idle frames on release 1.1 and on release 1.6's sources before the
   table port mend (run R25).
-* Own checks: `make release-checks-f115` gives 28 passed and 0 failed (run
-  R25), and `make release-checks-f130` 29 passed and 1 failed
+* Own checks: `make release-checks-f115` gives 30 passed and 0 failed (run
+  R27), and `make release-checks-f130` 29 passed and 1 failed
   (`f130-check-clocks`, the clock spread below; run R26).
 * Miss: the project's own clock check finds the grade's `core_clk` registers
   spread 0.407 ns from their mean at the slow corner, over its bound of 0.30
-  ns (run R26; 0.414 ns in run R25, 0.499 ns in run R24). Release 1.6 now passes it at 0.261 ns,
+  ns (run R26; 0.414 ns in run R25, 0.499 ns in run R24). Release 1.6 passes it at 0.260 ns (run R27),
   since its clock gates aim at the registers' mean once the SRAM taps are in
   place. The grade keeps the old aim, and the new one has not been tried on
   its layout. The sign-off's clock check passes on both.
@@ -349,33 +354,37 @@ does not measure.
 ### Known issues
 
 * Miss: `whitebeam:drc:rule/TM2.bR`, `whitebeam-eco:drc:rule/TM2.bR`,
-  `whitebeam-eco2:drc:rule/TM2.bR`, `whitebeam-eco3:drc:rule/TM2.bR` and
-  `whitebeam-f115:drc:rule/TM2.bR`. Releases 1.1 to 1.4 and release 1.6
-  stand their two 10 um core supply rings 2 um apart, and along the north
-  and south sides the rings are TopMetal2, where the kit's recommended rule
-  TM2.bR asks 5.0 um beside a line wider than 5.0 um over a run of more
-  than 50 um. `scripts/check_wide_space.py` finds 2 markers on each of
-  those layouts, at (1363.44, 347.38) and (1363.44, 2381.78), space 2.00 um
-  over 2,039.29 um (run R26). Releases 1.2 to 1.4 are ECOs on release
-  1.1's layout and keep its rings. Release 1.6
-  would need the grade's ring setting and a new layout and sign-off, which
-  it has not had.
-* `whitebeam-f130:drc:rule/TM2.bR` is met: the grade's rings stand 5 um
-  apart, and `make wide-space` finds no marker on its layout (run R26;
-  2 markers on its layout with the rings 2 um apart).
+  `whitebeam-eco2:drc:rule/TM2.bR` and `whitebeam-eco3:drc:rule/TM2.bR`.
+  Releases 1.1 to 1.4 stand their two 10 um core supply rings 2 um apart,
+  and along the north and south sides the rings are TopMetal2, where the
+  kit's recommended rule TM2.bR asks 5.0 um beside a line wider than 5.0 um
+  over a run of more than 50 um. `scripts/check_wide_space.py` finds 2
+  markers on each of those layouts, at (1363.44, 347.38) and (1363.44,
+  2381.78), space 2.00 um over 2,039.29 um (run R26). Releases 1.2 to 1.4
+  are ECOs on release 1.1's layout and keep its rings.
+* `whitebeam-f115:drc:rule/TM2.bR` and `whitebeam-f130:drc:rule/TM2.bR` are
+  met: the rings of release 1.6 and of the grade stand 5 um apart, and
+  `make wide-space` finds no marker on either layout (runs R27 and R26; 2
+  markers on each layout with the rings 2 um apart).
 * The sign-off's `drc` check does not report this rule, because the kit's
   DRC deck does not measure it where the wide line is part of the checked
   layer: it gave 0 markers on the grade's layout with the rings 2 um
   apart and on a sample of two 10 um lines 2 um apart (run R26). `make
-  wide-space` measures it instead; it is in `make release-checks-f130`, and
-  its failure test `make wide-space-fails` is in CI.
-* Weakness: run R26's layout of the grade has delay cells on 207 of the 344
-  echo self-test write pins, 29 of the 88 self-test read pins and 70 of the
-  176 table self-test pins, against 57, 9 and 0 in run R25's. The hold
-  repair on the routed taps puts most of them in (144 of the 207 on the
-  write pins and all 70 on the table pins; in run R25's layout it added
-  4). Hold is met (+0.106 ns) and the virus window measures 124.51 mW against the 125.0 mW
-  goal; the cause in the new clock tree has not been looked into.
+  wide-space` measures it instead; it is in `make release-checks-f115` and
+  `make release-checks-f130`, and its failure test `make wide-space-fails`
+  is in CI.
+* Weakness: the hold repair on the routed taps puts one delay cell, in a few
+  places two, in front of many SRAM self-test pins. Release 1.6 (run R27)
+  has them on 261 of the 344 echo self-test write pins, 9 of the 88
+  self-test read pins and 116 of the 176 table self-test pins, and the
+  grade (run R26) on 207, 29 and 70 (run R25's layouts, rebuilt in run R26:
+  202, 9 and 100 on release 1.6 and 57, 9 and 0 on the grade). Before that
+  repair only 16 of release 1.6's self-test pins lie under its 0.1 ns hold
+  margin (17 on run R25's layout), and the repair inserts 1,165 hold
+  buffers (1,108); why so many of them land in front of SRAM pins has not
+  been looked into. Hold is met (+0.119 ns and +0.106 ns) and the virus
+  window measures 109.54 mW and 124.51 mW against the goals of 114.0 mW
+  and 125.0 mW.
 
 ## Using the repository
 
@@ -428,7 +437,8 @@ GDS), `make f115-signoff`, `make f115-bench`, `make f115-model-tests`,
 `make f115-case-check`, `make f115-sram-inputs`, `make sram-inputs-fails`,
 `make f115-line-gap`, `make f115-line-gap-fails`,
 `make f115-latency-check`, `make f115-spares-picture` and
-`make release-checks-f115` (every own check of release 1.6). `make signoff`
+`make release-checks-f115` (every own check of release 1.6, `make
+wide-space` on its GDS among them). `make signoff`
 lays out and signs off all six levels.
 Every result is rebuilt under `build/`, which is never committed.
 
