@@ -432,7 +432,9 @@ at the grade's clocks on release 1.1's floorplan), `make f130-route THREADS=8`
 release 1.5, `make wide-space` on the grade's GDS among them).
 `make wide-space WIDE_SPACE_GDS=FILE` checks the TopMetal2 space beside wide
 lines on any GDS (on release 1.1's without it), and `make wide-space-fails`
-sees that check fail on a bad sample. For release 1.6: `make f115-route THREADS=8` (its layout to
+sees that check fail on a bad sample. Name the GDS with `WIDE_SPACE_GDS`, not
+a layout folder with `LAYOUT_DIR` alone: make then first brings that folder
+up to date with release 1.1's netlist and settings, which lays it out again. For release 1.6: `make f115-route THREADS=8` (its layout to
 GDS), `make f115-signoff`, `make f115-bench`, `make f115-model-tests`,
 `make f115-case-check`, `make f115-sram-inputs`, `make sram-inputs-fails`,
 `make f115-line-gap`, `make f115-line-gap-fails`,
