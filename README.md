@@ -378,7 +378,8 @@ does not measure, which releases 1.1 to 1.4 break.
   has them on 261 of the 344 echo self-test write pins, 9 of the 88
   self-test read pins and 116 of the 176 table self-test pins, and the
   grade (run R26) on 207, 29 and 70 (run R25's layouts, rebuilt in run R26:
-  202, 9 and 100 on release 1.6 and 57, 9 and 0 on the grade). Before that
+  202, 9 and 100 on release 1.6, counted in run R27, and 57, 9 and 0 on the
+  grade, counted in run R26). Before that
   repair only 16 of release 1.6's self-test pins lie under its 0.1 ns hold
   margin (17 on run R25's layout), and the repair inserts 1,165 hold
   buffers (1,108); why so many of them land in front of SRAM pins has not
